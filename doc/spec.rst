@@ -1,0 +1,434 @@
+Aletheia-EQ specification
+=========================
+
+Aletheia-EQ is one node of a daisy chain of up to eight uplink equalizer nodes
+serving a 128-antenna radio. Each node receives the samples and channel
+estimates of its own 16 antennas and solves for 12 users with three orders of
+the Neumann series
+
+    x(k+1) = x(0) + x(k) - D^-1 G x(k),   x(0) = D^-1 y_mf
+
+where ``y_mf`` is the matched filter, ``G`` the Gram matrix and ``D`` its
+diagonal, all summed over the nodes of the chain. Only vectors travel on the
+chain. Every node forms its own partial matched filter, its partial Gram
+diagonal and, for each order, its share ``G_n x(k)`` of the product. The reduce
+link adds these shares node by node towards the tail, and the return link
+carries the totals back to every node, where the iterate update computes the
+next iterate. The last iterate, ``x(3)``, leaves on the symbol stream.
+
+The block is a hard macro on ASAP7 at a 678 ps core clock (1.475 GHz), built
+as twelve hardened tiles (one per user) under a top level that holds the
+sequencer, the chain interface, the iterate update, the register file and
+fourteen SRAMs.
+
+This page defines what the block does. ``doc/interface.rst`` lists every port
+and register with its timing, and ``doc/integration.rst`` says how to place the
+macro in a chain.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Sizes
+-----
+
+=============================  ======================================
+item                           value
+=============================  ======================================
+antennas a node                16
+users                          12
+lanes a tile (``LANES``)       2 (the parameter accepts 1 to 3)
+frame                          64 core cycles, one group of ``LANES``
+                               subcarriers
+subcarriers a bundle           96 (eight resource blocks)
+bundles a carrier (``C``)      1 to 18, a setting
+chain depth (``D``)            1 to 4 frames, a setting, reset value 2
+throughput                     one subcarrier every 64/``LANES`` cycles
+                               (32 cycles, 46 M subcarriers/s at
+                               two lanes)
+=============================  ======================================
+
+At two lanes a 40 MHz carrier at 30 kHz spacing (1,272 used subcarriers,
+14 bundles) takes 448 frames a symbol, 19.4 us against a 35.7 us symbol.
+
+Number formats
+--------------
+
+All values are two's complement integers. A complex value is stored as its
+real part in the low half and its imaginary part in the high half of its
+field.
+
+=====================  ======  ====================================================
+quantity               bits    note
+=====================  ======  ====================================================
+sample ``y``           12      radio input, 4 antennas a 96-bit beat
+estimate ``H``         12      radio input, 4 users a 96-bit beat
+operand                16      a sample or estimate is sign-extended to 16 bits
+Gram entry ``G_n``     16      stored in the tile memory
+iterate ``x(k)``       16      Q4.11 (value = integer / 2048)
+node partial           17      carried in a 20-bit field, sign-extended
+chain sum              20      wraps, never saturates
+reciprocal mantissa    16      unsigned
+reciprocal exponent    5       unsigned, 0 to 18
+=====================  ======  ====================================================
+
+Two operations narrow a value:
+
+* ``rhu(v, n) = floor((v + 2^(n-1)) / 2^n)``, rounding half up (towards plus
+  infinity on a tie), for ``n >= 1``;
+* ``satW(v)`` clamps ``v`` to ``[-2^(W-1), 2^(W-1) - 1]``.
+
+Each is applied to the real and imaginary parts separately.
+
+Arithmetic
+----------
+
+The reference model (``model/aeq_model.py``) implements exactly these rules.
+Node ``n`` has estimates ``H[a][u]`` and, for subcarrier ``s``, samples
+``y_s[a]``.
+
+============================  ==========================================================
+value                         definition
+============================  ==========================================================
+matched-filter partial        ``sat17(rhu(sum_a conj(H[a][u]) * y_s[a], 11))``
+Gram entry                    ``G_n[u][v] = sat16(rhu(sum_a conj(H[a][u]) * H[a][v], 12))``
+diagonal partial              ``sat17(rhu(sum_a |H[a][u]|^2, 11))``, real
+product partial               ``sat17(rhu(sum_v G_n[u][v] * x_s(k)[v], 10))``
+chain total                   sum over the nodes, wrapped to 20 bits
+============================  ==========================================================
+
+The sums are exact (at most 37 bits). With at most eight nodes every total
+lies in ``[-2^19, 2^19 - 8]``, because each partial is clamped to 17 bits, so
+the 20-bit sum never wraps and every node sees the true total.
+
+The scale factors follow from keeping every iterate in Q4.11. The
+matched-filter total ``t_mf`` and the diagonal total ``T`` are both the raw
+sums divided by 2^11, the Gram entry is divided by 2^12, and the product
+partial by a further 2^10, so ``G x(k)`` comes back on the scale of ``t_mf``.
+
+Reciprocal
+~~~~~~~~~~
+
+For each user of each bundle the iterate update turns the diagonal total ``T``
+into a mantissa and exponent:
+
+* ``T' = T`` if ``T >= 1``, else ``T' = 1`` (a user with no energy);
+* ``e = floor(log2(T'))``, 0 to 18;
+* ``m = floor(2^(e + 15) / T')``, from 2^14 + 1 to 2^15.
+
+The unit computes ``m`` by restoring division, one quotient bit a cycle.
+
+Iterates
+~~~~~~~~
+
+With ``t`` the total on the return link for the user and subcarrier:
+
+* ``x(0) = sat16(rhu(t_mf * m, e + 4))``;
+* ``x(k+1) = sat16(x(0) + x(k) - rhu(t * m, e + 4))`` for ``k = 0, 1, 2``,
+  where ``t`` is the total of ``G x(k)``; the sum is formed at full precision
+  before the clamp.
+
+The symbol of the user on that subcarrier is ``x(3)``.
+
+Operation
+---------
+
+Bursts
+~~~~~~
+
+The block is idle after reset. Software writes the role, ``D`` and ``C`` into
+``CONFIG`` and sets ``CONTROL.start``. The node then runs one burst and
+returns to idle:
+
+1. **Prologue.** The node loads the estimate set of bundle 0 and forms its
+   Gram row in every cycle (no frames run yet), then sends the diagonal
+   message of bundle 0.
+2. **Frames.** Frame ``f`` (``f = 0, 1, ...``) runs five steps in 64 cycles:
+
+   ==========  ======  ===========================================
+   step        cycles  work
+   ==========  ======  ===========================================
+   MF          16      matched filter of group ``f``
+   GX0         12      ``G x(0)`` of group ``f - D``
+   GX1         12      ``G x(1)`` of group ``f - 2D``
+   GX2         12      ``G x(2)`` of group ``f - 3D``
+   spare       12      estimate load and Gram work of later bundles
+   ==========  ======  ===========================================
+
+   A step whose group does not exist (below 0, or past the last group) does
+   nothing, and its cycles pass idle.
+3. **Flush.** ``sample_last`` marks the last subcarrier of the burst, which
+   ends a symbol. If that subcarrier is in group ``L``, frames ``L + 1`` to
+   ``L + 3D`` run without an MF step, so the last groups finish with no new
+   samples. After frame ``L + 3D`` the node is idle again.
+
+Groups are numbered from 0 at the start of the burst. Group ``g`` holds
+subcarriers ``g * LANES`` to ``g * LANES + LANES - 1`` counted from the start
+of the burst, lane ``l`` taking subcarrier ``g * LANES + l``. A symbol has
+``96 C`` subcarriers, ``96 C / LANES`` groups, and a group lies in bundle
+``((g * LANES) mod 96 C) / 96``.
+
+One estimate set is received for each burst: ``48 C`` beats, bundle by
+bundle. Bundle 0 is loaded in the prologue and bundles 1 to ``C - 1`` in the
+spare steps of the first symbol. Later symbols of the burst reuse the same
+estimates and Gram rows, and no estimate work runs after the last bundle.
+
+Spare work
+~~~~~~~~~~
+
+Spare work is one sequence of cycles, run in the spare step of each frame
+(and in every cycle of the prologue): for each bundle ``b``, first its load,
+then its Gram passes.
+
+* **Load** takes ``12 / LANES`` cycles an antenna, ``L_c = 16 * 12 / LANES``
+  cycles a bundle (96 at two lanes; 64 at three, 192 at one). For antenna
+  ``a`` the three beats of the antenna are written as rows into the
+  matched-filter memory, and user ``v`` is broadcast in lane ``v mod LANES``
+  so that tile ``v`` can write it into its channel column.
+* **Gram** runs ``3 * ceil(4 / LANES)`` passes of 16 cycles,
+  ``G_c`` = 96 cycles at two or three lanes and 192 at one. A pass takes one
+  row word of four users ``4j`` to ``4j + 3`` and gives each lane one of them
+  (``ceil(4/LANES)`` passes cover the word); each cycle is one antenna. At the
+  end of a pass each tile writes the finished entries of its Gram row.
+* When the last pass of bundle ``b`` ends, each tile sends its diagonal
+  partial and the node sends the **diagonal message** of bundle ``b``.
+
+With bundles ``b >= 1`` done in the spare steps, the Gram work of bundle
+``b`` ends in spare cycle ``b * (L_c + G_c)`` of the sequence, which lies in
+frame ``f_b = ceil(b (L_c + G_c) / 12) - 1`` (``16 b - 1`` at two lanes).
+
+Messages
+~~~~~~~~
+
+Every node runs the same schedule on the same subcarriers, so the n-th beat on
+a link belongs to the n-th message of the schedule on every node. The
+messages of a burst, in order, are:
+
+1. the diagonal message of bundle 0;
+2. for each frame ``f``: MF(``f``), GX0(``f - D``), GX1(``f - 2D``),
+   GX2(``f - 3D``), each if its group exists, then the diagonal message of
+   bundle ``b`` if ``f = f_b`` for some ``1 <= b < C``.
+
+A vector message has ``4 LANES`` beats: for each lane in turn, four beats of
+three users (``3j`` to ``3j + 2`` in beat ``j``). A user's value takes 40 bits
+(real part in ``[40i+19:40i]``, imaginary part in ``[40i+39:40i+20]`` for the
+``i``-th user of the beat). A diagonal message has two beats of six 20-bit
+real values (user ``6j + i`` at ``[20i+19:20i]`` of beat ``j``).
+
+The framing bit ``_first`` is set on the first beat of the MF message of the
+first group of each symbol, and on no other beat.
+
+Chain roles
+~~~~~~~~~~~
+
+=======  ====================================================================
+role     behaviour
+=======  ====================================================================
+single   no link is used; each local partial is its own total
+head     sends its partials on ``reduce_out``; totals arrive on ``return_in``
+middle   adds ``reduce_in`` to its partials and sends the sums on
+         ``reduce_out``; forwards ``return_in`` to ``return_out`` and keeps a
+         copy
+tail     adds ``reduce_in`` to its partials; the sum is the total, which it
+         sends on ``return_out`` and keeps
+=======  ====================================================================
+
+Ports that a role does not use are held at zero (outputs) and ignored
+(inputs), and their credits are neither sent nor counted.
+
+Credit links
+~~~~~~~~~~~~
+
+Each link carries 120-bit beats with ``_valid`` and ``_first`` one way and a
+one-cycle ``_credit`` pulse the other way. A receiver has a buffer of 16 beats
+and returns one credit for each beat that leaves it. A sender starts with no
+credit, adds one for each credit pulse and spends one for each beat.
+
+* A receiver sends its 16 initial credits as 16 pulses in the 16 cycles after
+  the first ``start`` that follows a core reset. Every node of a chain must
+  therefore be out of reset before any node is started. Credits are not sent
+  again at later starts; the buffers empty at every burst end.
+* A beat that arrives while the receiver's buffer is full sets the sticky
+  flag ``ERRORS.*_overflow`` and is dropped.
+* The reduce receiver checks ``reduce_in_first`` against the first bit of the
+  local partial that it adds it to; the update checks ``return_in_first``
+  against the message it expects. A mismatch sets ``ERRORS.*_misframe``; the
+  beat is still used.
+* A beat passes through a node in at most 3 cycles, pin to pin, on both links
+  whenever a credit is held and, on the reduce link, the matching local
+  partial is waiting. The chain interface never waits for the global stall.
+
+A core reset of one node breaks the order of the whole chain, so every node
+of a chain must be reset together and then started at a symbol boundary (the
+start of a burst).
+
+Global stall
+~~~~~~~~~~~~
+
+The sequencer owns one stall register. When it is set, every register of the
+frame pipeline (the sequencer's issue stage, the broadcast registers at the
+top and every stalled register in the tiles) holds its value in the next
+cycle. There is no skid buffer. The chain interface and the iterate update
+never stall.
+
+The stall is decided one cycle ahead, at the start of each step, and, during
+estimate load, at the start of each antenna. The step waits while:
+
+* MF: the sample buffer does not hold every beat of the group;
+* GX0, GX1, GX2: ``x(k)`` of the step's group is not yet written;
+* any step that sends a message: the local partial buffer has no room for the
+  whole message (it is reserved at issue);
+* GX2: the symbol buffer has no room for the group (reserved at issue);
+* load: the estimate buffer does not hold the antenna's three beats.
+
+When the cause clears the stall is held for one more cycle, the restart
+cycle, so every stall lasts at least two cycles.
+
+Memories behind the stall
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory read is a pipeline stage of its own. In the first stall cycle the
+memory returns a word that the stalled register after it does not take. So,
+while the stall is set, each tile drives its memory with a held copy of the
+previous command, and the memory re-reads the owed word in the last stall
+cycle. A stalled write repeats the same word to the same address.
+
+The two in-flight memories are shared by the sequencer and the update. Their
+port cycles follow a slot table indexed by the frame cycle, which stops with
+the frame. The sequencer's slots are fixed by the schedule, and the update
+takes every cycle that the sequencer leaves free. While the stall is set the update has every cycle
+but the restart cycle, in which the sequencer re-reads its owed word.
+
+Units
+-----
+
+Sequencer (``aeq_sequencer``)
+    Sample and estimate input buffers, the frame schedule, the broadcast to
+    the tiles, the tile memory commands, the global stall, the port
+    arbitration of the in-flight memories, and the message descriptors for
+    the chain interface and the update.
+
+Tile (``aeq_tile``, twelve)
+    A registered broadcast input, ``LANES`` lanes of complex 16 x 16
+    multiply-accumulate with a data accumulator and a Gram accumulator each,
+    narrowing, a result port that sends one complex value a cycle, and the
+    port of its own memory. The stall enters on one pin and drives the
+    enables of the tile's clock gates.
+
+Chain interface (``aeq_chain``)
+    Four credit ports, the reduce adders, the return pass-through with a
+    copy to the update, and the local partial buffer (16 beats).
+
+Iterate update (``aeq_update``)
+    The reciprocal unit, the iterate arithmetic (three users a cycle), the
+    return buffer of one message, and the symbol buffer of three groups with
+    the symbol output port.
+
+Register file (``aeq_regs``)
+    AXI4-Lite slave on ``axi_clk``; sticky flags and counters kept in the
+    ``clk`` domain.
+
+Memories
+--------
+
+==================  ===========================  =====  ==================================
+instance            macro                        count  contents
+==================  ===========================  =====  ==================================
+tile memory         ``fakeram_256x64``           12     channel column and Gram row of
+                                                        every bundle of the carrier
+matched-filter      ``fakeram_256x128``          1      estimate rows of the bundle being
+memory                                                  loaded, ``x(0)`` of groups in flight
+iterate memory      ``fakeram_256x128``          1      ``x(1)``, ``x(2)`` of groups in
+                                                        flight, reciprocals of every bundle
+==================  ===========================  =====  ==================================
+
+Each macro sits behind its wrapper (``aeq_sram_256x64``, ``aeq_sram_256x128``).
+A read returns its word in the cycle after the address is taken.
+
+Tile memory (64-bit words), bundle ``b``:
+
+===================  ==========================  ====================================
+address              word                        contents
+===================  ==========================  ====================================
+``14 b + w``         channel column, w = 0..7    ``H[2w][u]`` in [31:0], ``H[2w+1][u]``
+                                                 in [63:32]
+``14 b + 8 + w``     Gram row, w = 0..5          ``G_n[u][2w]`` in [31:0],
+                                                 ``G_n[u][2w+1]`` in [63:32]
+===================  ==========================  ====================================
+
+Matched-filter memory (128-bit words):
+
+===========================================  ==========================================
+address                                      contents
+===========================================  ==========================================
+``3a + j`` (0 to 47)                         estimate row: users ``4j..4j+3`` of
+                                             antenna ``a``
+``48 + 3 (LANES (g mod 16) + l) + w``        ``x(0)`` of lane ``l`` of group ``g``,
+                                             users ``4w..4w+3``
+===========================================  ==========================================
+
+Iterate memory (128-bit words):
+
+===========================================  ==========================================
+address                                      contents
+===========================================  ==========================================
+``3 (LANES (g mod 16) + l) + w``             ``x(1)``, then ``x(2)``, of lane ``l`` of
+                                             group ``g``, users ``4w..4w+3``
+``160 + 2b + h``                             reciprocals of users ``6h..6h+5`` of
+                                             bundle ``b``: user ``i`` at
+                                             ``[21i+20:21i]``, exponent in the top 5
+                                             bits
+===========================================  ==========================================
+
+A 128-bit vector word holds four users, user ``i`` at ``[32i+31:32i]``.
+
+At most ``3D + 1`` groups are in flight, so a ring of 16 group slots is never
+overrun; the message order also guarantees that ``x(3)`` of group ``g`` is
+formed before ``x(0)`` of group ``g + 16`` is written.
+
+Port cycles a frame at two lanes:
+
+=================  ===================================  ==============================
+memory             sequencer                            update
+=================  ===================================  ==============================
+tile memory        8 MF reads, 18 GX reads, up to 12    none
+                   spare accesses
+matched-filter     6 ``x(0)`` reads, up to 12 spare     6 ``x(0)`` writes, 18 reads
+                   accesses
+iterate            12 reads                             12 writes, 12 reads,
+                                                        reciprocal reads
+=================  ===================================  ==============================
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock, 678 ps. ``axi_clk`` is ``clk`` divided by two
+outside the block, with rising edges on every other rising edge of ``clk``;
+its pin may lead or lag ``clk`` by up to 50 ps. Every path between the two
+domains is therefore timed, and no synchronizer is needed: the register file
+reads core flags over timed paths, and a command bit from the AXI domain
+reaches the core as a pulse of one core cycle.
+
+In scan shift mode (``shift``) the divider outside is bypassed, both clocks
+are 5 ns clocks on their own pins, ``scan_en`` is held high, and each clock
+domain has chains of its own: two in every tile, five for the top's core
+registers and one for its AXI registers. The clock gates' test enable is
+``scan_en``.
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous at
+the pin. Each passes a two-flop synchronizer in its own domain, whose flops
+are cleared at once by the pin, and then resets registers synchronously.
+
+==============  ===================  ==========================================
+reset           minimum low time     clears
+==============  ===================  ==========================================
+``rst_n``       16 ``clk`` cycles    the core: sequencer, tiles, chain, update,
+                                     core flags and counters, the core copies
+                                     of role, ``D`` and ``C``, credits
+``axi_rst_n``   8 ``axi_clk``        the AXI slave and the software copy of
+                cycles               ``CONFIG``; the core runs on
+==============  ===================  ==========================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``sample_ready``, ``estimate_ready`` and the credit outputs stay low in a core
+reset, and the AXI ready outputs stay low in an AXI reset.
