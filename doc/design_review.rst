@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a case
+that broke the plan as first written, the fix that the plan now carries, and
+the test or run that shows the fix. No requirement was eased. A second round
+(rows R2-1 to R2-3) came later and used the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The stall is set in cycle t. The memory returns the word of address A4
+       in t, the stalled input register keeps A3's word and the held address
+       re-reads A5, so the lanes see A3, A5, A5 and A4 is lost.
+     - A memory read is a pipeline stage. While stalled, the macro is driven
+       from a held copy of the previous command and re-reads the owed word in
+       the last stall cycle.
+     - Bench run ``stalls``: random sample starvation and symbol
+       backpressure at every frame phase, every output checked bit for bit.
+   * - DR-2
+     - high
+     - The totals of one message arrive as ``4 LANES`` beats back to back.
+       The update needs ``x(0)`` and ``x(k)`` reads and whole-word writes (no
+       write mask; three-user beats against four-user words), 12 accesses in
+       8 cycles on one single-port macro.
+     - The update holds a return buffer of one message, reads the operands of
+       the next expected message ahead (the order is fixed) and writes whole
+       words once assembled.
+     - Bench run ``return_burst``: zero-gap return beats at one a cycle;
+       assertion that the return buffer never overflows.
+   * - DR-3
+     - high
+     - With the update given priority on the in-flight memories, its bursts
+       land on the broadcast's reads for some round trips: 3 to 7 stall
+       cycles a frame, about 34 cycles a subcarrier against 32.
+     - A fixed slot table on each in-flight memory; a busy port is never a
+       stall cause.
+     - Workload run (middle node of eight) and the head and tail runs, each
+       printing ``subcarrier_cycles``, goal at most 32.
+   * - DR-4
+     - high
+     - Reserving symbol-buffer room when a group is issued keeps about
+       ``4D + 1`` groups outstanding: 6.9 kbit at D = 2 and two lanes.
+     - Room is reserved when the group's GX2 step is issued: ``D + 1``
+       groups, three groups of storage (2.3 kbit).
+     - Bench run with symbol backpressure; assertion in the update that the
+       symbol buffer never overflows.
+   * - DR-5
+     - high
+     - After the last group of a burst the MF step has no samples, the
+       global stall freezes the frame, and the last ``3D`` groups never
+       finish. A local empty step would break the beat order between nodes.
+     - ``sample_last`` on the same subcarrier in every node; after it every
+       node runs ``3D`` flush frames in the same way.
+     - Every bench run ends a burst with no further input and checks that
+       every symbol leaves.
+   * - DR-6
+     - high
+     - An AXI reset alone, or a write of D or the role while running,
+       changes D at one node of eight: from then the n-th beat means another
+       message there and every total is wrong.
+     - Role, D and C live in core registers reset only by ``rst_n``, loaded
+       by a start while idle; writes while running get SLVERR; an AXI reset
+       clears only AXI-side state.
+     - Bench run ``axi``: AXI reset in mid-traffic with exact results, and a
+       ``CONFIG`` write while running answered SLVERR and ignored.
+   * - DR-7
+     - high
+     - A core reset of one node with beats in flight leaves its neighbour
+       short of credits for good and restarts it at message 0 while the
+       others are at message N, and nothing is flagged.
+     - Framing bit ``_first`` checked against the schedule, a flag for a beat
+       without credit, credits re-initialised after reset (a sender starts at
+       zero, a receiver returns its depth), and a core reset is a chain-wide
+       event.
+     - Bench run ``link_errors``: a misframed beat and a beat without credit
+       each set their flag; a core reset in mid-traffic followed by a clean
+       restart with full credits.
+   * - DR-8
+     - medium
+     - A core event of one cycle between two ``axi_clk`` edges is never seen
+       by the register file, and an AXI command bit lasting two core cycles
+       acts twice.
+     - Sticky flags and counters in the ``clk`` domain read over the timed
+       path; AXI commands reach the core as one-cycle pulses; the phase
+       offset of ``axi_clk`` is stated and set as source latency.
+     - Bench run ``axi``: error events on both phases of ``axi_clk``, and a
+       start that must act once.
+   * - DR-9
+     - high
+     - The stall ends at a clock-gate enable: 678 - 20 - 65 (enable setup) -
+       75 (gate clock ahead of its flops) - 25 (derate) leaves about 490 ps,
+       against a first split of 300 + 230 ps.
+     - Stall register at the centre of the tile array; rows split 250 ps at
+       the top and 100 ps in the tile; gates beside the stall pin with at
+       most one buffer level below each.
+     - Flat timing of the stall path at placement and after routing, against
+       its row.
+   * - DR-10
+     - high
+     - Broadcast and result rows of 530 ps left about 40 ps for skew against
+       the 120 ps bound, and they run in opposite directions, so moving the
+       tile clocks cannot help both.
+     - Rows cut to 330 + 120 ps (broadcast) and 120 + 330 ps (result),
+       leaving about 120 ps for skew.
+     - Flat timing of the broadcast, result and memory paths, and the skew
+       across the hierarchy.
+   * - DR-11
+     - medium
+     - A 42 um memory beside a 67 um tile leaves 25 um of the tile's side
+       facing a block about 30 um away; the spine stack is shorter than the
+       tile rows. Both are channels wider than 12 um.
+     - Rows ordered memory, tile, tile, memory, spine, memory, tile, tile,
+       memory; the space left beside the spine is fenced top logic.
+     - The floorplan check in CI (channel widths, pin sides, macro
+       orientation).
+   * - DR-12
+     - medium
+     - ``axi_clk`` as ``clk`` divided by two makes it 10 ns in shift mode,
+       not the required 5 ns.
+     - In shift mode the divider outside is bypassed and both clocks are
+       5 ns clocks on their own pins, with chains per domain.
+     - The shift-mode constraints read by ``signoff run --early``, and the
+       scan shift simulation through every chain.
+   * - R2-1
+     - high
+     - Two lanes, D = 2: the sample buffer runs empty for 37 cycles while
+       totals keep returning. A slot table that stops with the frame starves
+       the update; one that runs on puts the broadcast out of phase; and the
+       broadcast word read just before the stall is owed again after the
+       update has used the port.
+     - The table stops with the frame. While the stall is set the update
+       takes every port cycle but the last, the restart cycle, in which the
+       sequencer re-reads its owed word; every stall lasts at least two
+       cycles.
+     - Bench run ``long_stall`` (37-cycle starvation with totals returning),
+       exact results and no hang.
+   * - R2-2
+     - high
+     - Node 3 leaves reset 20 cycles before node 2 and sends its initial
+       credits at once; they reach node 2 while it is still in reset and are
+       lost, so the chain hangs.
+     - A receiver sends its initial credits at the first start after a core
+       reset; every node must be out of reset before any is started.
+     - Bench run ``late_neighbour``; the message-level Murphi model, whose
+       variant with credits sent at reset end fails.
+   * - R2-3
+     - high
+     - The spare steps of a burst's last bundle need estimates of a later
+       bundle that only come with the next burst, so the node stalls before
+       ``sample_last``; and the first bundle has no earlier frames in which to
+       be loaded.
+     - One estimate set a burst, sized by ``C``: bundle 0 is loaded in a
+       prologue before the first frame, bundles 1 to ``C - 1`` in the spare
+       steps of the first symbol; later symbols reuse it and no estimate work
+       runs beyond it.
+     - Every bench run: bursts of two or three symbols with one estimate
+       set, ending with no further estimates.
