@@ -114,7 +114,7 @@ into a mantissa and exponent:
 
 * ``T' = T`` if ``T >= 1``, else ``T' = 1`` (a user with no energy);
 * ``e = floor(log2(T'))``, 0 to 18;
-* ``m = floor(2^(e + 15) / T')``, from 2^14 + 1 to 2^15.
+* ``m = floor(2^(e + 15) / T')``, from 2^14 to 2^15.
 
 The unit computes ``m`` by restoring division, one quotient bit a cycle.
 
