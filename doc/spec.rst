@@ -277,7 +277,10 @@ estimate load, at the start of each antenna. The step waits while:
 * MF: the sample buffer does not hold every beat of the group;
 * GX0, GX1, GX2: ``x(k)`` of the step's group is not yet written;
 * any step that sends a message: the local partial buffer has no room for the
-  whole message (it is reserved at issue);
+  whole message. Room is reserved at the word of the message's last op, not at
+  the start of the step: reserved at the step start, the room of two messages
+  still inside the stalled tile pipelines could never be freed, and the node
+  would hang;
 * GX2: the symbol buffer has no room for the group (reserved at issue);
 * load: the estimate buffer does not hold the antenna's three beats.
 
@@ -317,7 +320,7 @@ Tile (``aeq_tile``, twelve)
 
 Chain interface (``aeq_chain``)
     Four credit ports, the reduce adders, the return pass-through with a
-    copy to the update, and the local partial buffer (16 beats).
+    copy to the update, and the local partial buffer (32 beats).
 
 Iterate update (``aeq_update``)
     The reciprocal unit, the iterate arithmetic (three users a cycle), the

@@ -84,14 +84,17 @@ signal                    dir  meaning
 ``local_freed``           in   pulse: one beat left the local partial buffer
 ========================  ===  ===========================================================
 
-The sequencer reserves room for a whole message at issue, so the chain's
-local partial buffer (``LOCAL_DEPTH`` beats) never overflows.
+The sequencer pushes a message's descriptors, and reserves room for the whole
+message in the chain's local partial buffer (``LOCAL_DEPTH`` beats), at the
+word of the message's last op (``op_last``, or ``diag_emit`` for a diagonal
+message), so the buffer never overflows. The tile's diagonal register is valid
+``TILE_STAGE_LATENCY`` words after the last op of the bundle's last Gram pass.
 
 Sequencer to update
 -------------------
 
-The sequencer pushes a ``descriptor_t`` for every message at issue
-(``desc_push``), in issue order; the update pops one for every message that
+The sequencer pushes a ``descriptor_t`` for every message at the word of its
+last op (``desc_push``), in message order; the update pops one for every message that
 returns. ``kind`` is a ``message_kind_t``, ``slot`` is the group number mod 16,
 ``bundle`` the group's bundle (for a diagonal message, its bundle),
 ``first`` is set for the MF message of a symbol's first group, and ``last``

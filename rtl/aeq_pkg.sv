@@ -1,3 +1,4 @@
+/* verilator lint_off UNUSEDPARAM */
 package aeq_pkg;
 
   // sizing
@@ -33,7 +34,7 @@ package aeq_pkg;
 
   // chain
   localparam int LINK_DEPTH = 16;
-  localparam int LOCAL_DEPTH = 16;
+  localparam int LOCAL_DEPTH = 32;
   localparam int MESSAGE_BEATS = 4 * LANES;
   localparam int DIAG_BEATS = 2;
 
@@ -99,7 +100,7 @@ package aeq_pkg;
   localparam logic [1:0] KIND_GRAM = 2'd2;
 
   // broadcast words from an op_last word to its first result on the result port
-  localparam int TILE_RESULT_LATENCY = 8;
+  localparam int TILE_RESULT_LATENCY = 9;
   // broadcast words from a GRAM op_last word until a memory write may take the staged entry
   localparam int TILE_STAGE_LATENCY = 8;
 
@@ -114,3 +115,4 @@ package aeq_pkg;
   localparam int DESCRIPTOR_W = $bits(descriptor_t);
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
