@@ -1,0 +1,183 @@
+# Aletheia-EQ implementation flow
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := tile-place
+
+THREADS ?= 4
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# cell libraries
+# The first threshold gives the flip-flops and, later, the clock buffers.
+VTS := LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+SRAM_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef
+
+# Barred: cells the platform keeps off for routing, flip-flops without a scan
+# twin (DFFHQx4, falling edge), latches, scan flip-flops and clock gates, which
+# come in only by the scan swap and the RTL, and flip-flops of the other
+# thresholds.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* \
+  $(foreach vt,$(wordlist 2,9,$(VTS)),DFFHQN*_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# levels
+aeq_tile_TOP := aeq_tile
+aeq_tile_RTL := rtl/aeq_pkg.sv rtl/aeq_clock_gate.sv rtl/aeq_lane.sv rtl/aeq_tile.sv
+aeq_tile_LIBS := $(call corner_libs,SS)
+aeq_tile_LEFS := $(TECH_LEF) $(CELL_LEFS)
+aeq_tile_BLACKBOXES :=
+aeq_tile_INPUTS :=
+aeq_tile_SCRIPTS :=
+
+TILE_VIEWS := $(BUILD)/aeq_tile/abstract
+aeq_top_TOP := aeq_top
+aeq_top_RTL := rtl/aeq_pkg.sv $(filter-out rtl/aeq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+aeq_top_LIBS := $(call corner_libs,SS) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_SS.lib
+aeq_top_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/aeq_tile.lef
+aeq_top_BLACKBOXES := aeq_tile
+aeq_top_INPUTS := $(TILE_VIEWS)/aeq_tile_SS.lib $(TILE_VIEWS)/aeq_tile.lef
+aeq_top_SCRIPTS := $(wildcard flow/top_*.tcl)
+aeq_top_FLOORPLAN := flow/top_floorplan.tcl
+
+LEVELS := aeq_tile aeq_top
+
+# stage keys
+# A key holds a hash of a stage's input files and settings. It is written
+# again only when that hash changes, so a stage reruns on new content, not on
+# the new dates of a fresh checkout.
+define update_key
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+LAYOUT_SCRIPTS := flow/load.tcl $(LAYOUT_HOOKS)
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SETTINGS := $(TOOL_VERSIONS) $(PLATFORM_DIR) $$($(1)_LIBS) $$($(1)_LEFS) $(DONT_USE_CELLS) $$($(1)_BLACKBOXES)
+
+$$($(1)_DIR)/%: export LEVEL := $(1)
+$$($(1)_DIR)/%: export DESIGN := $$($(1)_TOP)
+$$($(1)_DIR)/%: export BUILD_DIR := $$($(1)_DIR)
+$$($(1)_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+$$($(1)_DIR)/%: export LIBS := $$($(1)_LIBS)
+$$($(1)_DIR)/%: export LEFS := $$($(1)_LEFS)
+$$($(1)_DIR)/%: export SDC := constraints/$(1).sdc
+$$($(1)_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
+$$($(1)_DIR)/%: export THREADS := $(THREADS)
+
+$$($(1)_DIR)/synth.key: $$($(1)_INPUTS) FORCE
+	$$(call update_key,$$($(1)_RTL) $$($(1)_INPUTS) constraints/$(1).sdc tools/synth.tcl,$$($(1)_SETTINGS))
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.key
+	$$(call synthesize,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOXES),,constraints/$(1).sdc,$$(@D))
+
+$$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/1_synth.v FORCE
+	$$(call update_key,$$< flow/floorplan.tcl flow/scan_swap.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/floorplan.key
+	$$(call run_layout,$$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl),$$(@D)/2_floorplan.log)
+
+$$($(1)_DIR)/pdn.key: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/2_floorplan.def flow/pdn.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/pdn.key
+	$$(call run_layout,flow/pdn.tcl,$$(@D)/3_pdn.log)
+
+$$($(1)_DIR)/place.key: $$($(1)_DIR)/3_pdn.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/3_pdn.def flow/place.tcl flow/scan_stitch.tcl flow/threshold.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/place.key
+	$$(call run_layout,flow/place.tcl,$$(@D)/4_place.log)
+
+$$($(1)_DIR)/report.key: $$($(1)_DIR)/4_place.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/4_place.def flow/report.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+
+$$($(1)_DIR)/reports/summary.txt: $$($(1)_DIR)/report.key
+	$$(call run_layout,flow/report.tcl,$$($(1)_DIR)/5_report.log)
+
+check-floorplan-$(1): export CHECK_INPUT := $$(or $$(CHECK_INPUT),$$($(1)_DIR)/4_place.odb)
+check-floorplan-$(1): export LEVEL := $(1)
+check-floorplan-$(1): export BUILD_DIR := $$($(1)_DIR)
+check-floorplan-$(1): export PLATFORM_DIR := $(PLATFORM_DIR)
+check-floorplan-$(1): export LEFS := $$($(1)_LEFS)
+check-floorplan-$(1): $$(or $$(CHECK_INPUT),$$($(1)_DIR)/4_place.odb)
+	$$(call run_check,flow/check_floorplan.tcl)
+
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# tile views for the top
+# Each corner is written in a session of its own, and from constraints
+# without drivers.
+ABSTRACT_STAGE ?= 4_place
+CORNERS := SS TT FF
+
+define tile_view
+$(TILE_VIEWS)/$(1).key: $(aeq_tile_DIR)/$(ABSTRACT_STAGE).odb FORCE
+	$$(call update_key,$(aeq_tile_DIR)/$(ABSTRACT_STAGE).def flow/abstract.tcl $(LAYOUT_SCRIPTS) constraints/aeq_tile.sdc,$(aeq_tile_SETTINGS) $(2))
+
+$(TILE_VIEWS)/aeq_tile$(3): export LIBS := $(2)
+$(TILE_VIEWS)/aeq_tile$(3): export ABSTRACT_VIEW := $(1)
+$(TILE_VIEWS)/aeq_tile$(3): export ABSTRACT_STAGE := $(ABSTRACT_STAGE)
+$(TILE_VIEWS)/aeq_tile$(3): export SDC_NO_DRIVERS := 1
+$(TILE_VIEWS)/aeq_tile$(3): $(TILE_VIEWS)/$(1).key
+	$$(call run_layout,flow/abstract.tcl,$(TILE_VIEWS)/$(1).log)
+endef
+
+$(eval $(call tile_view,lef,,.lef))
+$(foreach corner,$(CORNERS),$(eval $(call tile_view,$(corner),$(call corner_libs,$(corner)),_$(corner).lib)))
+
+tile-abstract: $(TILE_VIEWS)/aeq_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/aeq_tile_$(corner).lib)
+
+# tile cell count at other lane counts
+# The parameter is given to synthesis alone, so no committed file changes.
+$(aeq_tile_DIR)/lanes%/synth.key: FORCE
+	$(call update_key,$(aeq_tile_RTL) constraints/aeq_tile.sdc tools/synth.tcl,$(aeq_tile_SETTINGS) LANES=$*)
+
+$(aeq_tile_DIR)/lanes%/1_synth.v: $(aeq_tile_DIR)/lanes%/synth.key
+	$(call synthesize,aeq_tile,$(aeq_tile_RTL),$(aeq_tile_LIBS),$(aeq_tile_LEFS),,LANES=$*,constraints/aeq_tile.sdc,$(@D))
+
+synth-count:
+	@test -n "$(LANES)" || { echo "synth-count needs LANES=n"; false; }
+	@$(MAKE) --no-print-directory $(aeq_tile_DIR)/lanes$(LANES)/1_synth.v
+	@echo "aeq_tile at LANES=$(LANES):" $$(grep -E '^(cells|registers|area) ' $(aeq_tile_DIR)/lanes$(LANES)/synth_results.txt)
+
+# targets
+tile-synth: $(aeq_tile_DIR)/1_synth.v
+tile-floorplan: $(aeq_tile_DIR)/2_floorplan.odb
+tile-pdn: $(aeq_tile_DIR)/3_pdn.odb
+tile-place: $(aeq_tile_DIR)/reports/summary.txt
+	@cat $<
+top-synth: $(aeq_top_DIR)/1_synth.v
+top-floorplan: $(aeq_top_DIR)/2_floorplan.odb
+top-pdn: $(aeq_top_DIR)/3_pdn.odb
+top-place: $(aeq_top_DIR)/reports/summary.txt
+	@cat $<
+check-floorplan-tile: check-floorplan-aeq_tile
+check-floorplan-top: check-floorplan-aeq_top
+clean-tile: clean-aeq_tile
+clean-top: clean-aeq_top
+
+.PHONY: FORCE synth-count tile-abstract tile-synth tile-floorplan tile-pdn tile-place top-synth top-floorplan top-pdn top-place \
+  check-floorplan-tile check-floorplan-top clean-tile clean-top \
+  $(addprefix clean-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+FORCE:

@@ -1,0 +1,82 @@
+# Aletheia-EQ tile, in ps and fF
+
+# mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# clk
+if {$mode eq "shift"} {
+  set period 5000
+} else {
+  set period 678
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan enable
+# Scan enable is held low in functional mode and high in shift mode, so each mode times only the paths it uses.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+# The views for the top are written without drivers, because the timing model
+# would otherwise count the clock driver into every arc.
+set_load 10 [all_outputs]
+if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# port budgets
+# Each budget is the tile's share of the cycle, counted from the mean clock
+# arrival at the tile's registers; the top owns the rest.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# stall
+set_input_delay {*}$outside -max [expr {$period - 100}] [get_ports stall]
+set_input_delay {*}$outside -min 0 [get_ports stall]
+
+# broadcast and reset
+set broadcast [get_ports {bcast_data* bcast_ctrl* rst_n}]
+set_input_delay {*}$outside -max [expr {$period - 120}] $broadcast
+set_input_delay {*}$outside -min 0 $broadcast
+
+# user index
+# bcast_user is tied to the tile's own user index at the top and never
+# changes, so it gets a bound of one cycle from the pin and no hold check.
+set_max_delay $period -ignore_clock_latency -from [get_ports bcast_user*]
+set_false_path -hold -from [get_ports bcast_user*]
+
+# memory
+set read_data [get_ports mem_rdata*]
+set_input_delay {*}$outside -max [expr {$period - 120}] $read_data
+set_input_delay {*}$outside -min 0 $read_data
+set command [get_ports {mem_en mem_we mem_addr* mem_wdata*}]
+set_output_delay {*}$outside -max [expr {$period - 120}] $command
+set_output_delay {*}$outside -min 0 $command
+
+# results
+set results [get_ports result_*]
+set_output_delay {*}$outside -max [expr {$period - 120}] $results
+set_output_delay {*}$outside -min 0 $results
+
+# scan chains
+set_input_delay {*}$outside -max [expr {$period - 120}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {$period - 120}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

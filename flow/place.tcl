@@ -1,0 +1,29 @@
+# Placement: global placement, scan stitch, repair and legal placement
+
+source flow/load.tcl
+open_stage 3_pdn
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+global_placement -density $PLACE_DENSITY -timing_driven -routability_driven
+
+source flow/scan_stitch.tcl
+
+# repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+hook before_repair
+repair_timing -setup
+source flow/threshold.tcl
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+save_stage 4_place
+write_verilog $build/4_place.v
