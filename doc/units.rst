@@ -39,7 +39,9 @@ field            meaning in the tile
 ``diag_emit``    send the diagonal register on the result port (real part, imaginary 0)
 ===============  ==========================================================================
 
-Timing rules, counted in broadcast words:
+Timing rules, counted in broadcast words. Word ``c`` is the cycle in which
+word ``c`` stands on the tile's broadcast pins, that is, in the top's
+broadcast register.
 
 * A read in word ``c`` loads the tile's A word register in time for the op of
   word ``c``; later ops use the most recent A word.
@@ -51,6 +53,11 @@ Timing rules, counted in broadcast words:
   ``diag_emit`` in word ``c`` puts the diagonal on the port in word
   ``c + TILE_RESULT_LATENCY``. Two results never meet on the port because the
   sequencer spaces them.
+* A ``diag_emit`` in word ``c`` sends the diagonal as the GRAM ``op_last``
+  words up to ``c - 1`` left it.
+* An ``op_last`` narrows the accumulator that its kind names (MF and GX the
+  data accumulator, GRAM the Gram accumulator), so ``op_gram`` agrees with
+  ``op_kind`` in that word.
 * Words pass only while ``stall`` is low; a stalled word is not counted.
 
 ``bcast_user`` (4 bits) is tied at the top to the tile's user index.
