@@ -1,6 +1,7 @@
 # Aletheia-EQ implementation flow
 
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -38,6 +39,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* \
 aeq_tile_TOP := aeq_tile
 aeq_tile_RTL := rtl/aeq_pkg.sv rtl/aeq_clock_gate.sv rtl/aeq_lane.sv rtl/aeq_tile.sv
 aeq_tile_LIBS := $(call corner_libs,SS)
+aeq_tile_FAST_LIBS := $(call corner_libs,FF)
 aeq_tile_LEFS := $(TECH_LEF) $(CELL_LEFS)
 aeq_tile_BLACKBOXES :=
 aeq_tile_INPUTS :=
@@ -52,6 +54,7 @@ aeq_top_BLACKBOXES := aeq_tile
 aeq_top_INPUTS := $(TILE_VIEWS)/aeq_tile_SS.lib $(TILE_VIEWS)/aeq_tile.lef
 aeq_top_SCRIPTS := $(wildcard flow/top_*.tcl)
 aeq_top_FLOORPLAN := flow/top_floorplan.tcl
+aeq_top_REPORTS := flow/top_paths.tcl
 
 LEVELS := aeq_tile aeq_top
 
@@ -76,6 +79,7 @@ $$($(1)_DIR)/%: export DESIGN := $$($(1)_TOP)
 $$($(1)_DIR)/%: export BUILD_DIR := $$($(1)_DIR)
 $$($(1)_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
 $$($(1)_DIR)/%: export LIBS := $$($(1)_LIBS)
+$$($(1)_DIR)/%: export FAST_LIBS := $$($(1)_FAST_LIBS)
 $$($(1)_DIR)/%: export LEFS := $$($(1)_LEFS)
 $$($(1)_DIR)/%: export SDC := constraints/$(1).sdc
 $$($(1)_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
@@ -88,28 +92,53 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.key
 	$$(call synthesize,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOXES),,constraints/$(1).sdc,$$(@D))
 
 $$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/1_synth.v FORCE
-	$$(call update_key,$$< flow/floorplan.tcl flow/scan_swap.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+	$$(call update_key,$$< $$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl) flow/scan_swap.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/floorplan.key
 	$$(call run_layout,$$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl),$$(@D)/2_floorplan.log)
 
 $$($(1)_DIR)/pdn.key: $$($(1)_DIR)/2_floorplan.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/2_floorplan.def flow/pdn.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+	$$(call update_key,$$($(1)_DIR)/2_floorplan.def flow/pdn.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/pdn.key
 	$$(call run_layout,flow/pdn.tcl,$$(@D)/3_pdn.log)
 
 $$($(1)_DIR)/place.key: $$($(1)_DIR)/3_pdn.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/3_pdn.def flow/place.tcl flow/scan_stitch.tcl flow/threshold.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+	$$(call update_key,$$($(1)_DIR)/3_pdn.def flow/place.tcl flow/scan_stitch.tcl flow/threshold.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/place.key
 	$$(call run_layout,flow/place.tcl,$$(@D)/4_place.log)
 
 $$($(1)_DIR)/report.key: $$($(1)_DIR)/4_place.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/4_place.def flow/report.tcl flow/$(1).tcl $$($(1)_SCRIPTS) $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+	$$(call update_key,$$($(1)_DIR)/4_place.def flow/report.tcl $$($(1)_REPORTS) flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/reports/summary.txt: $$($(1)_DIR)/report.key
 	$$(call run_layout,flow/report.tcl,$$($(1)_DIR)/5_report.log)
+
+# From the clock tree on, the keys also hold the fast corner's libraries.
+$$($(1)_DIR)/cts.key: $$($(1)_DIR)/4_place.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/4_place.def flow/cts.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/cts.key
+	$$(call run_layout,flow/cts.tcl,$$(@D)/5_cts.log)
+
+$$($(1)_DIR)/route.key: $$($(1)_DIR)/5_cts.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/5_cts.def flow/route.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/route.key
+	$$(call run_layout,flow/route.tcl,$$(@D)/6_route.log)
+
+$$($(1)_DIR)/eco.key: $$($(1)_DIR)/6_route.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/6_route.def flow/eco.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.key
+	$$(call run_layout,flow/eco.tcl,$$(@D)/7_eco.log)
+
+$$($(1)_DIR)/finish.key: $$($(1)_DIR)/7_eco.odb FORCE
+	$$(call update_key,$$($(1)_DIR)/7_eco.def flow/finish.tcl flow/merge_gds.py flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+
+$$($(1)_DIR)/8_finish.odb: $$($(1)_DIR)/finish.key
+	$$(call run_layout,flow/finish.tcl,$$(@D)/8_finish.log)
 
 check-floorplan-$(1): export CHECK_INPUT := $$(or $$(CHECK_INPUT),$$($(1)_DIR)/4_place.odb)
 check-floorplan-$(1): export LEVEL := $(1)
@@ -128,7 +157,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # tile views for the top
 # Each corner is written in a session of its own, and from constraints
 # without drivers.
-ABSTRACT_STAGE ?= 4_place
+ABSTRACT_STAGE ?= 8_finish
 CORNERS := SS TT FF
 
 define tile_view
@@ -167,6 +196,14 @@ tile-floorplan: $(aeq_tile_DIR)/2_floorplan.odb
 tile-pdn: $(aeq_tile_DIR)/3_pdn.odb
 tile-place: $(aeq_tile_DIR)/reports/summary.txt
 	@cat $<
+tile-cts: $(aeq_tile_DIR)/5_cts.odb
+	@cat $(aeq_tile_DIR)/reports/5_cts.txt
+tile-route: $(aeq_tile_DIR)/6_route.odb
+	@cat $(aeq_tile_DIR)/reports/6_route.txt
+tile-eco: $(aeq_tile_DIR)/7_eco.odb
+	@cat $(aeq_tile_DIR)/reports/7_eco.txt
+tile-finish: $(aeq_tile_DIR)/8_finish.odb
+	@cat $(aeq_tile_DIR)/reports/8_finish.txt
 top-synth: $(aeq_top_DIR)/1_synth.v
 top-floorplan: $(aeq_top_DIR)/2_floorplan.odb
 top-pdn: $(aeq_top_DIR)/3_pdn.odb
@@ -177,7 +214,77 @@ check-floorplan-top: check-floorplan-aeq_top
 clean-tile: clean-aeq_tile
 clean-top: clean-aeq_top
 
-.PHONY: FORCE synth-count tile-abstract tile-synth tile-floorplan tile-pdn tile-place top-synth top-floorplan top-pdn top-place \
+.PHONY: FORCE synth-count tile-abstract tile-synth tile-floorplan tile-pdn tile-place \
+  tile-cts tile-route tile-eco tile-finish top-synth top-floorplan top-pdn top-place \
   check-floorplan-tile check-floorplan-top clean-tile clean-top \
   $(addprefix clean-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 FORCE:
+
+# checks
+# Each check reads the netlist of the level's furthest stage as it stands, or
+# NETLIST where given, and fails where that netlist is missing.
+CHECKS_DIR ?= $(BUILD)/checks
+aeq_tile_CLOCKS := clk
+aeq_top_CLOCKS := clk axi_clk
+aeq_top_RESET := rst_n=0 axi_rst_n=0
+aeq_top_RESET_CYCLES := 16
+aeq_top_SCAN_BLOCKS = $(call stitched_netlist,aeq_tile)
+aeq_top_SCAN_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
+XCHECK_RTL ?= $(aeq_top_RTL)
+XCHECK_MODELS := sim/asap7_cells.sv sim/fakeram_256x64.sv sim/fakeram_256x128.sv
+
+last_netlist = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,8_finish.v 4_place.v 1_synth.v)))
+stitched_netlist = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,8_finish.v 4_place.v)))
+
+# cell models
+# The platform models the RVT cells alone, so each threshold gets a copy
+# under its own suffix, and the primitives that every file repeats are kept
+# once.
+CELL_SOURCES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+CELL_MODELS := $(CHECKS_DIR)/cells/primitives.v \
+  $(foreach vt,$(VTS),$(CHECKS_DIR)/cells/cells_$(call vt_tag,$(vt)).v)
+
+$(CHECKS_DIR)/cells/primitives.v: $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	@awk '/^primitive/ { skip = ($$2 in seen); seen[$$2] = 1; inside = 1 } \
+	  inside && !skip { print } /^endprimitive/ { inside = 0 }' $^ > $@
+
+$(CHECKS_DIR)/cells/cells_%.v: $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+define check_rules
+$(1)_SCAN_NETLIST = $$(or $$(NETLIST),$$(call stitched_netlist,$(1)))
+
+equiv-$(1):
+	$$(call prove_equivalence,$$($(1)_TOP),$$(or $$(NETLIST),$$(call last_netlist,$(1))),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/synth_stages,$(CHECKS_DIR)/equiv-$(1),$$($(1)_RESET),$$($(1)_RESET_CYCLES))
+
+# The chains are traced from the netlist, scan input to scan output, and the
+# bench shifts a pattern through each at 5 ns with scan_en high.
+scan-sim-$(1): $(CELL_MODELS)
+	@rm -rf $(CHECKS_DIR)/scan-$(1) && mkdir -p $(CHECKS_DIR)/scan-$(1)
+	@for netlist in '$$($(1)_SCAN_NETLIST)' $$($(1)_SCAN_BLOCKS); do test -f "$$$$netlist" \
+	  || { echo "scan shift of $(1): FAIL, no stitched netlist '$$$$netlist'"; false; }; done
+	@echo "scan shift of $(1): $$($(1)_SCAN_NETLIST) $$($(1)_SCAN_BLOCKS)"
+	@python3 tests/scan/scan_chains.py $$($(1)_SCAN_NETLIST) $$($(1)_SCAN_BLOCKS) --top $$($(1)_TOP) \
+	  $$(addprefix --clock ,$$($(1)_CLOCKS)) --bench $(CHECKS_DIR)/scan-$(1)/scan_dut.svh \
+	  --order $(CHECKS_DIR)/scan-$(1)/chains.txt || { echo "scan shift of $(1): FAIL, chains not traced"; false; }
+	$$(call run_bench,scan shift of $(1),scan_shift_tb,-nospecify -I $(CHECKS_DIR)/scan-$(1) $(CELL_MODELS) \
+	  $$($(1)_SCAN_MODELS) $$($(1)_SCAN_NETLIST) $$($(1)_SCAN_BLOCKS) tests/scan/scan_shift_tb.sv,$(CHECKS_DIR)/scan-$(1)/simulation.log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# Both resets are held for their minimum and the control outputs of the top
+# RTL must then be known in every cycle, idle and across one register read.
+xcheck:
+	$(call run_bench,reset check of aeq_top,aeq_xcheck_tb,$(XCHECK_RTL) $(XCHECK_MODELS) tests/xcheck/aeq_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/simulation.log)
+
+equiv-tile: equiv-aeq_tile
+equiv-top: equiv-aeq_top
+scan-sim-tile: scan-sim-aeq_tile
+scan-sim-top: scan-sim-aeq_top
+
+.PHONY: equiv-tile equiv-top scan-sim-tile scan-sim-top xcheck \
+  $(addprefix equiv-,$(LEVELS)) $(addprefix scan-sim-,$(LEVELS))

@@ -42,18 +42,21 @@ if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
 }
 
 # port budgets
-# Each budget is the tile's share of the cycle, counted from the mean clock
-# arrival at the tile's registers; the top owns the rest.
+# Each delay is the top's share of the cycle, counted from the mean clock
+# arrival at the tile's registers, and the tile keeps the rest. The shares
+# are fixed times, so the shift mode sees the same ones in its longer cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # stall
-set_input_delay {*}$outside -max [expr {$period - 100}] [get_ports stall]
+# The top's share runs from its stall register to this pin.
+set_input_delay {*}$outside -max 250 [get_ports stall]
 set_input_delay {*}$outside -min 0 [get_ports stall]
 
 # broadcast and reset
+# The top's share runs from its broadcast register to these pins.
 set broadcast [get_ports {bcast_data* bcast_ctrl* rst_n}]
-set_input_delay {*}$outside -max [expr {$period - 120}] $broadcast
+set_input_delay {*}$outside -max 330 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
 # user index
@@ -62,21 +65,32 @@ set_input_delay {*}$outside -min 0 $broadcast
 set_max_delay $period -ignore_clock_latency -from [get_ports bcast_user*]
 set_false_path -hold -from [get_ports bcast_user*]
 
-# memory
+# memory read data
+# The macro's clock-to-output of 240 ps and a short wire.
 set read_data [get_ports mem_rdata*]
-set_input_delay {*}$outside -max [expr {$period - 120}] $read_data
+set_input_delay {*}$outside -max 320 $read_data
 set_input_delay {*}$outside -min 0 $read_data
+
+# memory command
+# The memory stands beside its tile, so the top needs only a wire of a few
+# um and the macro's 50 ps setup after these pins, well under the 300 ps
+# that the plan allowed. We give it 200 ps, because the stall also reaches
+# these pins through the tile's multiplexer, and 678 ps less 20 of
+# uncertainty, 250 for the stall and 200 here leaves about 200 ps for the
+# way through the tile.
 set command [get_ports {mem_en mem_we mem_addr* mem_wdata*}]
-set_output_delay {*}$outside -max [expr {$period - 120}] $command
+set_output_delay {*}$outside -max 200 $command
 set_output_delay {*}$outside -min 0 $command
 
 # results
 set results [get_ports result_*]
-set_output_delay {*}$outside -max [expr {$period - 120}] $results
+set_output_delay {*}$outside -max 330 $results
 set_output_delay {*}$outside -min 0 $results
 
 # scan chains
-set_input_delay {*}$outside -max [expr {$period - 120}] [get_ports scan_in*]
+# The chains carry data only in the shift mode, whose 5 ns cycle leaves
+# these shares far from binding.
+set_input_delay {*}$outside -max 330 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {$period - 120}] [get_ports scan_out*]
+set_output_delay {*}$outside -max 330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -30,6 +30,10 @@ set PINS(east) {result_valid result_data*}
 # Width and height of the region over the stall pin that holds them.
 set CLOCK_GATE_PIN stall
 set CLOCK_GATE_REGION {8.64 4.32}
+# The enables get a driver of their own at the pin, and the pin's other
+# loads, the 74 selects of the memory command multiplexer, one buffer.
+set CLOCK_GATE_BUFFER BUFx4f_ASAP7_75t_SL
+set CLOCK_GATE_INVERTER INVx3_ASAP7_75t_SL
 
 # floorplan targets after placement
 set CHECK_UTILIZATION {66 75}
@@ -48,6 +52,9 @@ set PDN_CONNECTS {{M1 M2} {M2 M5}}
 set PDN_MACRO_GRIDS {}
 
 # placement
+# Every port that switches gets a buffer of its own, so the load and drive
+# that the top sees do not change with the logic behind the pin.
+set BUFFER_PORTS 1
 # The SLVT share is held a little under the 32% limit for the later stages;
 # a cell swaps to LVT only with this much setup slack (ps) in hand.
 set PLACE_DENSITY 0.72
@@ -58,3 +65,35 @@ set SLVT_SWAP_MARGIN 15
 # Each clock domain names its chains as pairs of scan ports.
 set SCAN_CHAINS(clk) {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set SCAN_MAX_LENGTH 2000
+
+# clock tree
+# The tree is built of LVT buffers alone, the flip-flops' threshold. Its
+# estimates take the wires of M4 and M5, where the trunks run, and the skew
+# bound keeps every register within 30 ps of the mean arrival, which the
+# port budgets count from.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_WIRE_LAYERS {M4 M5}
+set CTS_MAX_SKEW 30
+
+# repair after the tree, in ps
+# The setup margin is held for the change from estimates to routed wires,
+# and the hold margin for the flat timing at the top.
+set SETUP_MARGIN 10
+set HOLD_MARGIN 5
+
+# routing
+# Detailed routing keeps M1 for the ways into pins. Wires of its own on M1
+# ran over the cells' V0 cuts and broke the deck's V0.M1.AUX.3.
+set GRT_ADJUSTMENTS {M2 0.5 M3 0.3 M4 0.25 M5 0.25}
+set DETAIL_ROUTE_LAYERS {M2 M5}
+
+# ECO on the routed tile
+# Only ends below these slacks (ps) on extracted wires are repaired.
+set ECO_SETUP_MARGIN 0
+set ECO_HOLD_MARGIN 0
+
+# finish
+# A gap takes fill of its neighbours' threshold, so every threshold has its
+# own fill cells.
+set FILL_CELLS {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_* FILLERxp5_*}

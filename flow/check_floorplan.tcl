@@ -83,6 +83,67 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $wrong]}] pin_sides \
   "$checked ports[expr {[llength $wrong] ? ", off: [lrange $wrong 0 9]" : ""}]"
 
+# pin order
+# Along each edge, from the south west, the ports follow the order of the
+# settings' patterns, and where a pair of patterns is given, the n-th port
+# of the first stands next to the n-th port of the second.
+set wrong {}
+set ordered_count 0
+foreach edge [array names PINS] {
+  set along {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} continue
+    set box [[lindex $pins 0] getBBox]
+    if {[edge_of $box] ne $edge} continue
+    if {$edge in {west east}} {
+      dict set along [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      dict set along [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+  }
+  set order [dict keys [lsort -stride 2 -index 1 -real $along]]
+  set rank {}
+  set pairs {}
+  set group 0
+  foreach item $PINS($edge) {
+    set lists {}
+    foreach pattern $item {
+      set pattern [string map {[ \\[ ] \\]} $pattern]
+      set names [lsort -dictionary [lsearch -all -inline -glob $order $pattern]]
+      foreach name $names {
+        if {![dict exists $rank $name]} {
+          dict set rank $name $group
+        }
+      }
+      lappend lists $names
+    }
+    if {[llength $lists] == 2} {
+      foreach first [lindex $lists 0] second [lindex $lists 1] {
+        lappend pairs $first $second
+      }
+    }
+    incr group
+  }
+  set highest -1
+  foreach name $order {
+    if {![dict exists $rank $name]} continue
+    incr ordered_count
+    if {[dict get $rank $name] < $highest} {
+      lappend wrong "$name on the $edge edge after a later group"
+    }
+    set highest [expr {max($highest, [dict get $rank $name])}]
+  }
+  foreach {first second} $pairs {
+    if {abs([lsearch -exact $order $first] - [lsearch -exact $order $second]) != 1} {
+      lappend wrong "$first not beside $second"
+    }
+  }
+}
+verdict [expr {![llength $wrong]}] pin_order \
+  "$ordered_count ports[expr {[llength $wrong] ? ", off: [lrange $wrong 0 5]" : ""}]"
+
 # routing layers
 # Signal pins stay within the routing layers, and the supply pins are on the
 # layer that the level above joins.

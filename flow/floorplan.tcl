@@ -220,6 +220,81 @@ if {[info exists CLOCK_GATE_REGION]} {
   puts [format "clock gates: %d in %.2f x %.2f um over %s" $gates [expr {$right - $left}] $region_height $CLOCK_GATE_PIN]
 }
 
+# The enables of the clock gates that a net reaches through buffers and
+# inverters, each with its polarity against the net (1 for inverted).
+proc gate_enables {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "ENA"} {
+      lappend found [list $iterm $inverted]
+    } elseif {[regexp {^(INV|BUF)x} $master -> kind]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[gate_enables $output [expr {$inverted ^ ($kind eq "INV")}]]
+      }
+    }
+  }
+  return $found
+}
+
+# gate enables apart from the pin's other loads
+# Synthesis hangs the enables on the same inverter tree as every other load
+# of the pin. We give them a driver of their own at the pin and put the rest
+# behind one buffer, so the gates see a short, lightly loaded net. Both
+# nets are dont_touch, so repair neither merges them again nor buffers them.
+if {[info exists CLOCK_GATE_REGION] && [info exists CLOCK_GATE_BUFFER]} {
+  set pin_net [[$block findBTerm $CLOCK_GATE_PIN] getNet]
+  set enables [gate_enables $pin_net 0]
+  set drivers {}
+  set emptied {}
+  foreach {inverted master} [list 0 $CLOCK_GATE_BUFFER 1 $CLOCK_GATE_INVERTER] {
+    set pins [lsearch -all -inline -index 1 -integer $enables $inverted]
+    if {![llength $pins]} continue
+    set net [odb::dbNet_create $block ${CLOCK_GATE_PIN}_gate_enable_$inverted]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${CLOCK_GATE_PIN}_gate_driver_$inverted]
+    [$driver findITerm A] connect $pin_net
+    [$driver findITerm Y] connect $net
+    foreach pin $pins {
+      set iterm [lindex $pin 0]
+      lappend emptied [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    $region addInst $driver
+    lappend drivers $driver
+  }
+
+  # Buffers and inverters that are left without a load are removed.
+  foreach name [lsort -unique $emptied] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && $net ne $pin_net && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+
+  set loads [odb::dbNet_create $block ${CLOCK_GATE_PIN}_loads]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $CLOCK_GATE_BUFFER] ${CLOCK_GATE_PIN}_load_buffer]
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm getInst] in $drivers} continue
+    $iterm disconnect
+    $iterm connect $loads
+  }
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $loads
+  $loads setDoNotTouch 1
+  $region addInst $buffer
+  puts [format "clock gates: %d enables on their own driver, %d other loads of %s behind a buffer" \
+    [llength $enables] [expr {[llength [$loads getITerms]] - 1}] $CLOCK_GATE_PIN]
+}
+
 # taps
 set halo {}
 if {[info exists MACRO_HALO]} {

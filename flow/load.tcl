@@ -1,5 +1,6 @@
 # Common start of every layout stage
 
+set stage_started [clock milliseconds]
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -46,4 +47,60 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# corners
+# From the clock tree on, a stage times setup at SS and hold at FF in one
+# session, with the fast libraries read as a second corner.
+proc open_stage_corners {stage} {
+  define_corners SS FF
+  foreach lib $::env(LIBS) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner FF $lib
+  }
+  read_db $::build/$stage.odb
+  read_constraints
+}
+
+# Markers in a report of the router's, one for each violation or overfull
+# gcell and direction; a route that leaves none may write no report.
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# stage figures
+# Setup at SS and hold at FF in ps, the session's wall time and peak memory,
+# and whatever figures the stage adds, into reports/STAGE.txt.
+proc stage_figures {stage {figures {}}} {
+  file mkdir $::build/reports
+  set peak 0
+  set status [open /proc/self/status]
+  foreach line [split [read $status] \n] {
+    regexp {^VmHWM:\s+(\d+)} $line -> peak
+  }
+  close $status
+  set lines [list \
+    [format "setup_wns_ps %.1f" [expr {min(0.0, [worst_slack -max -corner SS])}]] \
+    [format "setup_tns_ps %.1f" [total_negative_slack -max -corner SS]] \
+    [format "hold_wns_ps %.1f" [expr {min(0.0, [worst_slack -min -corner FF])}]] \
+    [format "hold_tns_ps %.1f" [total_negative_slack -min -corner FF]] \
+    [format "setup_worst_ps %.1f" [worst_slack -max -corner SS]] \
+    [format "hold_worst_ps %.1f" [worst_slack -min -corner FF]]]
+  dict for {name value} $figures {
+    lappend lines "$name $value"
+  }
+  lappend lines [format "wall_s %.1f" [expr {([clock milliseconds] - $::stage_started) / 1000.0}]]
+  lappend lines [format "peak_mb %.0f" [expr {$peak / 1024.0}]]
+  set file [open $::build/reports/$stage.txt w]
+  puts $file [join $lines \n]
+  close $file
+  puts "$stage: [join $lines {, }]"
 }

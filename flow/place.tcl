@@ -10,6 +10,9 @@ source flow/scan_stitch.tcl
 
 # repair
 estimate_parasitics -placement
+if {[info exists BUFFER_PORTS] && $BUFFER_PORTS} {
+  buffer_ports
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -85,3 +85,8 @@ dict for {kind count} $counts {
 }
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 close $summary
+
+# the level's own reports
+if {[info exists REPORT_SCRIPT]} {
+  source $REPORT_SCRIPT
+}

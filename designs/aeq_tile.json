@@ -1,0 +1,77 @@
+{
+  "top": "aeq_tile",
+  "files": [
+    "rtl/aeq_pkg.sv",
+    "rtl/aeq_clock_gate.sv",
+    "rtl/aeq_lane.sv",
+    "rtl/aeq_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "aeq_tb",
+    "files": [
+      "rtl/aeq_reset_sync.sv",
+      "rtl/aeq_sram_256x64.sv",
+      "rtl/aeq_sram_256x128.sv",
+      "rtl/aeq_sequencer.sv",
+      "rtl/aeq_chain.sv",
+      "rtl/aeq_update_arith.sv",
+      "rtl/aeq_update_recip.sv",
+      "rtl/aeq_update_symbols.sv",
+      "rtl/aeq_update.sv",
+      "rtl/aeq_regs.sv",
+      "rtl/aeq_top.sv",
+      "tb/aeq_tb_pkg.sv",
+      "tb/aeq_tb_axi_master.sv",
+      "tb/aeq_tb_stream_source.sv",
+      "tb/aeq_tb_symbol_sink.sv",
+      "tb/aeq_tb_link_upstream.sv",
+      "tb/aeq_tb_link_downstream.sv",
+      "tb/aeq_tb_chain_check.sv",
+      "tb/aeq_tb_port_check.sv",
+      "tb/aeq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=single"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/aeq_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/aeq_tile.tcl",
+    "sdc": [
+      "constraints/aeq_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

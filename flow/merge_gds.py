@@ -1,0 +1,42 @@
+# GDS of a block from its DEF and the layouts of its cells, run by KLayout
+# with -rd def_file, gds, tech, lefs, cells (comma lists) and top.
+
+import pya
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+
+# The technology file names its LEF relative to where the flow ran, so the
+# LEF files are given here with their full paths, or the vias are lost.
+options.lefdef_config.lef_files = lefs.split(",")
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+block = layout.cell(top)
+if block is None:
+    raise RuntimeError(f"merge_gds: no cell {top} in {def_file}")
+
+# The DEF reader draws each cell from its LEF. Those outlines are cleared,
+# vias aside, and the cells' own layouts are read over them by name.
+for cell in layout.each_cell():
+    if cell.cell_index() != block.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for path in cells.split(","):
+    layout.read(path)
+
+empty = sorted(
+    layout.cell(index).name
+    for index in block.each_child_cell()
+    if layout.cell(index).is_empty()
+)
+if empty:
+    raise RuntimeError(f"merge_gds: no layout for {', '.join(empty[:10])}")
+
+# Only the block and what it places go into the file.
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(block)
+result.write(gds)
+print(f"merge_gds: {gds} with {len(list(block.each_child_cell()))} cells")
