@@ -177,7 +177,12 @@ Ordering
   the slot table gives each cycle to one of them. An update write and a later
   broadcast read of the same word are ordered by the stall rule, which does
   not issue a GX step before its iterate is written.
-* A reset of either domain while an AXI transfer is in progress ends the
-  transfer without a response. A core reset while a stream beat is offered
-  drops ``ready`` in the next cycle; a beat that is not taken stays with the
-  sender.
+* An AXI reset ends any AXI transfer in progress without a response; the
+  master is expected to be reset with it. A core reset alone does not disturb
+  an AXI transfer, and reads then return the core's reset values.
+* A core reset reaches the units through the synchronizer and one
+  distribution register. ``sample_ready``, ``estimate_ready`` and the credit
+  outputs fall in the cycle in which it reaches them, at most three ``clk``
+  edges after ``rst_n`` falls, and stay low until the core is out of reset; a
+  beat that is not taken stays with the sender. The AXI ready outputs fall
+  within two ``axi_clk`` edges of ``axi_rst_n`` falling.

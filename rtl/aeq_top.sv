@@ -116,6 +116,20 @@ module aeq_top
   logic       return_misframe;
   logic       sample_framing;
 
+  // port readiness in reset
+  // The ready and credit outputs are gated with the units' reset, so they
+  // fall in the cycle in which the reset reaches the logic behind them rather
+  // than one cycle later, when the registers that drive them are cleared.
+  logic sequencer_sample_ready;
+  logic sequencer_estimate_ready;
+  logic chain_reduce_in_credit;
+  logic chain_return_in_credit;
+
+  assign sample_ready = sequencer_sample_ready & unit_reset_n;
+  assign estimate_ready = sequencer_estimate_ready & unit_reset_n;
+  assign reduce_in_credit = chain_reduce_in_credit & unit_reset_n;
+  assign return_in_credit = chain_return_in_credit & unit_reset_n;
+
   aeq_regs u_regs (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_reset_n),
@@ -199,11 +213,11 @@ module aeq_top
     .running        (running),
     .burst_done     (burst_done),
     .sample_valid   (sample_valid),
-    .sample_ready   (sample_ready),
+    .sample_ready   (sequencer_sample_ready),
     .sample_last    (sample_last),
     .sample_data    (sample_data),
     .estimate_valid (estimate_valid),
-    .estimate_ready (estimate_ready),
+    .estimate_ready (sequencer_estimate_ready),
     .estimate_data  (estimate_data),
     .sample_framing (sample_framing),
     .stall          (stall),
@@ -274,7 +288,7 @@ module aeq_top
     .reduce_in_valid   (reduce_in_valid),
     .reduce_in_first   (reduce_in_first),
     .reduce_in_data    (reduce_in_data),
-    .reduce_in_credit  (reduce_in_credit),
+    .reduce_in_credit  (chain_reduce_in_credit),
     .reduce_out_valid  (reduce_out_valid),
     .reduce_out_first  (reduce_out_first),
     .reduce_out_data   (reduce_out_data),
@@ -282,7 +296,7 @@ module aeq_top
     .return_in_valid   (return_in_valid),
     .return_in_first   (return_in_first),
     .return_in_data    (return_in_data),
-    .return_in_credit  (return_in_credit),
+    .return_in_credit  (chain_return_in_credit),
     .return_out_valid  (return_out_valid),
     .return_out_first  (return_out_first),
     .return_out_data   (return_out_data),
