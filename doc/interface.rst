@@ -137,7 +137,8 @@ offset   name          access  fields
 0x004    ``CONFIG``    RW      [1:0] role (0 single, 1 head, 2 middle, 3 tail), [6:4]
                                ``D`` (1 to 4), [12:8] ``C`` (1 to 18); reset 0x0000_0E20
 0x008    ``CONTROL``   WO      [0] start: write 1 to start a burst; reads as 0
-0x00C    ``STATUS``    RO      [0] running, [1] credits sent, [2] core in reset
+0x00C    ``STATUS``    RO      [0] running or start pending, [1] initial credits sent
+                               (18 cycles after the first start), [2] core in reset
 0x010    ``ERRORS``    RW1C    [0] reduce_overflow, [1] reduce_misframe, [2]
                                return_overflow, [3] return_misframe, [4] sample_framing
 0x014    ``SYMBOLS``   RO      subcarriers sent on the symbol stream, wraps at 2^32

@@ -234,7 +234,9 @@ tail     adds ``reduce_in`` to its partials; the sum is the total, which it
 =======  ====================================================================
 
 Ports that a role does not use are held at zero (outputs) and ignored
-(inputs), and their credits are neither sent nor counted.
+(inputs), and their credits are neither sent nor used. The role may change
+only across a core reset, because credits are not sent again at a later
+start.
 
 Credit links
 ~~~~~~~~~~~~
@@ -244,10 +246,18 @@ one-cycle ``_credit`` pulse the other way. A receiver has a buffer of 16 beats
 and returns one credit for each beat that leaves it. A sender starts with no
 credit, adds one for each credit pulse and spends one for each beat.
 
-* A receiver sends its 16 initial credits as 16 pulses in the 16 cycles after
-  the first ``start`` that follows a core reset. Every node of a chain must
-  therefore be out of reset before any node is started. Credits are not sent
-  again at later starts; the buffers empty at every burst end.
+* A receiver sends its 16 initial credits as 16 pulses, on the pins 2 to 17
+  cycles after the first ``start`` that follows a core reset (the role is
+  decoded in the cycle after the start). Every node of a chain must therefore
+  be out of reset before any node is started. Credits are not sent again at
+  later starts; the buffers empty at every burst end.
+* A receiver sends at most one credit pulse a cycle; credits it owes wait
+  their turn and are never lost. A sender counts every credit pulse from the
+  end of its reset, whatever its role, so a neighbour that is started first
+  loses nothing.
+* A return entry is freed once it has been forwarded (middle and tail) and
+  taken into the register that offers it to the update. Forwarding never
+  waits for the update.
 * A beat that arrives while the receiver's buffer is full sets the sticky
   flag ``ERRORS.*_overflow`` and is dropped.
 * The reduce receiver checks ``reduce_in_first`` against the first bit of the
@@ -256,7 +266,11 @@ credit, adds one for each credit pulse and spends one for each beat.
   beat is still used.
 * A beat passes through a node in at most 3 cycles, pin to pin, on both links
   whenever a credit is held and, on the reduce link, the matching local
-  partial is waiting. The chain interface never waits for the global stall.
+  partial is waiting. At the tail the same bound holds from ``reduce_in`` to
+  ``return_out``. The chain interface never waits for the global stall.
+* The sum carries the local partial's framing bit; a misframed ``reduce_in``
+  beat is still added. Link data and framing bits are zero whenever their
+  valid is low.
 
 A core reset of one node breaks the order of the whole chain, so every node
 of a chain must be reset together and then started at a symbol boundary (the
