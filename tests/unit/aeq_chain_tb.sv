@@ -980,9 +980,10 @@ module aeq_chain_tb;
     t.hold_ready = 1'b1;
     run_test(t);
 
+    // diagonal messages of two beats fill the buffer exactly at any lane count
     t = defaults("middle, reduce overflow", ROLE_MIDDLE);
-    t.messages = LINK_DEPTH / MESSAGE_BEATS;
-    t.diag_percent = 0;
+    t.messages = LINK_DEPTH / DIAG_BEATS;
+    t.diag_percent = 100;
     t.hold_issue = 1'b1;
     t.reduce_extra = 1'b1;
     t.return_beats = 0;
