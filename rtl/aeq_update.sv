@@ -1,11 +1,11 @@
 // Iterate update: turns the totals on the return link into reciprocals,
 // iterates and symbols. Every return message is paired with the descriptor
-// that the sequencer pushed for it. While we compute one message, the
-// operands of the next (its x(0), x(k) and the bundle's reciprocals) are read
-// into the other of two operand slots, so the beats of a message can go
-// through at one a cycle. Results are packed into memory words and written
-// back through the update's memory ports, or, for x(3), queued on the symbol
-// stream.
+// that the sequencer pushed for it and takes one of three operand slots as
+// soon as that descriptor is in. One read sequencer for each memory fills the
+// slots in message order with x(0), x(k) and the bundle's reciprocals, so we
+// read up to two messages ahead and compute a beat as soon as its words are
+// in. Results are packed into memory words and written back through the
+// update's memory ports, or, for x(3), queued on the symbol stream.
 module aeq_update
   import aeq_pkg::*;
 (
@@ -62,6 +62,8 @@ module aeq_update
   localparam int SLOT_OPERAND_W = 34;
   localparam int RECIP_FIELD_W = RECIP_W + RECIP_EXP_W;
   localparam int BEAT_USERS = 3;
+  localparam int SLOTS = 3;
+  localparam int SLOT_W = $clog2(SLOTS);
 
   typedef struct packed {
     logic       last;
@@ -86,12 +88,11 @@ module aeq_update
     logic              burst_last;
   } beat_tag_t;
 
-  // reads a message needs from each memory
-  function automatic logic [READ_W-1:0] iterate_reads(input logic [2:0] kind);
+  // vector words a message reads from each memory
+  function automatic logic [READ_W-1:0] vector_reads(input logic [2:0] kind);
     case (kind)
-      MSG_MF, MSG_GX0: iterate_reads = READ_W'(2);
-      MSG_GX1, MSG_GX2: iterate_reads = READ_W'(2 + WORDS);
-      default: iterate_reads = '0;
+      MSG_GX1, MSG_GX2: vector_reads = READ_W'(WORDS);
+      default: vector_reads = '0;
     endcase
   endfunction
 
@@ -122,7 +123,7 @@ module aeq_update
   descriptor_t           desc_mem [DESC_DEPTH];
   logic [DESC_PTR_W-1:0] desc_write_ptr;
   logic [DESC_PTR_W-1:0] intake_ptr;
-  logic [DESC_PTR_W-1:0] fetch_ptr;
+  logic [DESC_PTR_W-1:0] allocate_ptr;
   logic [DESC_PTR_W-1:0] compute_ptr;
 
   always_ff @(posedge clk) begin
@@ -223,15 +224,20 @@ module aeq_update
   end
 
   // operand slots
-  // Message n uses slot n mod 2. A slot is allocated when the fetch starts
-  // the message and freed when its last beat enters the arithmetic.
-  message_t                  slot_message [2];
-  logic [1:0]                slot_busy;
-  logic [1:0]                slot_loaded;
-  logic [READ_W-1:0]         slot_landed [2];
-  logic [READ_W-1:0]         slot_reads [2];
-  logic [1:0]                slot_bank;
-  logic [SLOT_OPERAND_W-1:0] operand_sum [2][LANES][USERS];
+  // Message n uses slot n mod SLOTS. A slot is allocated as soon as the
+  // message's descriptor is in and the slot is free, and freed when the
+  // message's last beat enters the arithmetic.
+  message_t                  slot_message [SLOTS];
+  logic [SLOTS-1:0]          slot_busy;
+  logic [SLOTS-1:0]          slot_recips_landed;
+  logic [SLOTS-1:0]          slot_from_iterate;
+  logic [SLOTS-1:0]          slot_bank;
+  logic [SLOTS-1:0]          slot_reads_recips;
+  logic [READ_W-1:0]         slot_words [SLOTS];
+  logic [READ_W-1:0]         slot_granted [SLOTS];
+  logic [SLOT_OPERAND_W-1:0] operand_sum [SLOTS][LANES][USERS];
+  logic [SLOT_W-1:0]         allocate_slot;
+  logic [SLOT_W-1:0]         compute_slot;
 
   // reciprocal banks
   // Each bank holds the reciprocals of one bundle, so consecutive messages
@@ -241,65 +247,181 @@ module aeq_update
   logic [4:0]                bank_bundle [2];
   logic [RECIP_FIELD_W-1:0]  bank_recip [2][USERS];
   logic [1:0]                bank_match;
-  logic                      fetch_hit;
-  logic                      fetch_new_bank;
+  logic [1:0]                bank_used;
 
-  // fetch
-  message_t               fetch_next;
-  logic                   fetch_allocate;
-  logic                   fetch_busy;
-  logic [2:0]             fetch_kind;
-  logic [3:0]             fetch_group;
-  logic [4:0]             fetch_bundle;
-  logic                   fetch_slot;
-  logic                   fetch_bank;
-  logic [READ_W-1:0]      fetch_iterate_index;
-  logic [READ_W-1:0]      fetch_filter_index;
-  logic [READ_W-1:0]      fetch_filter_granted;
-  logic [READ_W-1:0]      fetch_iterate_total;
-  logic [READ_W-1:0]      fetch_filter_total;
-  logic [READ_W-1:0]      iterate_vector_index;
-  logic                   iterate_read_pending;
-  logic                   filter_read_pending;
+  // allocation
+  message_t               allocate_message;
+  logic                   allocate;
+  logic                   allocate_vector;
+  logic                   allocate_hit;
+  logic                   allocate_bank;
+  logic                   allocate_bank_ready;
+  logic                   allocate_recip_ready;
   logic [MAX_BUNDLES-1:0] recip_ready;
-  logic                   fetch_recip_ready;
 
-  assign fetch_next.last = desc_mem[fetch_ptr[DESC_INDEX_W-1:0]].last;
-  assign fetch_next.bundle = desc_mem[fetch_ptr[DESC_INDEX_W-1:0]].bundle;
-  assign fetch_next.group = desc_mem[fetch_ptr[DESC_INDEX_W-1:0]].slot;
-  assign fetch_next.kind = desc_mem[fetch_ptr[DESC_INDEX_W-1:0]].kind;
-  assign fetch_allocate = !fetch_busy && fetch_ptr != desc_write_ptr && !slot_busy[fetch_ptr[0]]
-                          && (fetch_next.kind == MSG_DIAG || fetch_recip_ready);
+  assign allocate_message.last = desc_mem[allocate_ptr[DESC_INDEX_W-1:0]].last;
+  assign allocate_message.bundle = desc_mem[allocate_ptr[DESC_INDEX_W-1:0]].bundle;
+  assign allocate_message.group = desc_mem[allocate_ptr[DESC_INDEX_W-1:0]].slot;
+  assign allocate_message.kind = desc_mem[allocate_ptr[DESC_INDEX_W-1:0]].kind;
+  assign allocate_vector = allocate_message.kind != MSG_DIAG;
 
   // Indices past the end of these arrays never occur, and the selects are
   // written out so that they are defined for every index.
   always_comb begin
-    fetch_recip_ready = 1'b0;
+    allocate_recip_ready = 1'b0;
     for (int bundle = 0; bundle < MAX_BUNDLES; bundle++) begin
-      if (fetch_next.bundle == 5'(bundle)) begin
-        fetch_recip_ready = recip_ready[bundle];
+      if (allocate_message.bundle == 5'(bundle)) begin
+        allocate_recip_ready = recip_ready[bundle];
       end
     end
   end
-  assign fetch_iterate_total = iterate_reads(fetch_kind);
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_match[bank] = bank_valid[bank] && bank_bundle[bank] == fetch_next.bundle;
+      bank_match[bank] = bank_valid[bank] && bank_bundle[bank] == allocate_message.bundle;
     end
   end
 
-  assign fetch_hit = |bank_match && fetch_next.kind != MSG_DIAG;
-  assign fetch_new_bank = fetch_hit ? bank_match[1] : !slot_bank[!fetch_ptr[0]];
-  assign fetch_filter_total = filter_reads(fetch_kind);
+  // A message that misses takes a bank that no message in a slot still uses,
+  // and waits while both are in use.
+  always_comb begin
+    bank_used = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_busy[slot] && slot_message[slot].kind != MSG_DIAG) begin
+        bank_used[slot_bank[slot]] = 1'b1;
+      end
+    end
+  end
+
+  assign allocate_hit = |bank_match;
+  assign allocate_bank = allocate_hit ? bank_match[1] : bank_used[0];
+  assign allocate_bank_ready = allocate_hit || !(&bank_used);
+
+  always_comb begin
+    allocate = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (allocate_slot == SLOT_W'(slot)) begin
+        allocate = allocate_ptr != desc_write_ptr && !slot_busy[slot]
+                   && (!allocate_vector || (allocate_recip_ready && allocate_bank_ready));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_ptr <= '0;
+      allocate_slot <= '0;
+      bank_valid <= '0;
+    end else if (allocate) begin
+      allocate_ptr <= allocate_ptr + 1'b1;
+      allocate_slot <= (allocate_slot == SLOT_W'(SLOTS - 1)) ? '0 : allocate_slot + 1'b1;
+      if (!allocate_vector) begin
+        bank_valid <= '0;
+      end else if (!allocate_hit) begin
+        bank_valid[allocate_bank] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate && allocate_vector && !allocate_hit) begin
+      bank_bundle[allocate_bank] <= allocate_message.bundle;
+    end
+  end
+
+  // slot selects
+  logic [2:0]        filter_kind;
+  logic [3:0]        filter_group;
+  logic [2:0]        iterate_kind;
+  logic [3:0]        iterate_group;
+  logic [4:0]        iterate_bundle;
+  message_t          compute_message;
+  logic              iterate_reads_recips;
+  logic              iterate_bank;
+  logic [READ_W-1:0] iterate_granted_words;
+  logic              compute_busy;
+  logic              compute_recips_landed;
+  logic [READ_W-1:0] compute_words;
+  logic              compute_bank;
+  logic [SLOT_W-1:0] filter_slot;
+  logic [SLOT_W-1:0] iterate_slot;
+
+  always_comb begin
+    filter_kind = '0;
+    filter_group = '0;
+    iterate_kind = '0;
+    iterate_group = '0;
+    iterate_bundle = '0;
+    iterate_reads_recips = 1'b0;
+    iterate_bank = 1'b0;
+    iterate_granted_words = '0;
+    compute_message = '0;
+    compute_busy = 1'b0;
+    compute_recips_landed = 1'b0;
+    compute_words = '0;
+    compute_bank = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (filter_slot == SLOT_W'(slot)) begin
+        filter_kind = slot_message[slot].kind;
+        filter_group = slot_message[slot].group;
+      end
+      if (iterate_slot == SLOT_W'(slot)) begin
+        iterate_kind = slot_message[slot].kind;
+        iterate_group = slot_message[slot].group;
+        iterate_bundle = slot_message[slot].bundle;
+        iterate_reads_recips = slot_reads_recips[slot];
+        iterate_bank = slot_bank[slot];
+        iterate_granted_words = slot_granted[slot];
+      end
+      if (compute_slot == SLOT_W'(slot)) begin
+        compute_message = slot_message[slot];
+        compute_busy = slot_busy[slot];
+        compute_recips_landed = slot_recips_landed[slot];
+        compute_words = slot_words[slot];
+        compute_bank = slot_bank[slot];
+      end
+    end
+  end
+
+  // read sequencers
+  // Each memory has its own read sequencer, which walks the allocated
+  // messages in order, so either port can read ahead while the other waits
+  // for its grant. The iterate side reads the reciprocals of a message that
+  // missed the banks first, then its x(k) words. A message with nothing to
+  // read from a memory still takes that sequencer one cycle, against at
+  // least two on the compute side, so a slot is never freed under a
+  // sequencer that has not passed it.
+  logic [DESC_PTR_W-1:0] filter_ptr;
+  logic [READ_W-1:0]     filter_index;
+  logic [READ_W-1:0]     filter_total;
+  logic                  filter_active;
+  logic                  filter_read_pending;
+  logic                  filter_next_message;
+
+  logic [DESC_PTR_W-1:0] iterate_ptr;
+  logic [READ_W-1:0]     iterate_index;
+  logic [READ_W-1:0]     iterate_first_word;
+  logic [READ_W-1:0]     iterate_total;
+  logic [READ_W-1:0]     iterate_word;
+  logic                  iterate_in_recips;
+  logic                  iterate_active;
+  logic                  iterate_read_pending;
+  logic                  iterate_next_message;
+
+  assign filter_active = filter_ptr != allocate_ptr;
+  assign filter_total = filter_reads(filter_kind);
+  assign filter_read_pending = filter_active && filter_index != filter_total;
+
+  assign iterate_active = iterate_ptr != allocate_ptr;
+  assign iterate_first_word = iterate_reads_recips ? READ_W'(2) : '0;
+  assign iterate_total = iterate_first_word + vector_reads(iterate_kind);
+  assign iterate_in_recips = iterate_index < iterate_first_word;
+  assign iterate_word = iterate_index - iterate_first_word;
 
   // An x(k) word is read only after the x(0) word of the same place has been
   // granted. It then lands in a later cycle and can be added in place.
-  assign iterate_read_pending = fetch_busy && fetch_iterate_index != fetch_iterate_total
-                                && (fetch_iterate_index < READ_W'(2)
-                                    || fetch_iterate_index - READ_W'(2) < fetch_filter_granted);
-  assign filter_read_pending = fetch_busy && fetch_filter_index != fetch_filter_total;
-  assign iterate_vector_index = fetch_iterate_index - READ_W'(2);
+  assign iterate_read_pending = iterate_active && iterate_index != iterate_total
+                                && (iterate_in_recips || iterate_word < iterate_granted_words);
 
   // memory ports
   write_entry_t               write_mem [WRITE_DEPTH];
@@ -318,7 +440,7 @@ module aeq_update
   logic                       filter_load_read;
   logic                       filter_granted;
   logic                       filter_request_done;
-  logic                       filter_request_slot;
+  logic [SLOT_W-1:0]          filter_request_slot;
   logic [LANE_W-1:0]          filter_request_lane;
   logic [1:0]                 filter_request_word;
   logic                       filter_request_double;
@@ -331,7 +453,7 @@ module aeq_update
   logic [2:1]                 iterate_request_done;
   logic                       iterate_request_recip_last;
   logic [4:0]                 iterate_request_bundle;
-  logic                       iterate_request_slot;
+  logic [SLOT_W-1:0]          iterate_request_slot;
   logic                       iterate_request_bank;
   logic                       iterate_request_recip;
   logic                       iterate_request_half;
@@ -368,56 +490,36 @@ module aeq_update
 
   assign write_pop = filter_load_write || iterate_load_write;
 
-  // fetch sequence
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_ptr <= '0;
-      fetch_busy <= 1'b0;
-    end else if (fetch_allocate) begin
-      fetch_ptr <= fetch_ptr + 1'b1;
-      fetch_busy <= fetch_next.kind != MSG_DIAG;
-    end else if (fetch_busy && fetch_iterate_index == fetch_iterate_total
-                 && fetch_filter_index == fetch_filter_total) begin
-      fetch_busy <= 1'b0;
-    end
-  end
+  // A sequencer moves to the next message with the last read of this one.
+  assign filter_next_message = filter_active
+                               && (filter_load_read ? filter_index + 1'b1 == filter_total
+                                                    : filter_index == filter_total);
+  assign iterate_next_message = iterate_active
+                                && (iterate_load_read ? iterate_index + 1'b1 == iterate_total
+                                                      : iterate_index == iterate_total);
 
   always_ff @(posedge clk) begin
-    if (fetch_allocate) begin
-      fetch_kind <= fetch_next.kind;
-      fetch_group <= fetch_next.group;
-      fetch_bundle <= fetch_next.bundle;
-      fetch_slot <= fetch_ptr[0];
-      fetch_bank <= fetch_new_bank;
-      fetch_iterate_index <= fetch_hit ? READ_W'(2) : '0;
-      fetch_filter_index <= '0;
-      fetch_filter_granted <= '0;
+    if (!rst_n) begin
+      filter_ptr <= '0;
+      filter_slot <= '0;
+      filter_index <= '0;
+      iterate_ptr <= '0;
+      iterate_slot <= '0;
+      iterate_index <= '0;
     end else begin
-      if (iterate_load_read) begin
-        fetch_iterate_index <= fetch_iterate_index + 1'b1;
+      if (filter_next_message) begin
+        filter_ptr <= filter_ptr + 1'b1;
+        filter_slot <= (filter_slot == SLOT_W'(SLOTS - 1)) ? '0 : filter_slot + 1'b1;
+        filter_index <= '0;
+      end else if (filter_load_read) begin
+        filter_index <= filter_index + 1'b1;
       end
-      if (filter_load_read) begin
-        fetch_filter_index <= fetch_filter_index + 1'b1;
-      end
-      if (filter_granted && !upd_mf_we && filter_request_slot == fetch_slot) begin
-        fetch_filter_granted <= fetch_filter_granted + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_valid <= '0;
-      slot_bank <= '0;
-    end else if (fetch_allocate) begin
-      if (fetch_next.kind == MSG_DIAG) begin
-        bank_valid <= '0;
-      end else begin
-        slot_bank[fetch_ptr[0]] <= fetch_new_bank;
-        if (!fetch_hit) begin
-          bank_valid[fetch_new_bank] <= 1'b1;
-          bank_bundle[fetch_new_bank] <= fetch_next.bundle;
-        end
+      if (iterate_next_message) begin
+        iterate_ptr <= iterate_ptr + 1'b1;
+        iterate_slot <= (iterate_slot == SLOT_W'(SLOTS - 1)) ? '0 : iterate_slot + 1'b1;
+        iterate_index <= '0;
+      end else if (iterate_load_read) begin
+        iterate_index <= iterate_index + 1'b1;
       end
     end
   end
@@ -439,7 +541,7 @@ module aeq_update
         upd_mf_addr <= write_head.addr;
       end else if (filter_load_read) begin
         upd_mf_we <= 1'b0;
-        upd_mf_addr <= vector_address(MF_X0_BASE, fetch_group, int'(fetch_filter_index));
+        upd_mf_addr <= vector_address(MF_X0_BASE, filter_group, int'(filter_index));
       end
     end
   end
@@ -450,10 +552,10 @@ module aeq_update
       filter_request_done <= write_head.done[0];
     end else if (filter_load_read) begin
       filter_request_done <= 1'b0;
-      filter_request_slot <= fetch_slot;
-      filter_request_lane <= LANE_W'(fetch_filter_index / READ_W'(3));
-      filter_request_word <= 2'(fetch_filter_index % READ_W'(3));
-      filter_request_double <= fetch_kind == MSG_GX0;
+      filter_request_slot <= filter_slot;
+      filter_request_lane <= LANE_W'(filter_index / READ_W'(3));
+      filter_request_word <= 2'(filter_index % READ_W'(3));
+      filter_request_double <= filter_kind == MSG_GX0;
     end
   end
 
@@ -475,10 +577,10 @@ module aeq_update
         upd_it_addr <= recip_word_addr;
       end else if (iterate_load_read) begin
         upd_it_we <= 1'b0;
-        if (fetch_iterate_index < READ_W'(2)) begin
-          upd_it_addr <= 8'(ITER_RECIP_BASE + 2 * int'(fetch_bundle) + int'(fetch_iterate_index));
+        if (iterate_in_recips) begin
+          upd_it_addr <= 8'(ITER_RECIP_BASE + 2 * int'(iterate_bundle) + int'(iterate_index));
         end else begin
-          upd_it_addr <= vector_address(ITER_XK_BASE, fetch_group, int'(iterate_vector_index));
+          upd_it_addr <= vector_address(ITER_XK_BASE, iterate_group, int'(iterate_word));
         end
       end
     end
@@ -497,12 +599,12 @@ module aeq_update
     end else if (iterate_load_read) begin
       iterate_request_done <= '0;
       iterate_request_recip_last <= 1'b0;
-      iterate_request_slot <= fetch_slot;
-      iterate_request_bank <= fetch_bank;
-      iterate_request_recip <= fetch_iterate_index < READ_W'(2);
-      iterate_request_half <= fetch_iterate_index[0];
-      iterate_request_lane <= LANE_W'(iterate_vector_index / READ_W'(3));
-      iterate_request_word <= 2'(iterate_vector_index % READ_W'(3));
+      iterate_request_slot <= iterate_slot;
+      iterate_request_bank <= iterate_bank;
+      iterate_request_recip <= iterate_in_recips;
+      iterate_request_half <= iterate_index[0];
+      iterate_request_lane <= LANE_W'(iterate_word / READ_W'(3));
+      iterate_request_word <= 2'(iterate_word % READ_W'(3));
     end
   end
 
@@ -522,8 +624,8 @@ module aeq_update
         end
       end
       // A new burst starts with the diagonal message of bundle 0, and every
-      // vector message before it has already been fetched.
-      if (fetch_allocate && fetch_next.kind == MSG_DIAG && fetch_next.bundle == '0) begin
+      // vector message before it has already been allocated.
+      if (allocate && !allocate_vector && allocate_message.bundle == '0) begin
         recip_ready <= '0;
       end
     end
@@ -533,26 +635,26 @@ module aeq_update
   // Read words are registered once before they are placed in a slot to keep
   // the macro's output delay off the slot adders.
   logic                  filter_read_valid;
-  logic                  filter_read_slot;
+  logic [SLOT_W-1:0]     filter_read_slot;
   logic [LANE_W-1:0]     filter_read_lane;
   logic [1:0]            filter_read_word;
   logic                  filter_read_double;
   logic                  filter_capture_valid;
-  logic                  filter_capture_slot;
+  logic [SLOT_W-1:0]     filter_capture_slot;
   logic [LANE_W-1:0]     filter_capture_lane;
   logic [1:0]            filter_capture_word;
   logic                  filter_capture_double;
   logic [127:0]          filter_capture_data;
 
   logic                  iterate_read_valid;
-  logic                  iterate_read_slot;
+  logic [SLOT_W-1:0]     iterate_read_slot;
   logic                  iterate_read_bank;
   logic                  iterate_read_recip;
   logic                  iterate_read_half;
   logic [LANE_W-1:0]     iterate_read_lane;
   logic [1:0]            iterate_read_word;
   logic                  iterate_capture_valid;
-  logic                  iterate_capture_slot;
+  logic [SLOT_W-1:0]     iterate_capture_slot;
   logic                  iterate_capture_bank;
   logic                  iterate_capture_recip;
   logic                  iterate_capture_half;
@@ -615,16 +717,22 @@ module aeq_update
   assign iterate_place_vector = iterate_capture_valid && !iterate_capture_recip;
 
   // x(k) is added to the x(0) already in the slot
+  // We pick the x(0) word out of the slots while the x(k) word is still in
+  // the read register, to keep the slot select off the adders. The x(0) word
+  // was placed at least a cycle before that, because its read was granted
+  // before the x(k) read was asked for.
   for (genvar user = 0; user < 4; user++) begin : g_iterate_sum
     logic [SLOT_OPERAND_W-1:0] held;
     logic [SLOT_OPERAND_W-1:0] word;
 
-    always_comb begin
-      held = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int place = 0; place < 3; place++) begin
-          if (iterate_capture_lane == LANE_W'(lane) && iterate_capture_word == 2'(place)) begin
-            held = operand_sum[iterate_capture_slot][lane][4 * place + user];
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int place = 0; place < 3; place++) begin
+            if (iterate_read_slot == SLOT_W'(slot) && iterate_read_lane == LANE_W'(lane)
+                && iterate_read_word == 2'(place)) begin
+              held <= operand_sum[slot][lane][4 * place + user];
+            end
           end
         end
       end
@@ -635,14 +743,14 @@ module aeq_update
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int user = 0; user < USERS; user++) begin
-          if (filter_capture_valid && filter_capture_slot == 1'(slot)
+          if (filter_capture_valid && filter_capture_slot == SLOT_W'(slot)
               && filter_capture_lane == LANE_W'(lane) && filter_capture_word == 2'(user / 4)) begin
             operand_sum[slot][lane][user] <= widen(filter_capture_data[32*(user%4) +: 32],
                                                    filter_capture_double);
-          end else if (iterate_place_vector && iterate_capture_slot == 1'(slot)
+          end else if (iterate_place_vector && iterate_capture_slot == SLOT_W'(slot)
                        && iterate_capture_lane == LANE_W'(lane) && iterate_capture_word == 2'(user / 4)) begin
             operand_sum[slot][lane][user] <= iterate_sum[user%4];
           end
@@ -663,69 +771,79 @@ module aeq_update
   end
 
   // slot state
+  // A vector word is complete once its x(0) has landed, or for GX1 and GX2
+  // once its x(k) has been added. Words complete in order, so a count of
+  // them is enough for the compute side to start on the first beats of a
+  // message while its later words are still being read.
   logic compute_end_pop;
-  logic compute_slot;
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (fetch_allocate && fetch_ptr[0] == 1'(slot)) begin
-        slot_message[slot] <= fetch_next;
-        slot_reads[slot] <= iterate_reads(fetch_next.kind) + filter_reads(fetch_next.kind)
-                            - (fetch_hit ? READ_W'(2) : '0);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (allocate && allocate_slot == SLOT_W'(slot)) begin
+        slot_message[slot] <= allocate_message;
+        slot_bank[slot] <= allocate_bank;
+        slot_reads_recips[slot] <= allocate_vector && !allocate_hit;
+        slot_from_iterate[slot] <= vector_reads(allocate_message.kind) != '0;
       end
-    end
-  end
-
-  logic [READ_W-1:0] slot_landed_next [2];
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_landed_next[slot] = slot_landed[slot]
-                               + READ_W'(filter_capture_valid && filter_capture_slot == 1'(slot))
-                               + READ_W'(iterate_capture_valid && iterate_capture_slot == 1'(slot));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      compute_slot <= '0;
       slot_busy <= '0;
-      slot_loaded <= '0;
-      for (int slot = 0; slot < 2; slot++) begin
-        slot_landed[slot] <= '0;
+      slot_recips_landed <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_words[slot] <= '0;
+        slot_granted[slot] <= '0;
       end
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (fetch_allocate && fetch_ptr[0] == 1'(slot)) begin
+      if (compute_end_pop) begin
+        compute_slot <= (compute_slot == SLOT_W'(SLOTS - 1)) ? '0 : compute_slot + 1'b1;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (allocate && allocate_slot == SLOT_W'(slot)) begin
           slot_busy[slot] <= 1'b1;
-          slot_landed[slot] <= '0;
-          slot_loaded[slot] <= fetch_next.kind == MSG_DIAG
-                               || (fetch_next.kind == MSG_MF && fetch_hit);
+          slot_recips_landed[slot] <= !allocate_vector || allocate_hit;
+          slot_words[slot] <= '0;
+          slot_granted[slot] <= '0;
         end else begin
-          if (compute_end_pop && compute_slot == 1'(slot)) begin
+          if (compute_end_pop && compute_slot == SLOT_W'(slot)) begin
             slot_busy[slot] <= 1'b0;
           end
-          slot_landed[slot] <= slot_landed_next[slot];
-          slot_loaded[slot] <= slot_landed_next[slot] == slot_reads[slot];
+          if (iterate_place_recip && iterate_capture_half && iterate_capture_slot == SLOT_W'(slot)) begin
+            slot_recips_landed[slot] <= 1'b1;
+          end
+          if (filter_granted && !upd_mf_we && filter_request_slot == SLOT_W'(slot)) begin
+            slot_granted[slot] <= slot_granted[slot] + 1'b1;
+          end
+          if (slot_from_iterate[slot] ? iterate_place_vector && iterate_capture_slot == SLOT_W'(slot)
+                                      : filter_capture_valid && filter_capture_slot == SLOT_W'(slot)) begin
+            slot_words[slot] <= slot_words[slot] + 1'b1;
+          end
         end
       end
     end
   end
 
   // compute issue
-  message_t           compute_message;
   logic [LANE_W-1:0]  compute_lane;
   logic [1:0]         compute_beat;
   logic               compute_ready;
   logic               compute_diag;
   logic               compute_end;
   logic               compute_needs_word;
+  logic [READ_W-1:0]  compute_need;
   logic               issue_vector;
   logic               issue_diag;
   logic               recip_beat_ready;
 
-  assign compute_slot = compute_ptr[0];
-  assign compute_message = slot_message[compute_slot];
-  assign compute_ready = slot_busy[compute_slot] && slot_loaded[compute_slot] && return_count != '0;
+  // Beat j of a lane takes users 3j to 3j + 2, which end in word j, or in
+  // word 2 for the last beat.
+  assign compute_need = READ_W'(3 * int'(compute_lane))
+                        + ((compute_beat == 2'd3) ? READ_W'(2) : READ_W'(compute_beat));
+  assign compute_ready = compute_busy && compute_recips_landed && return_count != '0
+                         && (compute_message.kind == MSG_MF || compute_diag || compute_words > compute_need);
   assign compute_diag = compute_message.kind == MSG_DIAG;
   assign compute_end = compute_diag ? compute_beat == 2'd1
                                     : compute_beat == 2'd3 && compute_lane == LANE_W'(LANES - 1);
@@ -785,9 +903,11 @@ module aeq_update
   always_comb begin
     for (int user = 0; user < BEAT_USERS; user++) begin
       compute_operand[user] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (compute_lane == LANE_W'(lane)) begin
-          compute_operand[user] = operand_sum[compute_slot][lane][3 * compute_beat + user];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (compute_slot == SLOT_W'(slot) && compute_lane == LANE_W'(lane)) begin
+            compute_operand[user] = operand_sum[slot][lane][3 * compute_beat + user];
+          end
         end
       end
     end
@@ -811,7 +931,7 @@ module aeq_update
     issue_matched_filter <= compute_message.kind == MSG_MF;
     for (int user = 0; user < BEAT_USERS; user++) begin
       issue_total[user] <= return_head[2*SUM_W*user +: 2*SUM_W];
-      {issue_exponent[user], issue_mantissa[user]} <= bank_recip[slot_bank[compute_slot]][3 * compute_beat + user];
+      {issue_exponent[user], issue_mantissa[user]} <= bank_recip[compute_bank][3 * compute_beat + user];
       issue_operand[user] <= compute_operand[user];
     end
     for (int stage = 1; stage <= ARITH_STAGES; stage++) begin
@@ -927,9 +1047,16 @@ module aeq_update
         else $error("return buffer overflow");
       assert (!(write_push && write_count == WRITE_COUNT_W'(WRITE_DEPTH)))
         else $error("write queue overflow");
+      assert (allocate_ptr - filter_ptr <= allocate_ptr - compute_ptr
+              && allocate_ptr - iterate_ptr <= allocate_ptr - compute_ptr)
+        else $error("a read sequencer fell behind the compute side");
       assert (!(filter_capture_valid && iterate_place_vector && filter_capture_slot == iterate_capture_slot
                 && filter_capture_lane == iterate_capture_lane && filter_capture_word == iterate_capture_word))
         else $error("x(0) and x(k) of one word placed together");
+      assert (!(filter_capture_valid && iterate_read_valid && !iterate_read_recip
+                && filter_capture_slot == iterate_read_slot && filter_capture_lane == iterate_read_lane
+                && filter_capture_word == iterate_read_word))
+        else $error("x(0) placed after its x(k) word was read");
     end
   end
 `endif

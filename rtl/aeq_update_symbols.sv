@@ -73,8 +73,10 @@ module aeq_update_symbols
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol_valid <= 1'b0;
+      symbol_last <= 1'b0;
     end else if (load) begin
       symbol_valid <= 1'b1;
+      symbol_last <= head_beat[STREAM_W];
     end else if (symbol_ready) begin
       symbol_valid <= 1'b0;
     end
@@ -82,7 +84,7 @@ module aeq_update_symbols
 
   always_ff @(posedge clk) begin
     if (load) begin
-      {symbol_last, symbol_data} <= head_beat;
+      symbol_data <= head_beat[STREAM_W-1:0];
     end
   end
 

@@ -187,23 +187,38 @@ module aeq_update_tb;
     return int'((cycle + 1 - frame_start - frame_stall) % FRAME_CYCLES);
   endfunction
 
+  // Sequencer slots: x(0) reads for GX0 and the spare step on the
+  // matched-filter memory, x(1) and x(2) reads for GX1 and GX2 on the iterate
+  // memory. An access reaches the memory one cycle after the word that
+  // issues it.
+  function automatic logic sequencer_access(input int frame_cycle, input logic iterate);
+    int word;
+    word = (frame_cycle + FRAME_CYCLES - 1) % FRAME_CYCLES;
+    if (!iterate && word >= FRAME_CYCLES - STEP_SPARE_CYCLES) begin
+      return 1'b1;
+    end
+    // lane l reads word w of its x(k) LANES - 1 - l words ahead of op 4w
+    for (int k = 0; k < 3; k++) begin
+      int ahead;
+      ahead = word - (STEP_MF_CYCLES + k * STEP_GX_CYCLES) + LANES - 1;
+      if (ahead >= 0 && ahead < STEP_GX_CYCLES && ahead % 4 < LANES && iterate == (k != 0)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic grant_now(input int frame_cycle, input logic iterate);
     int chance;
     chance = int'($urandom_range(99, 0));
     case (test.grant_mode)
       GRANT_FULL: return 1'b1;
       GRANT_TABLE: begin
-        // Sequencer slots of a two-lane frame: x(0) reads in GX0 and spare
-        // accesses on the matched-filter memory, x(1) and x(2) reads in GX1
-        // and GX2 on the iterate memory. While the sequencer waits, the
-        // update gets every cycle.
+        // While the sequencer waits, the update gets every cycle.
         if (issue_waiting && test.frame_cycles > 0) begin
           return 1'b1;
         end
-        if (iterate && ((frame_cycle >= 28 && frame_cycle < 34) || (frame_cycle >= 40 && frame_cycle < 46))) begin
-          return 1'b0;
-        end
-        if (!iterate && ((frame_cycle >= 16 && frame_cycle < 22) || frame_cycle >= 52)) begin
+        if (sequencer_access(frame_cycle, iterate)) begin
           return 1'b0;
         end
         return chance < test.grant_percent;
@@ -919,9 +934,9 @@ module aeq_update_tb;
 
   always @(posedge clk) begin
     if (rst_n && cycle - test_start > longint'(TIMEOUT_CYCLES)) begin
-      $display("test '%s' stopped after %0d cycles: return buffer %0d, descriptors %0d to %0d, fetch %0d, compute %0d",
+      $display("test '%s' stopped after %0d cycles: return buffer %0d, descriptors %0d to %0d, allocated %0d, compute %0d",
                test.name, TIMEOUT_CYCLES, dut.return_count, dut.compute_ptr, dut.desc_write_ptr,
-               dut.fetch_ptr, dut.compute_ptr);
+               dut.allocate_ptr, dut.compute_ptr);
       failed++;
       $display("%0d passed, %0d failed", passed, failed);
       $finish;

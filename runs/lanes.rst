@@ -1,0 +1,40 @@
+Setting the lane count
+======================
+
+The tile's size is set by ``LANES``. Synthesis of the tile alone
+(``make synth-count LANES=n``, slow corner, before the scan swap) gave:
+
+=====  ======  =========
+LANES  cells   registers
+=====  ======  =========
+1      5,898   1,464
+2      10,266  2,145
+3      14,152  2,826
+=====  ======  =========
+
+Three lanes come nearest the planned 22,000 cells a tile, so the design was
+first set to three lanes, and every bench run passed there bit-exact. The
+update then needed a third operand slot to keep up with three subcarriers a
+frame (workload 30.06 cycles a subcarrier before, 21.22 after).
+
+At three lanes, though, the top level no longer fits its size bar. Synthesis
+of ``aeq_top`` with the tiles as black boxes gave 109,929 cells (27,513
+registers), and the sign-off's size check read 109,420 cells, buffers and
+ties aside, against at most 105,000 (1.5 times the 70,000 of the limits):
+
+::
+
+    FAIL  size  0 of 2 items passed
+          fail cells: 1.0942e+05 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+
+Most of the top is the flip-flop storage of the update (about 55,000 cells
+at three lanes, 13,600 registers) and the chain interface's link and local
+buffers (about 35,000 cells, 9,200 registers). The specification allows the
+sizing parameter to go below its planned range when the levels do not fit,
+so ``LANES`` is 2: the top then synthesizes to 86,458 cells (22,402
+registers) before the update's third slot, and every figure in the tables
+of runs.rst is at two lanes unless it says otherwise.
+
+At two lanes the workload runs at exactly 32.00 cycles a subcarrier
+(``tests/run_bench.sh``), the locked goal's bound, because no frame stalls
+in steady state.
