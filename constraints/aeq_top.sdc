@@ -1,0 +1,116 @@
+# Aletheia-EQ top level, in ps and fF
+
+# mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# clk
+if {$mode eq "shift"} {
+  set period 5000
+} else {
+  set period 678
+}
+create_clock -name clk -period $period [get_ports clk]
+
+# axi_clk
+# In functional mode axi_clk is clk divided by two outside the block, so it
+# is a clock generated from clk on its own pin. Its source latency spans the
+# 50 ps by which that pin may lead or lag clk. In shift mode the divider is
+# bypassed and both clocks are 5 ns clocks on their own pins.
+if {$mode eq "shift"} {
+  create_clock -name axi_clk -period 5000 [get_ports axi_clk]
+} else {
+  create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+  set_clock_latency -source -early -50 [get_clocks axi_clk]
+  set_clock_latency -source -late 50 [get_clocks axi_clk]
+}
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take twice the derate.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -early 0.90 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
+
+# scan enable
+# Scan enable is held low in functional mode and high in shift mode, so each
+# mode times only the paths it uses.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# port budgets
+# Each budget is the outside's share of the cycle, counted from the mean
+# clock arrival at the block's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+proc budget {clock_options delay patterns} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$clock_options -max $delay $inputs
+    set_input_delay {*}$clock_options -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock_options -max $delay $outputs
+    set_output_delay {*}$clock_options -min 0 $outputs
+  }
+}
+
+# streams
+budget $core 305 {sample_* estimate_*}
+budget $core 340 symbol_*
+
+# links
+budget $core 270 {reduce_* return_*}
+
+# register interface
+budget $axi 650 s_axi_*
+
+# scan chains
+# Chains 0 to 28 shift on clk and chain 29 on axi_clk. In functional mode the
+# chains carry no data, so the whole cycle is left to the wires between the
+# far tiles and the west edge.
+if {$mode eq "shift"} {
+  set scan_budget 2500
+} else {
+  set scan_budget 0
+}
+set core_chains {}
+for {set chain 0} {$chain < 29} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+budget $core $scan_budget $core_chains
+budget $axi $scan_budget {scan_in[29] scan_out[29]}
+
+# resets
+# Both resets are asynchronous at the pin and reach only the clear inputs of
+# their synchronizers. Each is given to its own clock, but a bound on the
+# wire replaces the clocked check, and no hold check is made.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+set resets [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency 300 -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,88 @@
+# Budget rows of the top at placement, tile by tile: the stall and the
+# broadcast at the tile's pins, its results to the chain's registers, and
+# its memory's read and command paths. Sourced by the report stage.
+
+proc worst_arrival {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      if {$arrival ne "" && $arrival > $worst} {
+        set worst $arrival
+      }
+    }
+  }
+  return $worst
+}
+
+# The top's share of a path that leaves through a tile or memory pin: from
+# that pin to the end of the worst path through it, setup included.
+proc worst_share {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set ends [find_timing_paths -through $pin -path_delay max]
+    if {![llength $ends]} continue
+    set end [lindex $ends 0]
+    set share [expr {([$end data_arrival_time] + [$end margin]) * 1e12 - [worst_arrival $pin]}]
+    if {$share > $worst} {
+      set worst $share
+    }
+  }
+  return $worst
+}
+
+set rows [dict create \
+  stall [list $ROW(stall) "stall register to tile pin"] \
+  broadcast [list $ROW(broadcast) "broadcast register to tile pin"] \
+  result [list $ROW(result) "tile result pin to chain register, with setup"] \
+  read [list $ROW(read) "memory clock to tile pin"] \
+  command [list $ROW(command) "tile pin to memory, with setup"]]
+set worst [dict create]
+set lines {}
+for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
+  set name [format $TILE_INSTANCE $tile]
+  set figures [list \
+    stall [worst_arrival [get_pins $name/stall]] \
+    broadcast [worst_arrival [get_pins "$name/bcast_data* $name/bcast_ctrl*"]] \
+    result [worst_share [get_pins $name/result_*]] \
+    read [worst_arrival [get_pins $name/mem_rdata*]] \
+    command [worst_share [get_pins "$name/mem_en $name/mem_we $name/mem_addr* $name/mem_wdata*"]]]
+  set line [format "%-10s" $name]
+  foreach {row figure} $figures {
+    append line [format " %9.1f" $figure]
+    if {![dict exists $worst $row] || $figure > [lindex [dict get $worst $row] 0]} {
+      dict set worst $row [list $figure $name]
+    }
+  }
+  lappend lines $line
+}
+
+# The stall register's reach: the longest Manhattan distance to a tile's
+# stall pin.
+set block [ord::get_db_block]
+set reach 0.0
+foreach inst [$block getInsts] {
+  if {![regexp "^[string map {. \\.} $STALL_REGISTER](\\W|$)" [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
+    set box [[[$block findInst [format $TILE_INSTANCE $tile]] findITerm stall] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set reach [expr {max($reach, [microns $distance])}]
+  }
+}
+
+set file [open $reports/rows.txt w]
+puts $file [format "%-10s %9s %9s %9s %9s %9s" tile {*}[dict keys $rows]]
+foreach line $lines {
+  puts $file $line
+}
+puts $file ""
+dict for {row entry} $rows {
+  lassign $entry limit meaning
+  lassign [dict get $worst $row] figure name
+  puts $file [format "%-9s %6.1f of %3d ps at %-10s %s %s" $row $figure $limit $name \
+    [expr {$figure <= $limit ? "within" : "OVER"}] $meaning]
+}
+puts $file [format "\nstall register to the farthest stall pin: %.1f um" $reach]
+close $file
+puts [exec cat $reports/rows.txt]
