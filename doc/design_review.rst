@@ -33,8 +33,9 @@ the test or run that shows the fix. No requirement was eased. A second round
        write mask; three-user beats against four-user words), 12 accesses in
        8 cycles on one single-port macro.
      - The update holds a return buffer of one message, reads the operands of
-       the next expected message ahead (the order is fixed) and writes whole
-       words once assembled.
+       the next two expected messages ahead into three slots (the order is
+       fixed), with a read sequencer for each memory, starts a beat once its
+       words are in, and writes whole words once assembled.
      - Bench run ``return_burst``: zero-gap return beats at one a cycle;
        assertion that the return buffer never overflows.
    * - DR-3
@@ -100,9 +101,12 @@ the test or run that shows the fix. No requirement was eased. A second round
      - The stall ends at a clock-gate enable: 678 - 20 - 65 (enable setup) -
        75 (gate clock ahead of its flops) - 25 (derate) leaves about 490 ps,
        against a first split of 300 + 230 ps.
-     - Stall register at the centre of the tile array; rows split 250 ps at
-       the top and 100 ps in the tile; gates beside the stall pin with at
-       most one buffer level below each.
+     - Stall register at the centre of the tile array; 250 ps from it to the
+       tile pin; gates beside the stall pin with their own inverter. The
+       stall also selects the tile's memory re-read multiplexer, a path on
+       through the tile to the memory, so the tile's constraints give each
+       port the top's share and the tile keeps the rest, and the memory
+       command's top share is 200 ps (the memory stands beside its tile).
      - Flat timing of the stall path at placement and after routing, against
        its row.
    * - DR-10

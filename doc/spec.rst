@@ -449,3 +449,74 @@ reset           minimum low time     clears
 No port accepts a transfer while the logic behind it is in reset:
 ``sample_ready``, ``estimate_ready`` and the credit outputs stay low in a core
 reset, and the AXI ready outputs stay low in an AXI reset.
+
+Timing budgets
+--------------
+
+Every path between the top and a tile is split into the top's share, from a
+top register (or the memory's clock) to the tile pin, and the tile's share,
+the rest of the cycle after 20 ps of uncertainty. The tile's constraints
+give each of its ports the top's share as its outside delay, counted from
+the mean clock arrival at the tile's registers, so the tile is held to what
+is left; the flat timing of the whole macro holds the sum.
+
+=====================================  =========  ====================================
+path                                   top share  note
+=====================================  =========  ====================================
+stall register to tile pin             250 ps     then to the clock-gate enables
+                                                  (setup about 65 ps), and through the
+                                                  memory re-read multiplexer to the
+                                                  memory
+broadcast register to tile pin         330 ps
+tile result pin to chain register      330 ps
+memory clock to tile read-data pin     320 ps     240 ps of it the macro (218 ps with
+                                                  the 10% derate of its typical view)
+tile command pin to memory, with its   200 ps     the memory stands beside its tile
+setup                                             (a wire of a few um and 50 ps setup)
+=====================================  =========  ====================================
+
+The stall path is the tightest: it must reach every tile's clock gates and,
+through each tile's multiplexer, every tile memory in the same cycle. With
+250 ps to the pin and 200 ps from the tile's command pin to the memory, the
+tile has about 200 ps for its multiplexer and the buffer that drives its 74
+selects.
+
+Port budgets outside the macro are those of ``doc/interface.rst``.
+
+Floorplan
+---------
+
+The macro is a 4:3 rectangle. At two lanes a tile is 46.44 x 57.24 um (its
+cells at 68% after the scan swap). Each of the three rows of the array runs,
+west to east, memory, tile, tile, memory, spine, memory, tile, tile, memory:
+tiles abut tiles across one channel, the outer memories face the die edge,
+the inner ones the spine, and every memory turns its pin edge (all its pins
+are on one side, on M4) to its own tile. The tiles west of their memory are
+mirror images of the others, so their memory pins face it too. Channels are
+at most 12 um. The two 256 x 128 memories stand stacked in the spine, the
+matched-filter memory facing west and the iterate memory east.
+
+The top's logic fills a band along the south edge, west to east: the
+register file, the sequencer, the chain interface behind the link pins and
+the update. The band is 78 um tall, because the top's logic came to about
+90,000 cells against the 35,000 of the first estimate (runs/lanes.rst). The
+rooms left beside the memories and above the spine stack are fenced for top
+logic: the broadcast register and the first reset stage stand at the centre
+of the array, and each tile's reset copy beside its tile. The stall register
+is fixed where the west spine channel crosses the channel between the first
+and second rows, so its farthest tile pin is about 220 um away. The
+broadcast and the stall rise up the spine and branch along the channels
+between rows.
+
+The 788 pins of the streams and links stand on the south edge, west to east
+samples, estimates, reduce link, return link and symbols, each group over
+the unit behind it; within a link, input and output bits of the same index
+stand side by side, so each adder slice sits at its own pins. AXI, clocks,
+resets and scan stand on the west edge.
+
+Tiles route on M1 to M5 (M2 to M5 for signal wires, M1 only to reach pins)
+with M1 and M2 rails and M5 straps; their supply pins are on M5. The top
+routes up to M7, so its long nets run on M6 and M7 over the tiles; it has
+M5 and M6 straps, grids over the memories and the tiles, and M7 straps whose
+ends are its supply pins. Static drop is shared out as 1% in a tile and 2%
+at the top, with 4 mW for each memory.
