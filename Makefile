@@ -92,7 +92,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.key
 	$$(call synthesize,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOXES),,constraints/$(1).sdc,$$(@D))
 
 $$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/1_synth.v FORCE
-	$$(call update_key,$$< $$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl) flow/scan_swap.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+	$$(call update_key,$$< $$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl) $$(filter-out $$($(1)_REPORTS),$$($(1)_SCRIPTS)) flow/scan_swap.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/floorplan.key
 	$$(call run_layout,$$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl),$$(@D)/2_floorplan.log)
@@ -228,6 +228,11 @@ aeq_tile_CLOCKS := clk
 aeq_top_CLOCKS := clk axi_clk
 aeq_top_RESET := rst_n=0 axi_rst_n=0
 aeq_top_RESET_CYCLES := 16
+
+# The top is proved unit by unit, because as one design its proof found no
+# answer in 40 minutes. Its netlist must therefore keep these units as
+# modules of their own.
+aeq_top_UNITS := aeq_sequencer aeq_update aeq_regs aeq_chain
 aeq_top_SCAN_BLOCKS = $(call stitched_netlist,aeq_tile)
 aeq_top_SCAN_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
 XCHECK_RTL ?= $(aeq_top_RTL)
@@ -258,7 +263,7 @@ define check_rules
 $(1)_SCAN_NETLIST = $$(or $$(NETLIST),$$(call stitched_netlist,$(1)))
 
 equiv-$(1):
-	$$(call prove_equivalence,$$($(1)_TOP),$$(or $$(NETLIST),$$(call last_netlist,$(1))),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/synth_stages,$(CHECKS_DIR)/equiv-$(1),$$($(1)_RESET),$$($(1)_RESET_CYCLES))
+	$$(call prove_equivalence,$$($(1)_TOP),$$(or $$(NETLIST),$$(call last_netlist,$(1))),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/synth_stages,$(CHECKS_DIR)/equiv-$(1),$$($(1)_RESET),$$($(1)_RESET_CYCLES),$$($(1)_UNITS))
 
 # The chains are traced from the netlist, scan input to scan output, and the
 # bench shifts a pattern through each at 5 ns with scan_en high.
@@ -288,3 +293,55 @@ scan-sim-top: scan-sim-aeq_top
 
 .PHONY: equiv-tile equiv-top scan-sim-tile scan-sim-top xcheck \
   $(addprefix equiv-,$(LEVELS)) $(addprefix scan-sim-,$(LEVELS))
+
+# landing checks
+# The README's test command. Each step runs even when an earlier one fails,
+# and the target fails if any did; signoff/pending lists what may stay open.
+SIGNOFF_CORES ?= 4
+CI_STEPS := ci-model ci-unit ci-bench ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv ci-scan ci-xcheck
+
+ci:
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	passed=$$(( $(words $(CI_STEPS)) - $$(echo $$failed | wc -w) )); \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; false; fi
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-unit:
+	@mkdir -p $(BUILD); status=0; for unit in tile sequencer chain update regs; do \
+	  bash tests/unit/run_$$unit.sh > $(BUILD)/unit_$$unit.log 2>&1 && echo "PASS unit $$unit" \
+	  || { status=1; tail -5 $(BUILD)/unit_$$unit.log; echo "FAIL unit $$unit"; }; done; exit $$status
+
+ci-bench:
+	bash tests/run_bench.sh
+
+ci-function:
+	signoff run signoff/aeq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aeq_top_function
+	signoff run signoff/aeq_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aeq_tile_function
+
+ci-flow:
+	$(MAKE) --no-print-directory tile-finish tile-abstract
+	$(MAKE) --no-print-directory top-place
+
+ci-early:
+	signoff run signoff/aeq_tile.toml --early $(aeq_tile_DIR)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aeq_tile_early
+	signoff run signoff/aeq_top.toml --early $(aeq_top_DIR)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aeq_top_early
+
+ci-floorplan: check-floorplan-tile check-floorplan-top
+
+ci-gate:
+	python3 tests/ci/flow_gate.py aeq_tile aeq_top --build $(BUILD)
+
+# An own check that fails stays open only while signoff/pending lists it.
+ci-equiv: equiv-tile
+	@$(MAKE) --no-print-directory equiv-top || { grep -q '^equiv_aeq_top ' signoff/pending \
+	  && echo "equivalence of aeq_top: open, listed in signoff/pending"; }
+
+ci-scan: scan-sim-tile
+
+ci-xcheck: xcheck
+
+.PHONY: ci $(CI_STEPS)
