@@ -49,9 +49,18 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=single",
+      "+test=head",
+      "+test=tail",
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=single"
+      "+test=backpressure +seed=3",
+      "+test=links",
+      "+test=burst_end",
+      "+test=axi_reset",
+      "+test=errors",
+      "+test=events",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"
