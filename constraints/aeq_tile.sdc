@@ -26,10 +26,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan enable
-# Scan enable is held low in functional mode and high in shift mode, so each mode times only the paths it uses.
-if {$mode eq "shift"} {
+# Scan enable is held low in functional mode and high in shift mode, so each
+# mode times only the paths it uses. The layout flow leaves it free, so that
+# its net gets a buffer tree and the shift paths get hold repair.
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
+if {!$scan_enable_free && $mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$scan_enable_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

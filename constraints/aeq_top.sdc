@@ -48,10 +48,12 @@ set_timing_derate -late 1.10 -cell_check $memories
 
 # scan enable
 # Scan enable is held low in functional mode and high in shift mode, so each
-# mode times only the paths it uses.
-if {$mode eq "shift"} {
+# mode times only the paths it uses. The layout flow leaves it free, so that
+# its net gets a buffer tree and the shift paths get hold repair.
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
+if {!$scan_enable_free && $mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$scan_enable_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -108,9 +110,12 @@ budget $axi $scan_budget {scan_in[29] scan_out[29]}
 # resets
 # Both resets are asynchronous at the pin and reach only the clear inputs of
 # their synchronizers. Each is given to its own clock, but a bound on the
-# wire replaces the clocked check, and no hold check is made.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+# wire replaces the clocked check, and no hold check is made. The delay
+# counts from the clock's edge itself, not from the mean arrival, because
+# the bound ignores clock latency and would otherwise start a tree's
+# latency late.
+set_input_delay -clock [get_clocks clk] 0 [get_ports rst_n]
+set_input_delay -clock [get_clocks axi_clk] 0 [get_ports axi_rst_n]
 set resets [get_ports {rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency 300 -from $resets
 set_false_path -hold -from $resets

@@ -85,7 +85,7 @@ set HOLD_MARGIN 5
 # routing
 # Detailed routing keeps M1 for the ways into pins. Wires of its own on M1
 # ran over the cells' V0 cuts and broke the deck's V0.M1.AUX.3.
-set GRT_ADJUSTMENTS {M2 0.5 M3 0.3 M4 0.25 M5 0.25}
+set GRT_ADJUSTMENTS {M2 0.4 M3 0.2 M4 0.2 M5 0.2}
 set DETAIL_ROUTE_LAYERS {M2 M5}
 
 # ECO on the routed tile

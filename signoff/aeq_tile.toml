@@ -123,3 +123,8 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "static"
+from = ["bcast_user"]
+reason = "tied at the top to the tile's own user index, so it never changes"
