@@ -189,10 +189,27 @@ module aeq_chain
   end
 
   // result register
-  logic                         result_q_valid;
-  logic                         result_q_diag;
-  logic                         result_q_first;
-  logic [USERS*RESULT_W-1:0]    result_q_data;
+  // Results are packed into beats as they are taken, so the local buffer and
+  // its head register are fed straight from registers. A diagonal cycle keeps
+  // only the real parts, six users a beat.
+  logic                      result_q_valid;
+  logic                      result_q_diag;
+  logic                      result_q_first;
+  logic [LINK_W-1:0]         result_q_beat [CYCLE_BEATS];
+  logic [LINK_W-1:0]         result_packed [CYCLE_BEATS];
+  logic [BEAT_W-1:0]         packed_beat [CYCLE_BEATS];
+  logic [2:0]                packed_count;
+
+  always_comb begin
+    for (int j = 0; j < CYCLE_BEATS; j++) begin
+      result_packed[j] = result_data[j*LINK_W +: LINK_W];
+      if (head_diag && j < DIAG_CYCLE_BEATS) begin
+        for (int i = 0; i < FIELDS; i++) begin
+          result_packed[j][i*SUM_W +: SUM_W] = result_data[(j*FIELDS + i)*RESULT_W +: SUM_W];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,24 +223,13 @@ module aeq_chain
     if (result_take) begin
       result_q_diag <= head_diag;
       result_q_first <= head_first && (head_diag || lane == '0);
-      result_q_data <= result_data;
+      result_q_beat <= result_packed;
     end
   end
 
-  // pack results into beats
-  // A diagonal cycle keeps only the real parts, six users a beat.
-  logic [BEAT_W-1:0] packed_beat [CYCLE_BEATS];
-  logic [2:0]        packed_count;
-
   always_comb begin
     for (int j = 0; j < CYCLE_BEATS; j++) begin
-      packed_beat[j][LINK_W-1:0] = result_q_data[j*LINK_W +: LINK_W];
-      if (result_q_diag && j < DIAG_CYCLE_BEATS) begin
-        for (int i = 0; i < FIELDS; i++) begin
-          packed_beat[j][i*SUM_W +: SUM_W] = result_q_data[(j*FIELDS + i)*RESULT_W +: SUM_W];
-        end
-      end
-      packed_beat[j][LINK_W] = result_q_first && j == 0;
+      packed_beat[j] = {result_q_first && j == 0, result_q_beat[j]};
     end
     packed_count = result_q_diag ? 3'(DIAG_CYCLE_BEATS) : 3'(CYCLE_BEATS);
   end
@@ -243,85 +249,189 @@ module aeq_chain
 
   logic [BEAT_W-1:0]        local_bank [BANKS][ROWS];
   logic [LOCAL_PTR_W-1:0]   local_write_ptr;
+  logic [LOCAL_PTR_W-1:0]   local_write_next;
   logic [LOCAL_PTR_W-1:0]   local_read_ptr;
-  logic [LOCAL_PTR_W-1:0]   local_next_read;
+  logic [LOCAL_PTR_W-1:0]   local_read_next;
   logic [LOCAL_COUNT_W-1:0] local_count;
+  logic [LOCAL_COUNT_W-1:0] local_count_next;
+  logic                     local_waiting;
   logic [BEAT_W-1:0]        local_head;
   logic [BANK_W-1:0]        bank_offset [BANKS];
+  logic [BANK_W-1:0]        bank_offset_next [BANKS];
   logic [LOCAL_PTR_W-1:0]   bank_slot [BANKS];
-  logic                     bank_write [BANKS];
   logic [BEAT_W-1:0]        bank_beat [BANKS];
-  logic [BANK_W-1:0]        head_bank;
-  logic [ROW_W-1:0]         head_row;
-  logic                     head_written;
+  logic [BEAT_W-1:0]        bank_oldest_beat [BANKS];
+  logic [CYCLE_BEATS-1:0]   beat_select [BANKS];
+  logic [2:0]               take_count;
+  logic [BANKS-1:0]         bank_fill;
+  logic [BANKS-1:0]         bank_lead;
+  logic [ROWS-1:0]          bank_head_row [BANKS];
+  logic [BANKS-1:0]         head_select;
+  logic [BEAT_W-1:0]        local_stay;
+  logic [BEAT_W-1:0]        local_advance;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_offset[b] = BANK_W'(b) - local_write_ptr[BANK_W-1:0];
+      bank_offset_next[b] = BANK_W'(b) - local_write_next[BANK_W-1:0];
       bank_slot[b] = local_write_ptr + LOCAL_PTR_W'(bank_offset[b]);
-      bank_write[b] = result_q_valid && 3'(bank_offset[b]) < packed_count;
-      bank_beat[b] = packed_beat[bank_offset[b]];
+      bank_beat[b] = '0;
+      for (int j = 0; j < CYCLE_BEATS; j++) begin
+        bank_beat[b] = bank_beat[b] | ({BEAT_W{beat_select[b][j]}} & packed_beat[j]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_write[b]) begin
+      if (bank_fill[b]) begin
         local_bank[b][bank_slot[b][LOCAL_PTR_W-1:BANK_W]] <= bank_beat[b];
       end
     end
   end
 
-  // the head register follows the read pointer, taking a beat written in the same cycle
-  assign local_next_read = local_read_ptr + LOCAL_PTR_W'(reduce_fire);
-  assign head_bank = local_next_read[BANK_W-1:0];
-  assign head_row = local_next_read[LOCAL_PTR_W-1:BANK_W];
-  assign head_written = bank_write[head_bank] && bank_slot[head_bank] == local_next_read;
-
-  always_ff @(posedge clk) begin
-    if (head_written) begin
-      local_head <= bank_beat[head_bank];
-    end else begin
-      local_head <= local_bank[head_bank][head_row];
+  // head register
+  // The next head is the oldest beat or the one after it, and these lie in
+  // neighbouring banks. Each bank offers its own oldest beat, and reduce_fire
+  // only picks between two of them at the end. A beat written in the same
+  // cycle is the oldest of its bank when fewer than four beats lie ahead of
+  // its slot (bank_lead). The selects, rows and write flags are registers,
+  // set from the pointers of the next cycle.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_lead[b]) begin
+        bank_oldest_beat[b] = bank_beat[b];
+      end else begin
+        bank_oldest_beat[b] = '0;
+        for (int r = 0; r < ROWS; r++) begin
+          bank_oldest_beat[b] = bank_oldest_beat[b] | ({BEAT_W{bank_head_row[b][r]}} & local_bank[b][r]);
+        end
+      end
     end
-  end
-
-  // reduce receiver buffer, with its head register as above
-  logic [BEAT_W-1:0]  reduce_buffer [LINK_DEPTH];
-  logic [PTR_W-1:0]   reduce_write_ptr;
-  logic [PTR_W-1:0]   reduce_read_ptr;
-  logic [PTR_W-1:0]   reduce_next_read;
-  logic [COUNT_W-1:0] reduce_count;
-  logic [BEAT_W-1:0]  reduce_head;
-  logic               reduce_accept;
-
-  assign reduce_accept = reduce_in_valid_q && reduce_count != FULL;
-  assign reduce_next_read = reduce_read_ptr + PTR_W'(reduce_free);
-
-  always_ff @(posedge clk) begin
-    if (reduce_accept) begin
-      reduce_buffer[reduce_write_ptr] <= reduce_in_beat_q;
+    local_stay = '0;
+    local_advance = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      local_stay = local_stay | ({BEAT_W{head_select[b]}} & bank_oldest_beat[b]);
+      local_advance = local_advance | ({BEAT_W{head_select[b]}} & bank_oldest_beat[(b + 1) % BANKS]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reduce_accept && reduce_write_ptr == reduce_next_read) begin
-      reduce_head <= reduce_in_beat_q;
+    if (reduce_fire) begin
+      local_head <= local_advance;
     end else begin
-      reduce_head <= reduce_buffer[reduce_next_read];
+      local_head <= local_stay;
+    end
+  end
+
+  assign take_count = head_diag ? 3'(DIAG_CYCLE_BEATS) : 3'(CYCLE_BEATS);
+  assign local_write_next = local_write_ptr + (result_q_valid ? LOCAL_PTR_W'(packed_count) : '0);
+  assign local_read_next = local_read_ptr + LOCAL_PTR_W'(reduce_fire);
+  assign local_count_next = local_count
+                            + (result_q_valid ? LOCAL_COUNT_W'(packed_count) : '0)
+                            - LOCAL_COUNT_W'(reduce_fire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_write_ptr <= '0;
+      local_read_ptr <= '0;
+      local_count <= '0;
+      local_waiting <= 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        beat_select[b] <= CYCLE_BEATS'(1) << b;
+        bank_head_row[b] <= ROWS'(1);
+      end
+      bank_fill <= '0;
+      bank_lead <= '0;
+      head_select <= BANKS'(1);
+    end else begin
+      local_write_ptr <= local_write_next;
+      local_read_ptr <= local_read_next;
+      local_count <= local_count_next;
+      local_waiting <= local_count_next != '0;
+      for (int b = 0; b < BANKS; b++) begin
+        beat_select[b] <= CYCLE_BEATS'(1) << bank_offset_next[b];
+        bank_fill[b] <= result_take && 3'(bank_offset_next[b]) < take_count;
+        bank_lead[b] <= result_take && 3'(bank_offset_next[b]) < take_count
+                        && local_count_next + LOCAL_COUNT_W'(bank_offset_next[b]) < LOCAL_COUNT_W'(BANKS);
+        bank_head_row[b] <= ROWS'(1) << (local_read_next[LOCAL_PTR_W-1:BANK_W]
+                                         + ROW_W'(BANK_W'(b) < local_read_next[BANK_W-1:0]));
+      end
+      head_select <= BANKS'(1) << local_read_next[BANK_W-1:0];
+    end
+  end
+
+  // reduce receiver buffer
+  // Each entry is written under a one-hot slot register that already holds
+  // the room check, so the write enable of the 16 x 121 flip-flops is one
+  // gate from the input register. The head register reads two candidates
+  // from the even and odd entries, as the local buffer does.
+  logic [BEAT_W-1:0]      reduce_buffer [LINK_DEPTH];
+  logic [PTR_W-1:0]       reduce_write_ptr;
+  logic [PTR_W-1:0]       reduce_write_next;
+  logic [LINK_DEPTH-1:0]  reduce_write_slot;
+  logic [PTR_W-1:0]       reduce_read_ptr;
+  logic [COUNT_W-1:0]     reduce_count;
+  logic [COUNT_W-1:0]     reduce_count_next;
+  logic                   reduce_room;
+  logic                   reduce_waiting;
+  logic [BEAT_W-1:0]      reduce_head;
+  logic                   reduce_accept;
+  logic [PTR_W-1:0]       reduce_oldest [2];
+  logic [BEAT_W-1:0]      reduce_oldest_beat [2];
+  logic [BEAT_W-1:0]      reduce_stay;
+  logic [BEAT_W-1:0]      reduce_advance;
+
+  assign reduce_accept = reduce_in_valid_q && reduce_room;
+  assign reduce_write_next = reduce_write_ptr + PTR_W'(reduce_accept);
+  assign reduce_count_next = reduce_count + COUNT_W'(reduce_accept) - COUNT_W'(reduce_free);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (reduce_in_valid_q && reduce_write_slot[i]) begin
+        reduce_buffer[i] <= reduce_in_beat_q;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      reduce_oldest[e][0] = e[0];
+      reduce_oldest[e][PTR_W-1:1] = reduce_read_ptr[PTR_W-1:1] + (PTR_W-1)'(e[0] < reduce_read_ptr[0]);
+      if (reduce_accept && reduce_write_ptr == reduce_oldest[e]) begin
+        reduce_oldest_beat[e] = reduce_in_beat_q;
+      end else begin
+        reduce_oldest_beat[e] = reduce_buffer[reduce_oldest[e]];
+      end
+    end
+  end
+
+  assign reduce_stay = reduce_oldest_beat[reduce_read_ptr[0]];
+  assign reduce_advance = reduce_oldest_beat[!reduce_read_ptr[0]];
+
+  always_ff @(posedge clk) begin
+    if (reduce_free) begin
+      reduce_head <= reduce_advance;
+    end else begin
+      reduce_head <= reduce_stay;
     end
   end
 
   // reduce stage
-  logic [COUNT_W-1:0] reduce_credits;
-  logic [COUNT_W-1:0] return_held;
-  logic               reduce_send;
-  logic [LINK_W-1:0]  upstream;
-  logic [LINK_W-1:0]  sum;
+  // The levels that decide a reduce are kept as flags beside their counters,
+  // so reduce_fire is a single gate or two from registers.
+  logic [COUNT_W-1:0]       reduce_credits;
+  logic [COUNT_W-1:0]       reduce_credits_next;
+  logic                     reduce_credit_held;
+  logic [COUNT_W-1:0]       return_held;
+  logic                     return_room;
+  logic                     reduce_send;
+  logic [LINK_W-1:0]        upstream;
+  logic [LINK_W-1:0]        sum;
 
-  assign reduce_fire = local_count != '0
-                       && (!uses_reduce_in || reduce_count != '0)
-                       && (uses_reduce_out ? (reduce_credits != '0 || reduce_credit_q) : return_held != FULL);
+  assign reduce_fire = local_waiting
+                       && (!uses_reduce_in || reduce_waiting)
+                       && (uses_reduce_out ? (reduce_credit_held || reduce_credit_q) : return_room);
   assign reduce_send = reduce_fire && uses_reduce_out;
   assign reduce_free = reduce_fire && uses_reduce_in;
   assign upstream = uses_reduce_in ? reduce_head[LINK_W-1:0] : '0;
@@ -332,15 +442,20 @@ module aeq_chain
     end
   end
 
+  // credits are counted whatever the role, because a started neighbour can
+  // grant them before this node has loaded its role
+  assign reduce_credits_next = reduce_credits + COUNT_W'(reduce_credit_q) - COUNT_W'(reduce_send);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      local_write_ptr <= '0;
-      local_read_ptr <= '0;
-      local_count <= '0;
       reduce_write_ptr <= '0;
+      reduce_write_slot <= LINK_DEPTH'(1);
       reduce_read_ptr <= '0;
       reduce_count <= '0;
+      reduce_room <= 1'b1;
+      reduce_waiting <= 1'b0;
       reduce_credits <= '0;
+      reduce_credit_held <= 1'b0;
       local_freed <= 1'b0;
       reduce_overflow <= 1'b0;
       reduce_misframe <= 1'b0;
@@ -348,30 +463,22 @@ module aeq_chain
       reduce_out_first <= 1'b0;
       reduce_out_data <= '0;
     end else begin
-      if (result_q_valid) begin
-        local_write_ptr <= local_write_ptr + LOCAL_PTR_W'(packed_count);
-      end
-      if (reduce_fire) begin
-        local_read_ptr <= local_read_ptr + 1'b1;
-      end
-      local_count <= local_count
-                     + (result_q_valid ? LOCAL_COUNT_W'(packed_count) : '0)
-                     - LOCAL_COUNT_W'(reduce_fire);
-
-      if (reduce_accept) begin
-        reduce_write_ptr <= reduce_write_ptr + 1'b1;
+      reduce_write_ptr <= reduce_write_next;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        reduce_write_slot[i] <= reduce_write_next == PTR_W'(i) && reduce_count_next != FULL;
       end
       if (reduce_free) begin
         reduce_read_ptr <= reduce_read_ptr + 1'b1;
       end
-      reduce_count <= reduce_count + COUNT_W'(reduce_accept) - COUNT_W'(reduce_free);
+      reduce_count <= reduce_count_next;
+      reduce_room <= reduce_count_next != FULL;
+      reduce_waiting <= reduce_count_next != '0;
 
-      // credits are counted whatever the role, because a started neighbour
-      // can grant them before this node has loaded its role
-      reduce_credits <= reduce_credits + COUNT_W'(reduce_credit_q) - COUNT_W'(reduce_send);
+      reduce_credits <= reduce_credits_next;
+      reduce_credit_held <= reduce_credits_next != '0;
 
       local_freed <= reduce_fire;
-      reduce_overflow <= reduce_in_valid_q && reduce_count == FULL;
+      reduce_overflow <= reduce_in_valid_q && !reduce_room;
       reduce_misframe <= reduce_free && reduce_head[LINK_W] != local_head[LINK_W];
 
       reduce_out_valid <= reduce_send;
@@ -385,26 +492,27 @@ module aeq_chain
   // stage. Forwarding and the update each have their own read pointer. A tail
   // total with nothing older left to forward goes straight to return_out as it
   // enters the buffer, so the turn takes no longer than a pass-through.
-  logic [BEAT_W-1:0]  return_buffer [LINK_DEPTH];
-  logic [PTR_W-1:0]   return_write_ptr;
-  logic [PTR_W-1:0]   forward_ptr;
-  logic [PTR_W-1:0]   update_ptr;
-  logic [COUNT_W-1:0] forward_count;
-  logic [COUNT_W-1:0] update_count;
-  logic [COUNT_W-1:0] return_credits;
-  logic               return_from_pins;
-  logic               return_from_sum;
-  logic               return_push;
-  logic [BEAT_W-1:0]  return_write_beat;
-  logic               return_credit_avail;
-  logic               turn_direct;
-  logic               forward_fire;
-  logic               forward_any;
-  logic               update_load;
-  logic               held_free;
-  logic               return_free;
+  logic [BEAT_W-1:0]     return_buffer [LINK_DEPTH];
+  logic [LINK_DEPTH-1:0] return_write_slot;
+  logic [COUNT_W-1:0]    return_held_next;
+  logic [PTR_W-1:0]      forward_ptr;
+  logic [PTR_W-1:0]      update_ptr;
+  logic [COUNT_W-1:0]    forward_count;
+  logic [COUNT_W-1:0]    update_count;
+  logic [COUNT_W-1:0]    return_credits;
+  logic                  return_from_pins;
+  logic                  return_from_sum;
+  logic                  return_push;
+  logic [BEAT_W-1:0]     return_write_beat;
+  logic                  return_credit_avail;
+  logic                  turn_direct;
+  logic                  forward_fire;
+  logic                  forward_any;
+  logic                  update_load;
+  logic                  held_free;
+  logic                  return_free;
 
-  assign return_from_pins = return_in_valid_q && return_held != FULL;
+  assign return_from_pins = return_in_valid_q && return_room;
   assign return_from_sum = reduce_fire && !uses_reduce_out;
   assign return_push = return_from_pins || return_from_sum;
   assign return_write_beat = return_from_sum ? {local_head[LINK_W], sum} : return_in_beat_q;
@@ -428,21 +536,26 @@ module aeq_chain
   end
 
   assign return_free = held_free && uses_return_in;
+  assign return_held_next = return_held + COUNT_W'(return_push) - COUNT_W'(held_free);
 
+  // one-hot write slot, as in the reduce buffer
   always_ff @(posedge clk) begin
-    if (return_push) begin
-      return_buffer[return_write_ptr] <= return_write_beat;
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (return_push && return_write_slot[i]) begin
+        return_buffer[i] <= return_write_beat;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_write_ptr <= '0;
+      return_write_slot <= LINK_DEPTH'(1);
       forward_ptr <= '0;
       update_ptr <= '0;
       forward_count <= '0;
       update_count <= '0;
       return_held <= '0;
+      return_room <= 1'b1;
       return_credits <= '0;
       return_overflow <= 1'b0;
       return_out_valid <= 1'b0;
@@ -451,7 +564,7 @@ module aeq_chain
       total_valid <= 1'b0;
     end else begin
       if (return_push) begin
-        return_write_ptr <= return_write_ptr + 1'b1;
+        return_write_slot <= {return_write_slot[LINK_DEPTH-2:0], return_write_slot[LINK_DEPTH-1]};
       end
       if (forward_any) begin
         forward_ptr <= forward_ptr + 1'b1;
@@ -463,9 +576,10 @@ module aeq_chain
                        + COUNT_W'(return_push && uses_return_out && !turn_direct)
                        - COUNT_W'(forward_fire);
       update_count <= update_count + COUNT_W'(return_push) - COUNT_W'(update_load);
-      return_held <= return_held + COUNT_W'(return_push) - COUNT_W'(held_free);
+      return_held <= return_held_next;
+      return_room <= return_held_next != FULL;
       return_credits <= return_credits + COUNT_W'(return_credit_q) - COUNT_W'(forward_any);
-      return_overflow <= return_in_valid_q && return_held == FULL;
+      return_overflow <= return_in_valid_q && !return_room;
 
       return_out_valid <= forward_any;
       if (turn_direct) begin

@@ -177,6 +177,21 @@ module aeq_sequencer
 
   localparam logic [64*PLAN_W-1:0] READ_PLAN = make_read_plan();
 
+  // word positions that a lane can take straight from a memory word
+  function automatic logic [3:0] lane_positions(input int lane);
+    logic [3:0] positions;
+    positions = '0;
+    for (int index = 0; index < 16; index++) begin
+      if ((index * LANES + lane) % 16 < 4) begin
+        positions[(index * LANES + lane) % 4] = 1'b1;
+      end
+    end
+    if (lane == LANES - 1) begin
+      positions[0] = 1'b1;
+    end
+    return positions;
+  endfunction
+
   function automatic logic [31:0] widen(input logic [23:0] value);
     return {{4{value[23]}}, value[23:12], {4{value[11]}}, value[11:0]};
   endfunction
@@ -1076,76 +1091,143 @@ module aeq_sequencer
   end
 
   // operand stage
+  // The memory words reach the broadcast register through one AND-OR level.
+  // Their selects, one per memory and word position, are decoded in the
+  // command stage and registered beside the operand choice, so only the
+  // macros' read data are late here.
   bcast_ctrl_t        operand_ctrl;
-  operand_t           operand_choice;
+  source_t            operand_source;
+  logic [1:0]         operand_position;
+  logic               operand_free_samples;
+  logic               operand_free_estimates;
   logic [BCAST_W-1:0] operand_direct;
-  logic [127:0]       read_word;
   logic [127:0]       lane_word [LANES];
   logic [BCAST_W-1:0] operand_data;
+  logic [3:0]         command_pick_mf [LANES];
+  logic [3:0]         command_pick_it [LANES];
+  logic [3:0]         pick_mf [LANES];
+  logic [3:0]         pick_it [LANES];
+  logic [LANES-1:0]   command_load_mf;
+  logic [LANES-1:0]   command_load_it;
+  logic [LANES-1:0]   load_mf;
+  logic [LANES-1:0]   load_it;
+  logic [LANES-1:0]   load_hold;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_pick
+    logic [3:0] user;
+    logic       bypass;
+    logic [3:0] pick;
+
+    assign user = 4'(command_operand.index * LANES + l);
+    assign bypass = l == LANES - 1 && command_operand.index[1:0] == 2'd0;
+
+    always_comb begin
+      for (int position = 0; position < 4; position++) begin
+        pick[position] = (command_operand.source == SOURCE_ROW && user < 4'd4 && user[1:0] == 2'(position))
+                         || (command_operand.source == SOURCE_XWORD && bypass && position == 0);
+      end
+    end
+
+    assign command_pick_mf[l] = command_operand.read_iter ? 4'd0 : pick;
+    assign command_pick_it[l] = command_operand.read_iter ? pick : 4'd0;
+    assign command_load_mf[l] = command_operand.load_word[l] && !command_operand.read_iter;
+    assign command_load_it[l] = command_operand.load_word[l] && command_operand.read_iter;
+  end
 
   // The tile memory address leaves the issue stage as a base and a word
   // offset, and is summed here, off the issue decode.
   always_ff @(posedge operand_clk) begin
     operand_ctrl <= command_ctrl;
     operand_ctrl.mem_addr <= command_ctrl.mem_addr + 8'(command_tile_offset);
-    operand_choice <= command_operand;
+    operand_source <= command_operand.source;
+    operand_position <= command_operand.index[1:0];
+    operand_free_samples <= command_operand.free_samples;
+    operand_free_estimates <= command_operand.free_estimates;
     operand_direct <= command_direct;
+    pick_mf <= command_pick_mf;
+    pick_it <= command_pick_it;
+    load_mf <= command_load_mf;
+    load_it <= command_load_it;
+    load_hold <= ~command_operand.load_word;
     if (!rst_n) begin
       operand_ctrl <= '0;
-      operand_choice <= '0;
+      operand_source <= SOURCE_NONE;
+      operand_position <= '0;
+      operand_free_samples <= 1'b0;
+      operand_free_estimates <= 1'b0;
+      pick_mf <= '{default: '0};
+      pick_it <= '{default: '0};
+      load_mf <= '0;
+      load_it <= '0;
+      load_hold <= '1;
     end
   end
 
-  assign read_word = operand_choice.read_iter ? it_rdata : mf_rdata;
-
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [3:0] user;
-    logic       bypass;
+    localparam logic [3:0] POSITIONS = lane_positions(l);
 
-    assign user = 4'(operand_choice.index * LANES + l);
-    assign bypass = l == LANES - 1 && operand_choice.index[1:0] == 2'd0;
+    logic [127:0] word_in;
+    logic         bypass;
+    logic [31:0]  from_memory;
+    logic [31:0]  from_registers;
+
+    assign bypass = l == LANES - 1 && operand_position == 2'd0;
 
     // A lane that reads two words ahead parks the word for one word.
     if (LANES - 1 - l >= 2) begin : g_early
       logic [127:0] early_word;
       logic         early_full;
 
+      assign word_in = ({128{load_mf[l]}} & mf_rdata)
+                       | ({128{load_it[l]}} & it_rdata)
+                       | ({128{load_hold[l]}} & early_word);
+
       always_ff @(posedge operand_clk) begin
-        if (operand_choice.load_word[l]) begin
-          early_word <= read_word;
-        end
+        early_word <= word_in;
         if (early_full) begin
           lane_word[l] <= early_word;
         end
-        early_full <= operand_choice.load_word[l];
+        early_full <= !load_hold[l];
         if (!rst_n) begin
           early_full <= 1'b0;
         end
       end
     end else begin : g_word
+      assign word_in = ({128{load_mf[l]}} & mf_rdata)
+                       | ({128{load_it[l]}} & it_rdata)
+                       | ({128{load_hold[l]}} & lane_word[l]);
+
       always_ff @(posedge operand_clk) begin
-        if (operand_choice.load_word[l]) begin
-          lane_word[l] <= read_word;
+        lane_word[l] <= word_in;
+      end
+    end
+
+    always_comb begin
+      from_memory = '0;
+      for (int position = 0; position < 4; position++) begin
+        if (POSITIONS[position]) begin
+          from_memory = from_memory
+                        | ({32{pick_mf[l][position]}} & mf_rdata[32*position +: 32])
+                        | ({32{pick_it[l][position]}} & it_rdata[32*position +: 32]);
         end
       end
     end
 
     always_comb begin
-      case (operand_choice.source)
+      case (operand_source)
         SOURCE_SAMPLE, SOURCE_ESTIMATE: begin
-          operand_data[32*l +: 32] = operand_direct[32*l +: 32];
-        end
-        SOURCE_ROW: begin
-          operand_data[32*l +: 32] = (user < 4'd4) ? read_word[32*user[1:0] +: 32] : 32'd0;
+          from_registers = operand_direct[32*l +: 32];
         end
         SOURCE_XWORD: begin
-          operand_data[32*l +: 32] = bypass ? read_word[31:0] : lane_word[l][32*operand_choice.index[1:0] +: 32];
+          from_registers = bypass ? 32'd0 : lane_word[l][32*operand_position +: 32];
         end
         default: begin
-          operand_data[32*l +: 32] = 32'd0;
+          from_registers = 32'd0;
         end
       endcase
     end
+
+    assign operand_data[32*l +: 32] = from_memory | from_registers;
   end
 
   // broadcast register
@@ -1157,8 +1239,8 @@ module aeq_sequencer
     end
   end
 
-  assign samples_freed = advance && operand_choice.free_samples;
-  assign estimates_freed = advance && operand_choice.free_estimates;
+  assign samples_freed = advance && operand_free_samples;
+  assign estimates_freed = advance && operand_free_estimates;
 
   // stream readiness
   // The ready outputs are registers, so room is counted after this cycle's

@@ -58,7 +58,7 @@ module aeq_update
   localparam int WRITE_DEPTH = 6;
   localparam int WRITE_INDEX_W = $clog2(WRITE_DEPTH);
   localparam int WRITE_COUNT_W = $clog2(WRITE_DEPTH + 1);
-  localparam int ARITH_STAGES = 4;
+  localparam int ARITH_STAGES = 5;
   localparam int SLOT_OPERAND_W = 34;
   localparam int RECIP_FIELD_W = RECIP_W + RECIP_EXP_W;
   localparam int BEAT_USERS = 3;
@@ -662,17 +662,35 @@ module aeq_update
   logic [1:0]            iterate_capture_word;
   logic [127:0]          iterate_capture_data;
 
+  // Slot words to be written from the read registers, decoded a cycle early
+  // so that each group of operand registers is enabled by a register of its
+  // own. Word w of lane l of slot s is bit (s * LANES + l) * 3 + w.
+  localparam int PLACES = SLOTS * LANES * 3;
+
+  logic [PLACES-1:0]     filter_place;
+  logic [PLACES-1:0]     iterate_place;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filter_read_valid <= 1'b0;
       filter_capture_valid <= 1'b0;
       iterate_read_valid <= 1'b0;
       iterate_capture_valid <= 1'b0;
+      filter_place <= '0;
+      iterate_place <= '0;
     end else begin
       filter_read_valid <= filter_granted && !upd_mf_we;
       filter_capture_valid <= filter_read_valid;
       iterate_read_valid <= iterate_granted && !upd_it_we;
       iterate_capture_valid <= iterate_read_valid;
+      for (int place = 0; place < PLACES; place++) begin
+        filter_place[place] <= filter_read_valid
+                               && (int'(filter_read_slot) * LANES + int'(filter_read_lane)) * 3
+                                  + int'(filter_read_word) == place;
+        iterate_place[place] <= iterate_read_valid && !iterate_read_recip
+                                && (int'(iterate_read_slot) * LANES + int'(iterate_read_lane)) * 3
+                                   + int'(iterate_read_word) == place;
+      end
     end
   end
 
@@ -746,12 +764,10 @@ module aeq_update
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int user = 0; user < USERS; user++) begin
-          if (filter_capture_valid && filter_capture_slot == SLOT_W'(slot)
-              && filter_capture_lane == LANE_W'(lane) && filter_capture_word == 2'(user / 4)) begin
+          if (filter_place[(slot * LANES + lane) * 3 + user / 4]) begin
             operand_sum[slot][lane][user] <= widen(filter_capture_data[32*(user%4) +: 32],
                                                    filter_capture_double);
-          end else if (iterate_place_vector && iterate_capture_slot == SLOT_W'(slot)
-                       && iterate_capture_lane == LANE_W'(lane) && iterate_capture_word == 2'(user / 4)) begin
+          end else if (iterate_place[(slot * LANES + lane) * 3 + user / 4]) begin
             operand_sum[slot][lane][user] <= iterate_sum[user%4];
           end
         end
@@ -1039,8 +1055,22 @@ module aeq_update
   );
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because before it the
+  // state is whatever power-up left.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(desc_push && desc_write_ptr - compute_ptr == DESC_PTR_W'(DESC_DEPTH)))
         else $error("descriptor queue overflow");
       assert (!(intake_take && return_count == RETURN_COUNT_W'(MESSAGE_BEATS)))

@@ -1,4 +1,4 @@
-// Iterate arithmetic of one user, four register stages from operands to result
+// Iterate arithmetic of one user, five register stages from operands to result
 module aeq_update_arith
   import aeq_pkg::*;
 (
@@ -18,23 +18,35 @@ module aeq_update_arith
   localparam int SCALED_W = 19;
   localparam int DIFFERENCE_W = SCALED_W + 1;
 
+  logic [RECIP_EXP_W-1:0] exponent_0;
   logic [RECIP_EXP_W-1:0] exponent_1;
   logic [RECIP_EXP_W-1:0] exponent_2;
+  logic [PRODUCT_W-1:0]   round_bit;
+  logic                   matched_filter_0;
   logic                   matched_filter_1;
   logic                   matched_filter_2;
   logic                   matched_filter_3;
 
   always_ff @(posedge clk) begin
-    exponent_1 <= exponent;
+    exponent_0 <= exponent;
+    matched_filter_0 <= matched_filter;
+  end
+
+  // Half an output step is decoded a stage ahead of the sum that adds it, so
+  // every row of that sum comes straight from a register.
+  always_ff @(posedge clk) begin
+    round_bit <= PRODUCT_W'(1) << ({1'b0, exponent_0} + 6'(RECIP_BIAS - 1));
+    exponent_1 <= exponent_0;
     exponent_2 <= exponent_1;
-    matched_filter_1 <= matched_filter;
+    matched_filter_1 <= matched_filter_0;
     matched_filter_2 <= matched_filter_1;
     matched_filter_3 <= matched_filter_2;
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    logic signed [SUM_W-1:0]             total_part;
-    logic signed [16:0]                  operand_part;
+    logic signed [SUM_W-1:0]             total_0;
+    logic [RECIP_W-1:0]                  mantissa_0;
+    logic signed [16:0]                  operand_0;
     logic signed [16:0]                  operand_1;
     logic signed [16:0]                  operand_2;
     logic signed [16:0]                  operand_3;
@@ -46,31 +58,35 @@ module aeq_update_arith
     logic signed [SCALED_W-1:0]          scaled;
     logic signed [DIFFERENCE_W-1:0]      difference;
     logic signed [DIFFERENCE_W-1:0]      unclamped;
-    logic [5:0]                          round_position;
     logic [5:0]                          shift;
     logic [15:0]                         clamped;
 
-    assign total_part = total[SUM_W*part +: SUM_W];
-    assign operand_part = operand[17*part +: 17];
+    // input registers
+    // Each part registers its own copy of the mantissa with its total, with
+    // no logic behind them, so the wire from the update's issue registers has
+    // a cycle of its own and each multiplier can be placed as one cluster.
+    always_ff @(posedge clk) begin
+      total_0 <= total[SUM_W*part +: SUM_W];
+      mantissa_0 <= mantissa;
+      operand_0 <= operand[17*part +: 17];
+    end
 
     // split multiply
     // Three short products here and their sum in the next stage balance the
     // two stages better than two halves would.
     always_ff @(posedge clk) begin
-      low_product <= total_part * $signed({1'b0, mantissa[LOW_W-1:0]});
-      middle_product <= total_part * $signed({1'b0, mantissa[LOW_W+MIDDLE_W-1:LOW_W]});
-      high_product <= total_part * $signed({1'b0, mantissa[RECIP_W-1:LOW_W+MIDDLE_W]});
-      operand_1 <= operand_part;
+      low_product <= total_0 * $signed({1'b0, mantissa_0[LOW_W-1:0]});
+      middle_product <= total_0 * $signed({1'b0, mantissa_0[LOW_W+MIDDLE_W-1:LOW_W]});
+      high_product <= total_0 * $signed({1'b0, mantissa_0[RECIP_W-1:LOW_W+MIDDLE_W]});
+      operand_1 <= operand_0;
     end
 
     // product plus half an output step
-    assign round_position = {1'b0, exponent_1} + 6'(RECIP_BIAS - 1);
-
     always_ff @(posedge clk) begin
       rounded <= PRODUCT_W'(low_product)
                + (PRODUCT_W'(middle_product) <<< LOW_W)
                + (PRODUCT_W'(high_product) <<< (LOW_W + MIDDLE_W))
-               + (PRODUCT_W'(1) << round_position);
+               + round_bit;
       operand_2 <= operand_1;
     end
 

@@ -27,13 +27,18 @@ module aeq_update_symbols
   logic [INDEX_W-1:0]      write_index;
   logic [INDEX_W-1:0]      read_index;
   logic [COUNT_W-1:0]      count;
+  logic [COUNT_W-1:0]      count_pushed;
+  logic                    pending;
   logic                    load;
   logic                    leave;
   logic [GROUP_BEAT_W-1:0] group_beat;
   logic [STREAM_W:0]       head_beat;
 
-  assign load = count != '0 && (!symbol_valid || symbol_ready);
+  // symbol_ready arrives late from its pin, so the next count and pending
+  // flag are formed from registers and symbol_ready only picks between them.
+  assign load = pending && (!symbol_valid || symbol_ready);
   assign leave = symbol_valid && symbol_ready;
+  assign count_pushed = count + COUNT_W'(push);
 
   // storage
   always_ff @(posedge clk) begin
@@ -47,14 +52,19 @@ module aeq_update_symbols
       write_index <= '0;
       read_index <= '0;
       count <= '0;
+      pending <= 1'b0;
     end else begin
       if (push) begin
         write_index <= (write_index == INDEX_W'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (load) begin
         read_index <= (read_index == INDEX_W'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+        count <= count_pushed - 1'b1;
+        pending <= count_pushed != COUNT_W'(1);
+      end else begin
+        count <= count_pushed;
+        pending <= count_pushed != '0;
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(load);
     end
   end
 
@@ -106,8 +116,22 @@ module aeq_update_symbols
 `ifndef SYNTHESIS
   // The sequencer reserves a group's room before it issues the group's GX2
   // step, so the beats held here never exceed the buffer.
+  // The checks start once a reset has been seen, because before it the
+  // state is whatever power-up left.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == COUNT_W'(DEPTH)))
         else $error("symbol buffer overflow");
       assert (32'(count) + 32'(symbol_valid) <= DEPTH)
