@@ -5,3 +5,9 @@
 proc hook_before_repair {} {
   set_opt_config -close_reachable 1
 }
+
+# Nets that keep to a range of layers, such as M6-M7, in the estimates,
+# the routers and the repairs.
+proc hook_route_nets {layers names} {
+  set_net_routing -layers $layers [get_nets $names]
+}
