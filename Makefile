@@ -49,9 +49,11 @@ TILE_VIEWS := $(BUILD)/aeq_tile/abstract
 aeq_top_TOP := aeq_top
 aeq_top_RTL := rtl/aeq_pkg.sv $(filter-out rtl/aeq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 aeq_top_LIBS := $(call corner_libs,SS) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_SS.lib
+aeq_top_FAST_LIBS := $(call corner_libs,FF) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_FF.lib
 aeq_top_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/aeq_tile.lef
 aeq_top_BLACKBOXES := aeq_tile
-aeq_top_INPUTS := $(TILE_VIEWS)/aeq_tile_SS.lib $(TILE_VIEWS)/aeq_tile.lef
+aeq_top_MACRO_GDS := $(BUILD)/aeq_tile/8_finish.gds
+aeq_top_INPUTS := $(TILE_VIEWS)/aeq_tile_SS.lib $(TILE_VIEWS)/aeq_tile_FF.lib $(TILE_VIEWS)/aeq_tile.lef
 aeq_top_SCRIPTS := $(wildcard flow/top_*.tcl)
 aeq_top_FLOORPLAN := flow/top_floorplan.tcl
 aeq_top_REPORTS := flow/top_paths.tcl
@@ -82,8 +84,10 @@ $$($(1)_DIR)/%: export LIBS := $$($(1)_LIBS)
 $$($(1)_DIR)/%: export FAST_LIBS := $$($(1)_FAST_LIBS)
 $$($(1)_DIR)/%: export LEFS := $$($(1)_LEFS)
 $$($(1)_DIR)/%: export SDC := constraints/$(1).sdc
+$$($(1)_DIR)/%: export SCAN_ENABLE_FREE := 1
 $$($(1)_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
 $$($(1)_DIR)/%: export THREADS := $(THREADS)
+$$($(1)_DIR)/%: export MACRO_GDS := $$($(1)_MACRO_GDS)
 
 $$($(1)_DIR)/synth.key: $$($(1)_INPUTS) FORCE
 	$$(call update_key,$$($(1)_RTL) $$($(1)_INPUTS) constraints/$(1).sdc tools/synth.tcl,$$($(1)_SETTINGS))
@@ -104,7 +108,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/pdn.key
 	$$(call run_layout,flow/pdn.tcl,$$(@D)/3_pdn.log)
 
 $$($(1)_DIR)/place.key: $$($(1)_DIR)/3_pdn.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/3_pdn.def flow/place.tcl flow/scan_stitch.tcl flow/threshold.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
+	$$(call update_key,$$($(1)_DIR)/3_pdn.def flow/place.tcl flow/scan_stitch.tcl flow/threshold.tcl $$(filter-out $$($(1)_REPORTS),$$($(1)_SCRIPTS)) flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/place.key
 	$$(call run_layout,flow/place.tcl,$$(@D)/4_place.log)
@@ -117,7 +121,7 @@ $$($(1)_DIR)/reports/summary.txt: $$($(1)_DIR)/report.key
 
 # From the clock tree on, the keys also hold the fast corner's libraries.
 $$($(1)_DIR)/cts.key: $$($(1)_DIR)/4_place.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/4_place.def flow/cts.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/4_place.def flow/cts.tcl flow/late_sinks.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/cts.key
 	$$(call run_layout,flow/cts.tcl,$$(@D)/5_cts.log)
@@ -135,7 +139,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/eco.tcl,$$(@D)/7_eco.log)
 
 $$($(1)_DIR)/finish.key: $$($(1)_DIR)/7_eco.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/7_eco.def flow/finish.tcl flow/merge_gds.py flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/7_eco.def $$($(1)_MACRO_GDS) flow/finish.tcl flow/merge_gds.py flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/8_finish.odb: $$($(1)_DIR)/finish.key
 	$$(call run_layout,flow/finish.tcl,$$(@D)/8_finish.log)
@@ -168,6 +172,7 @@ $(TILE_VIEWS)/aeq_tile$(3): export LIBS := $(2)
 $(TILE_VIEWS)/aeq_tile$(3): export ABSTRACT_VIEW := $(1)
 $(TILE_VIEWS)/aeq_tile$(3): export ABSTRACT_STAGE := $(ABSTRACT_STAGE)
 $(TILE_VIEWS)/aeq_tile$(3): export SDC_NO_DRIVERS := 1
+$(TILE_VIEWS)/aeq_tile$(3): export SCAN_ENABLE_FREE := 0
 $(TILE_VIEWS)/aeq_tile$(3): $(TILE_VIEWS)/$(1).key
 	$$(call run_layout,flow/abstract.tcl,$(TILE_VIEWS)/$(1).log)
 endef
@@ -209,6 +214,26 @@ top-floorplan: $(aeq_top_DIR)/2_floorplan.odb
 top-pdn: $(aeq_top_DIR)/3_pdn.odb
 top-place: $(aeq_top_DIR)/reports/summary.txt
 	@cat $<
+top-cts: $(aeq_top_DIR)/5_cts.odb
+	@cat $(aeq_top_DIR)/reports/5_cts.txt
+top-route: $(aeq_top_DIR)/6_route.odb
+	@cat $(aeq_top_DIR)/reports/6_route.txt
+top-eco: $(aeq_top_DIR)/7_eco.odb
+	@cat $(aeq_top_DIR)/reports/7_eco.txt
+top-finish: $(aeq_top_DIR)/8_finish.odb
+	@cat $(aeq_top_DIR)/reports/8_finish.txt
+# picture of the top's latest layout, drawn by OpenROAD from its DEF
+PICTURE_STAGES := 8_finish 7_eco 6_route 5_cts 4_place
+top-picture: export LEVEL := aeq_top
+top-picture: export LEFS := $(aeq_top_LEFS)
+top-picture: export PICTURE_DEF := $(firstword $(wildcard $(addprefix $(aeq_top_DIR)/,$(addsuffix .def,$(PICTURE_STAGES)))))
+top-picture: export PICTURE_PNG := doc/aeq_top.png
+top-picture:
+	@test -n "$$PICTURE_DEF" || { echo "top-picture: aeq_top has no layout yet"; false; }
+	@echo "picture of $$PICTURE_DEF in $$PICTURE_PNG"
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(aeq_top_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(aeq_top_DIR)/picture.log; false; }
+
 check-floorplan-tile: check-floorplan-aeq_tile
 check-floorplan-top: check-floorplan-aeq_top
 clean-tile: clean-aeq_tile
@@ -216,6 +241,7 @@ clean-top: clean-aeq_top
 
 .PHONY: FORCE synth-count tile-abstract tile-synth tile-floorplan tile-pdn tile-place \
   tile-cts tile-route tile-eco tile-finish top-synth top-floorplan top-pdn top-place \
+  top-cts top-route top-eco top-finish top-picture \
   check-floorplan-tile check-floorplan-top clean-tile clean-top \
   $(addprefix clean-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 FORCE:

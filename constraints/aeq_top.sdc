@@ -19,19 +19,25 @@ create_clock -name clk -period $period [get_ports clk]
 
 # axi_clk
 # In functional mode axi_clk is clk divided by two outside the block, so it
-# is a clock generated from clk on its own pin. Its source latency spans the
-# 50 ps by which that pin may lead or lag clk. In shift mode the divider is
+# is a clock generated from clk on its own pin. In shift mode the divider is
 # bypassed and both clocks are 5 ns clocks on their own pins.
 if {$mode eq "shift"} {
   create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 } else {
   create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
-  set_clock_latency -source -early -50 [get_clocks axi_clk]
-  set_clock_latency -source -late 50 [get_clocks axi_clk]
 }
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The axi_clk pin may lead or lag clk by 50 ps, which adds to the uncertainty
+# of every path between the two clocks.
+if {$mode ne "shift"} {
+  set_clock_uncertainty -setup 70 -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -setup 70 -from [get_clocks axi_clk] -to [get_clocks clk]
+  set_clock_uncertainty -hold 58 -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold 58 -from [get_clocks axi_clk] -to [get_clocks clk]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -43,7 +49,6 @@ set_timing_derate -late 1.05 -net_delay
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
-set_timing_derate -early 0.90 -cell_check $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
 # scan enable
@@ -93,12 +98,12 @@ budget $axi 650 s_axi_*
 
 # scan chains
 # Chains 0 to 28 shift on clk and chain 29 on axi_clk. In functional mode the
-# chains carry no data, so the whole cycle is left to the wires between the
-# far tiles and the west edge.
+# chains carry no data, so all but 50 ps of the cycle is left to the wires
+# between the far tiles and the west edge.
 if {$mode eq "shift"} {
   set scan_budget 2500
 } else {
-  set scan_budget 0
+  set scan_budget 50
 }
 set core_chains {}
 for {set chain 0} {$chain < 29} {incr chain} {

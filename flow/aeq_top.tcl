@@ -11,6 +11,7 @@ set LOGIC_BAND 78.0
 set CHANNEL 11.5
 set ROW_CHANNEL 6.0
 set CHANNEL_MAX 12.0
+set SPINE_GAP 1.08
 set MACRO_HALO 0.5
 set SHORT_ROW 14.0
 set MIN_ROUTING_LAYER M2
@@ -21,7 +22,9 @@ set TAPCELL_DISTANCE 25
 # Tile i stands in row i / 4 and column i % 4, both counted from the south
 # west. The tiles west of their memory are mirrored, and every memory turns
 # its pin edge to its tile. The in-flight memories face the two spine
-# channels, the matched-filter memory west and the iterate memory east.
+# channels, the matched-filter memory west and the iterate memory east, with
+# SPINE_GAP between them, because the iterate memory's lowest pin lies at
+# its corner and the router could not reach it beside the other macro.
 set TILE_INSTANCE u_tile_%d
 set TILE_MEMORY_INSTANCE u_tile_mem_%d.u_macro
 set SPINE_MEMORIES {u_mf_mem.u_macro u_iter_mem.u_macro}
@@ -39,38 +42,60 @@ set MACRO_ORIENTATIONS {
 # pins
 # A pair of patterns takes its ports in turn, so bit i of a link input stands
 # beside bit i of the matching output. Each group is spread over the span of
-# the unit behind it; the west edge keeps to the band.
+# the unit behind it, the symbols over the part of the update's span where
+# its symbol buffer stands; the west edge keeps to the band.
 set PIN_LAYER(west) M4
 set PIN_LAYER(south) M5
-set PINS(south) {sample_* estimate_* {reduce_in_* reduce_out_*} {return_in_* return_out_*} symbol_*}
+set PINS(south) {{reduce_in_* reduce_out_*} {return_in_* return_out_*} sample_* estimate_* symbol_*}
 set PINS(west) {s_axi_* clk axi_clk rst_n axi_rst_n scan_en {scan_in* scan_out*}}
 set PIN_SPANS {
   south {sample_* estimate_*} u_sequencer
   south {{reduce_in_* reduce_out_*} {return_in_* return_out_*}} u_chain
-  south symbol_* u_update
+  south symbol_* {0.58 0.80}
   west {s_axi_* clk axi_clk rst_n axi_rst_n scan_en {scan_in* scan_out*}} band
 }
 
 # units
 # Each unit is held in a span of the band, given as shares of the core width
-# from the west.
+# from the west. The sequencer stands under the spine, below the pins of the
+# in-flight memories that it drives for itself and for the update.
 set UNITS {
   u_regs 0.00 0.02
-  u_sequencer 0.02 0.17
-  u_chain 0.17 0.49
-  u_update 0.49 1.00
+  u_chain 0.02 0.40
+  u_sequencer 0.40 0.54
+  u_update 0.54 1.00
 }
 set UNIT_GAP 4.32
 
 # rooms and spine
-# The broadcast register and the first reset stage stand in the two rooms at
-# the centre of the array, and each tile's reset copy in the other rooms.
-# The stall register is fixed where the west spine channel crosses the
-# channel between the first and second rows, halfway between the pins of the
-# lowest and highest tiles.
-set BROADCAST_CELLS {u_sequencer.bcast_data* u_sequencer.bcast_ctrl* core_reset_center_n*}
-set ROOM_CELLS {tile_reset_n*}
+# The rooms under the spine-side memories of tiles 1, 2, 5 and 6 hold the
+# operand stage, which reads the in-flight memories, with the broadcast
+# register and the first reset stage. The stall register is fixed where the
+# west spine channel crosses the channel between the first and second rows,
+# halfway between the pins of the lowest and highest tiles, and each tile's
+# reset copy under the tile's reset pin.
+set BROADCAST_ROOMS {1 2 5 6}
+set BROADCAST_CELLS {
+  u_sequencer.bcast_* u_sequencer.operand_* u_sequencer.lane_word* u_sequencer.pick_*
+  u_sequencer.load_* u_sequencer.g_lane* u_sequencer.u_gate_operand* core_reset_center_n*
+}
 set STALL_REGISTER u_sequencer.stall
+set TILE_RESET_REGISTER {tile_reset_n[%d]}
+
+# trees
+# The stall, each reset copy and each bit of the broadcast reach the tiles
+# through a root cell beside the register and one buffer for each pair
+# column, on M6 and M7. Their registers take the drive of two. A wide rule
+# on the trees serves nothing here, because the platform allows only 32 and
+# 160 nm on M6 and M7, and the router wrote the twice-wide wires at the
+# least width.
+set TREE_REGISTER_DRIVE 2
+set TREE_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set TREE_ROOT_INVERTER INVx13_ASAP7_75t_SL
+set TREE_LOCAL_BUFFER BUFx4f_ASAP7_75t_SL
+set TREE_LOCAL_INVERTER INVx4_ASAP7_75t_SL
+set TREE_BUFFER BUFx16f_ASAP7_75t_SL
+set TREE_LAYERS M6-M7
 
 # power
 # The tiles' M5 supply pins and the memories' M4 pins join the M5 and M6
@@ -92,7 +117,10 @@ set PDN_MACRO_GRIDS {
 }
 
 # placement
-# Every port gets a buffer of its own.
+# Every port gets a buffer of its own. The regions hold the units and rooms
+# in global placement only, and let go of their cells before repair, which
+# could otherwise put its buffers only between them.
+set PLACE_SCRIPT flow/top_place.tcl
 set PLACE_DENSITY 0.65
 set BUFFER_PORTS 1
 set SLVT_MAX_PCT 30
@@ -116,6 +144,64 @@ set SCAN_CHAINS(clk) {
 }
 set SCAN_CHAINS(axi_clk) {{scan_in[29] scan_out[29]}}
 set SCAN_MAX_LENGTH 6000
+
+# clock tree
+# One tree takes the top's registers and the tiles' clock pins, whose
+# insertion delay from the views it balances, of LVT buffers like the
+# tile's. The skew bound is the 30 ps within which the registers on port
+# paths must stay of the mean. The memories' clock pins come off the clock
+# while the tree is built, because the builder would put the fourteen macros
+# on a tree of their own, clocked well before the registers around them.
+# Each then gets a buffer on the register tree, at the level that brings it
+# nearest to its aim.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_WIRE_LAYERS {M5 M6}
+set CTS_MAX_SKEW 30
+# The tile memories lead the registers by 120 ps. Their inputs come from
+# the tiles' registers through short paths and the macros want 45 ps of
+# hold, so at the mean arrival every address and write data pin took a
+# string of hold buffers, which also sat on the stall's path through the
+# tile. The command paths have room for the lead.
+set CTS_LATE_SINKS {u_tile_mem_*.u_macro/clk 120 *.u_macro/clk 0}
+set CTS_LATE_BUFFER BUFx6f_ASAP7_75t_L
+# axi_clk comes from a pin of its own, so its small tree is lengthened at the
+# root until its registers meet those of clk on average, step by step.
+set CTS_FOLLOW {axi_clk clk}
+set CTS_FOLLOW_BUFFER BUFx4_ASAP7_75t_L
+set CTS_FOLLOW_STEP 10
+set CTS_FOLLOW_MAX 40
+
+# repair after the tree, in ps
+set SETUP_MARGIN 10
+set HOLD_MARGIN 5
+
+# routing
+# The tile's adjustments left the channel between the first two rows, where
+# the trees' trunks pass under tile 5's pins, a track or two short, so the
+# top takes less off every layer and nothing off M6 and M7.
+set GRT_ADJUSTMENTS {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0 M7 0}
+set DETAIL_ROUTE_LAYERS {M2 M7}
+
+# ECO on the routed top, in ps
+set ECO_SETUP_MARGIN 0
+set ECO_HOLD_MARGIN 0
+
+# finish
+# The memories have no layout of their own, so their cells stay empty in the
+# GDS; the tiles' come from the tile's own GDS.
+set FILL_CELLS {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_* FILLERxp5_*}
+set GDS_ALLOW_EMPTY {fakeram_*}
+
+# picture
+# The picture shows the macros, the pins and the routed clock. Power, fill
+# and the signal wires are left out, because at a size that suits a
+# document they cover everything else.
+set PICTURE_RESOLUTION 0.4
+set PICTURE_CONTROLS {
+  Nets/Power false Nets/Ground false Nets/Signal false
+  {Instances/Physical/Fill cell} false Misc/Regions false
+}
 
 # floorplan targets after placement
 set CHECK_UTILIZATION {55 75}

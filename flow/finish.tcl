@@ -24,12 +24,21 @@ foreach lef $::env(LEFS) {
     lappend cell_gds $gds
   }
 }
+# A level's hardened blocks bring their own GDS, and masters that have none,
+# such as the platform's memories, are named as allowed to stay empty.
+if {[info exists ::env(MACRO_GDS)]} {
+  lappend cell_gds {*}$::env(MACRO_GDS)
+}
+if {![info exists GDS_ALLOW_EMPTY]} {
+  set GDS_ALLOW_EMPTY {}
+}
 exec klayout -zz \
   -rd def_file=$build/8_finish.def \
   -rd gds=$build/8_finish.gds \
   -rd tech=$platform/KLayout/asap7.lyt \
   -rd lefs=[join $::env(LEFS) ,] \
   -rd cells=[join $cell_gds ,] \
+  -rd allow_empty=[join $GDS_ALLOW_EMPTY ,] \
   -rd top=$::env(DESIGN) \
   -r flow/merge_gds.py >@ stdout 2>@ stderr
 

@@ -12,9 +12,9 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
-proc hook {name} {
+proc hook {name args} {
   if {[llength [info commands ::hook_$name]]} {
-    ::hook_$name
+    ::hook_$name {*}$args
   }
 }
 
@@ -62,6 +62,20 @@ proc open_stage_corners {stage} {
   }
   read_db $::build/$stage.odb
   read_constraints
+}
+
+# The mean clock arrival at the clock pins of a clock's registers, in ps.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : 0.0}
 }
 
 # Markers in a report of the router's, one for each violation or overfull

@@ -1,5 +1,7 @@
 # GDS of a block from its DEF and the layouts of its cells, run by KLayout
-# with -rd def_file, gds, tech, lefs, cells (comma lists) and top.
+# with -rd def_file, gds, tech, lefs, cells, allow_empty (comma lists) and top.
+
+from fnmatch import fnmatch
 
 import pya
 
@@ -19,20 +21,31 @@ if block is None:
     raise RuntimeError(f"merge_gds: no cell {top} in {def_file}")
 
 # The DEF reader draws each cell from its LEF. Those outlines are cleared,
-# vias aside, and the cells' own layouts are read over them by name.
+# vias aside, and the cells' own layouts are read over them by name. The
+# cleared cells are marked as ghosts, which a file fills, while a cell that
+# already has a layout keeps it: a block's GDS also holds the standard
+# cells and vias, and they are not drawn twice.
 for cell in layout.each_cell():
     if cell.cell_index() != block.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+        cell.ghost_cell = True
+read_options = pya.LoadLayoutOptions()
+read_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cells.split(","):
-    layout.read(path)
+    layout.read(path, read_options)
 
-empty = sorted(
-    layout.cell(index).name
-    for index in block.each_child_cell()
-    if layout.cell(index).is_empty()
-)
+allowed = [pattern for pattern in allow_empty.split(",") if pattern]
+empty = []
+for index in block.each_child_cell():
+    cell = layout.cell(index)
+    if not cell.is_empty():
+        continue
+    if any(fnmatch(cell.name, pattern) for pattern in allowed):
+        cell.ghost_cell = False
+    else:
+        empty.append(cell.name)
 if empty:
-    raise RuntimeError(f"merge_gds: no layout for {', '.join(empty[:10])}")
+    raise RuntimeError(f"merge_gds: no layout for {', '.join(sorted(empty)[:10])}")
 
 # Only the block and what it places go into the file.
 result = pya.Layout()

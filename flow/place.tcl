@@ -8,6 +8,12 @@ global_placement -density $PLACE_DENSITY -timing_driven -routability_driven
 
 source flow/scan_stitch.tcl
 
+# Steps of the level's own once the cells stand, such as letting go of the
+# regions that held them in global placement.
+if {[info exists PLACE_SCRIPT]} {
+  source $PLACE_SCRIPT
+}
+
 # repair
 estimate_parasitics -placement
 if {[info exists BUFFER_PORTS] && $BUFFER_PORTS} {

@@ -1,5 +1,6 @@
 # Top floorplan: die, macros, pins, taps and the scan swap, then the regions,
-# the stall register and blockages over the channels
+# the registers placed by hand, the planned trees and blockages over the
+# channels
 
 source flow/load.tcl
 
@@ -104,7 +105,7 @@ set x [lindex $columns [lsearch -index 0 $columns spine] 1]
 set y [lindex $row_bottom 0]
 foreach memory $SPINE_MEMORIES orientation $SPINE_ORIENTATIONS {
   place_macro -macro_name $memory -location [list $x $y] -orientation $orientation
-  set y [expr {$y + $spine_height}]
+  set y [snap_up [expr {$y + $spine_height + $SPINE_GAP}] 0.048]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -180,8 +181,15 @@ proc place_group {edge names low high} {
     $count $edge $::PIN_LAYER($edge) [lindex $tracks 0] [lindex $tracks end]]
 }
 
-foreach {edge patterns unit} $PIN_SPANS {
-  place_group $edge [ordered_ports $patterns] {*}$span($unit)
+# A span is a unit, the band, or two shares of the core width.
+foreach {edge patterns where} $PIN_SPANS {
+  if {[llength $where] == 2} {
+    lassign $where low high
+    set range [list [expr {$core_left + $low * $core_width}] [expr {$core_left + $high * $core_width}]]
+  } else {
+    set range $span($where)
+  }
+  place_group $edge [ordered_ports $patterns] {*}$range
 }
 
 set unplaced {}
@@ -292,16 +300,16 @@ proc spread_regions {names passes} {
 # Where a tile's side is longer than its memory, the room beside the tile
 # and under the memory is fenced for the top's own logic, and so is the room
 # over the spine stack and the crossings of the spine and the channels
-# between rows. The two rooms under the spine-side memories of the middle
-# row, beside tiles 5 and 6, hold the broadcast register; the others hold
-# the reset copies and the stall register. Repair keeps the buffers that it
-# hangs on these cells in their rooms.
+# between rows. The four rooms under the spine-side memories of the first
+# two rows hold the operand stage and the broadcast register, between the
+# read pins of the in-flight memories and the middle of the array. The other
+# rooms are left to the buffers of repair.
 set rooms {}
 set centre {}
 for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
   lassign [outline [format $TILE_INSTANCE $tile]] - tile_bottom
   lassign [outline [format $TILE_MEMORY_INSTANCE $tile]] x0 memory_bottom x1
-  if {$tile in {5 6}} {
+  if {$tile in $BROADCAST_ROOMS} {
     lappend centre [list $x0 $tile_bottom $x1 $memory_bottom]
   } else {
     lappend rooms [list $x0 $tile_bottom $x1 $memory_bottom]
@@ -322,7 +330,7 @@ for {set row 0} {$row < $TILE_ROWS} {incr row} {
 }
 lappend rooms [list $west $stack_top $east $top]
 add_region broadcast $centre $BROADCAST_CELLS
-add_region rooms $rooms $ROOM_CELLS
+add_region rooms $rooms {}
 
 # The units leave a strip of UNIT_GAP between them and under the first row
 # of tiles, for the top's own cells and the buffers that repair adds.
@@ -334,7 +342,7 @@ foreach {unit low high} $UNITS {
   add_region $unit [list [list $x0 $core_bottom $x1 [expr {$band_top - $UNIT_GAP}]]] [list "$unit.*"]
   lappend units $unit
 }
-spread_regions $units 40
+spread_regions [concat $units broadcast] 40
 foreach region [$block getRegions] {
   set area 0.0
   foreach inst [$region getRegionInsts] {
@@ -349,74 +357,115 @@ foreach region [$block getRegions] {
     [llength [$region getRegionInsts]] $area $room [expr {100 * $area / $room}]]
 }
 
+# free sites
+# Cells placed by hand go to the nearest free site of a row, clear of the
+# taps and of each other; rows and fixed cells are held in dbu.
+set site_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend site_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc nearest_free {x y width} {
+  set best {}
+  foreach entry $::site_rows {
+    lassign $entry row_y row_x0 row_x1 site orient
+    set dy [expr {abs($row_y - $y)}]
+    if {$best ne "" && $dy >= [lindex $best 0]} continue
+    set used {}
+    if {[dict exists $::taken $row_y]} {
+      set used [lsort -integer -index 0 [dict get $::taken $row_y]]
+    }
+    lappend used [list $row_x1 $row_x1]
+    set cursor $row_x0
+    foreach interval $used {
+      lassign $interval low high
+      if {$high <= $row_x0} continue
+      set gap_end [expr {min($low, $row_x1)}]
+      set first [expr {$row_x0 + (($cursor - $row_x0 + $site - 1) / $site) * $site}]
+      set last [expr {$row_x0 + (($gap_end - $width - $row_x0) / $site) * $site}]
+      if {$last >= $first} {
+        set wanted [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
+        set spot [expr {max($first, min($last, $wanted))}]
+        set cost [expr {$dy + abs($spot - $x)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $spot $row_y $orient]
+        }
+      }
+      set cursor [expr {max($cursor, $high)}]
+      if {$cursor >= $row_x1} break
+    }
+  }
+  return $best
+}
+
+# Places a cell at the free site nearest to x, y (um) and locks it there.
+proc place_cell {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set spot [nearest_free [dbu $x] [dbu $y] $width]
+  if {$spot eq ""} {
+    error [format "no free site near %.2f, %.2f um for %s" $x $y [$inst getName]]
+  }
+  lassign $spot - spot_x spot_y orient
+  $inst setOrient $orient
+  $inst setLocation $spot_x $spot_y
+  $inst setPlacementStatus LOCKED
+  dict lappend ::taken $spot_y [list $spot_x [expr {$spot_x + $width}]]
+  list [microns $spot_x] [microns $spot_y]
+}
+
+# The one register of a name, with or without the suffix that synthesis
+# adds; the database keeps the names escaped.
+proc only_register {name} {
+  set found {}
+  set length [string length $name]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {![string equal -length $length $name $plain]} continue
+    if {[string length $plain] > $length && [string index $plain $length] ne "\$"} continue
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] registers are named $name"
+  }
+  lindex $found 0
+}
+
+proc pin_centre {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # stall register
 # Between the spine-side memory of tile 1 and the matched-filter memory,
-# level with the middle of the channel above the first row; it goes to the
-# nearest free site there and is locked.
-set stall {}
-set pattern "^[string map {. \\.} $STALL_REGISTER](\\W|$)"
-foreach inst [$block getInsts] {
-  if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend stall $inst
-  }
-}
-if {[llength $stall] != 1} {
-  error "stall register: [llength $stall] instances match $STALL_REGISTER"
-}
-set stall [lindex $stall 0]
+# level with the middle of the channel above the first row.
+set stall [only_register $STALL_REGISTER]
 lassign [outline [format $TILE_MEMORY_INSTANCE 1]] - - west
 lassign [outline [lindex $SPINE_MEMORIES 0]] east
 lassign [outline [format $TILE_INSTANCE 1]] - - - below
 lassign [outline [format $TILE_INSTANCE 5]] - above
-set target_x [expr {($west + $east) / 2}]
-set target_y [expr {($below + $above) / 2}]
-set home ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[microns [$box yMin]] <= $target_y && [microns [$box yMax]] > $target_y
-      && [microns [$box xMin]] <= $target_x && [microns [$box xMax]] > $target_x} {
-    set home $row
-  }
-}
-if {$home eq ""} {
-  error [format "stall register: no row at %.2f, %.2f um" $target_x $target_y]
-}
-set row_box [$home getBBox]
-set row_left [microns [$row_box xMin]]
-set site [microns [$home getSpacing]]
-set y [microns [$row_box yMin]]
-set stall_width [microns [[$stall getMaster] getWidth]]
-set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue
-  set box [$inst getBBox]
-  if {[microns [$box yMax]] > $y && [microns [$box yMin]] < $y + 0.27} {
-    lappend taken [list [microns [$box xMin]] [microns [$box xMax]]]
-  }
-}
-set first [expr {round(($target_x - $row_left) / $site)}]
-set x ""
-for {set step 0} {$step < 100 && $x eq ""} {incr step} {
-  foreach candidate [list [expr {$first + $step}] [expr {$first - $step}]] {
-    set candidate [expr {$row_left + $candidate * $site}]
-    set free 1
-    foreach used $taken {
-      lassign $used low high
-      if {$candidate < $high && $candidate + $stall_width > $low} {
-        set free 0
-      }
-    }
-    if {$free} {
-      set x $candidate
-      break
-    }
-  }
-}
-$stall setOrient [$home getOrient]
-$stall setLocation [dbu $x] [dbu $y]
-$stall setPlacementStatus LOCKED
-[$block findRegion rooms] addInst $stall
+set row_channel [expr {($below + $above) / 2}]
+lassign [place_cell $stall [expr {($west + $east) / 2}] $row_channel] x y
 puts [format "stall register: %s at %.3f, %.3f um" [$stall getName] $x $y]
+
+# reset copies
+# Each tile's copy of the core reset stands just under the tile's reset pin.
+for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
+  set copy [only_register [format $TILE_RESET_REGISTER $tile]]
+  lassign [pin_centre [$block findInst [format $TILE_INSTANCE $tile]] rst_n] x y
+  place_cell $copy $x [expr {$y - 1.0}]
+}
+puts "reset copies: [expr {$TILE_ROWS * 4}] under the tiles' reset pins"
+
+source flow/top_trees.tcl
 
 # channels
 # Soft blockages keep the placer's cells out of the channels between rows

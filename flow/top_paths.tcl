@@ -1,18 +1,25 @@
-# Budget rows of the top at placement, tile by tile: the stall and the
-# broadcast at the tile's pins, its results to the chain's registers, and
-# its memory's read and command paths. Sourced by the report stage.
+# Budget rows of the top, tile by tile: the stall and the broadcast at the
+# tile's pins, its results to the chain's registers, and its memory's read
+# and command paths. Sourced by the report stage. Once the clocks are
+# propagated, an arrival counts from the mean arrival at the top's
+# registers, or, for the read, from the memory's own clock pin.
 
-proc worst_arrival {pins} {
+proc worst_arrival {pins {start 0.0}} {
   set worst 0.0
   foreach pin $pins {
     foreach edge {rise fall} {
       set arrival [get_property $pin arrival_max_$edge]
-      if {$arrival ne "" && $arrival > $worst} {
-        set worst $arrival
+      if {$arrival ne "" && $arrival - $start > $worst} {
+        set worst [expr {$arrival - $start}]
       }
     }
   }
   return $worst
+}
+
+set launch 0.0
+if {[info exists ::clock_tree_built]} {
+  set launch [mean_register_arrival clk]
 }
 
 # The top's share of a path that leaves through a tile or memory pin: from
@@ -41,11 +48,15 @@ set worst [dict create]
 set lines {}
 for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
   set name [format $TILE_INSTANCE $tile]
+  set read_start 0.0
+  if {[info exists ::clock_tree_built]} {
+    set read_start [get_property [get_pins [format $TILE_MEMORY_INSTANCE $tile]/clk] arrival_max_rise]
+  }
   set figures [list \
-    stall [worst_arrival [get_pins $name/stall]] \
-    broadcast [worst_arrival [get_pins "$name/bcast_data* $name/bcast_ctrl*"]] \
+    stall [worst_arrival [get_pins $name/stall] $launch] \
+    broadcast [worst_arrival [get_pins "$name/bcast_data* $name/bcast_ctrl*"] $launch] \
     result [worst_share [get_pins $name/result_*]] \
-    read [worst_arrival [get_pins $name/mem_rdata*]] \
+    read [worst_arrival [get_pins $name/mem_rdata*] $read_start] \
     command [worst_share [get_pins "$name/mem_en $name/mem_we $name/mem_addr* $name/mem_wdata*"]]]
   set line [format "%-10s" $name]
   foreach {row figure} $figures {

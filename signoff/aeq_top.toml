@@ -1,9 +1,14 @@
 include = "signoff/aeq_top.limits.toml"
 design = "designs/aeq_top.json"
 
+# The flow's build folder, make's BUILD. Another is named with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/aeq_top/1_synth.v"
-def = "build/aeq_top/4_place.def"
+synth = "$build/aeq_top/1_synth.v"
+def = "$build/aeq_top/8_finish.def"
+gds = "$build/aeq_top/8_finish.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +19,73 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/aeq_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# The functional budgets stay in force in shift mode.
+# Scan ports carry no data in functional mode, so 50 ps is left outside; in
+# shift mode half the 5 ns cycle is.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reduce_*"
+modes = ["shift"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "return_*"
+modes = ["shift"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "estimate_*"
+modes = ["shift"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "symbol_*"
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[macro]]
 name = "fakeram_256x64"
@@ -28,3 +100,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's own scan outputs low"
+
+# the hardened tile, with its views from the tile's final layout
+[[macro]]
+name = "aeq_tile"
+lef = "$build/aeq_tile/abstract/aeq_tile.lef"
+gds = "$build/aeq_tile/8_finish.gds"
+lib = { slow = "$build/aeq_tile/abstract/aeq_tile_SS.lib", typical = "$build/aeq_tile/abstract/aeq_tile_TT.lib", fast = "$build/aeq_tile/abstract/aeq_tile_FF.lib" }
