@@ -350,7 +350,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) --no-print-directory tile-finish tile-abstract
-	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-finish
 
 ci-early:
 	signoff run signoff/aeq_tile.toml --early $(aeq_tile_DIR)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aeq_tile_early
@@ -366,7 +366,7 @@ ci-equiv: equiv-tile
 	@$(MAKE) --no-print-directory equiv-top || { grep -q '^equiv_aeq_top ' signoff/pending \
 	  && echo "equivalence of aeq_top: open, listed in signoff/pending"; }
 
-ci-scan: scan-sim-tile
+ci-scan: scan-sim-tile scan-sim-top
 
 ci-xcheck: xcheck
 
