@@ -371,3 +371,9 @@ ci-scan: scan-sim-tile scan-sim-top
 ci-xcheck: xcheck
 
 .PHONY: ci $(CI_STEPS)
+
+# Murphi models of the credit links, outside the landing checks
+model:
+	bash model/murphi/run.sh
+
+.PHONY: model

@@ -19,11 +19,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "axi_clk", "period_ns": 1.356, "target_ns": 1.356}
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.356,
+      "target_ns": 1.356
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aeq_tb",
     "files": [
@@ -38,7 +56,9 @@
       "tb/aeq_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=single",
@@ -58,9 +78,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/aeq_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "aeq_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/aeq_top.tcl", "sdc": ["constraints/aeq_top.sdc"]},
-  "goal": {"figure": "bench_subcarrier_cycles", "claimed": 32},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/aeq_top.tcl",
+    "sdc": [
+      "constraints/aeq_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_subcarrier_cycles",
+    "claimed": 32
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -77,7 +77,7 @@ Before and after
 The runs with the trees also carried a rule of twice the width on the tree
 nets, which the estimates counted. The router later wrote those wires at
 the least width (``aeq_top_route.rst``), so the rule was dropped, and the
-last row is without it.
+last two rows are without it.
 
 ===============================  ========  ========  =======  =========  ======
 run                              WNS (ps)  TNS (ps)  stall    broadcast  result
@@ -86,14 +86,18 @@ first run                        -158.8    -58,028   570.5    563.1      607.0
 trees, sequencer under spine     -78.7     -9,997    356.0    266.3      546.9
 drive 2, roots alone, resets     -418.2    -27,267   200.6    217.0      487.8
 regions let go before repair     +10.4     0         193.1    201.2      487.8
-final floorplan                  -13.5     -13.5     187.9    200.6      514.9
+without the wide rule            -13.5     -13.5     187.9    200.6      514.9
+final                            +2.0      0         189.7    200.6      486.9
 ===============================  ========  ========  =======  =========  ======
 
-The read row stays at 240.7 ps of 320 and the command row at 57.9 of 300.
-The final run has 115,255 cells, 26,190 of them buffers, 5.8% SLVT, and a
-cell area of 18,428 um2 (64.1% of the core with the macros). Hold at SS with
-ideal clocks is +18.2 ps. Synthesis took 27 s, the floorplan 21 s and
-placement 55 s on 8 threads.
+The last two rows differ in the RTL of the day and in the clock tree's
+handling of the memories, which does not touch placement; between them the
+update's worst path moved from -13.5 to +17.1 ps. In the final run the
+read row stays at 240.7 ps of 320 and the command row at 57.9 of 300. The
+run has 115,235 cells, 26,440 of them buffers, 7.3% SLVT, and a cell area
+of 18,505 um2 (64.2% of the core with the macros). Hold at SS with ideal
+clocks is +18.3 ps. Synthesis took 20 s, the floorplan 18 s and placement
+44 s on 8 threads, and the same sources gave the same layout twice.
 
 Paths for the RTL
 -----------------
@@ -108,11 +112,12 @@ Paths for the RTL
   would remove it.
 * ``u_update.g_arith[*].u_arith.g_part[*].low_product`` to ``rounded``:
   14 cells (three full adders, an AND-OR tree of five levels, a full adder,
-  a majority gate and an XNOR), -13.5 ps at placement.
+  a majority gate and an XNOR), between -13.5 and +17.1 ps at placement
+  from one RTL to the next.
 * ``estimate_valid`` to ``u_sequencer.estimates_left`` and
-  ``estimate_ready``: five levels after a port with 305 ps outside; +27.5
-  ps at placement, and about 60 ps tighter once the clock tree stands, by
-  the derate on the tree.
+  ``estimate_ready``: five levels after a port with 305 ps outside; +2.0 ps
+  at placement, and about 60 ps tighter once the clock tree stands, by the
+  derate on a tree of 450 ps, until repair mends it.
 
 Not checked
 -----------

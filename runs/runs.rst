@@ -7,7 +7,8 @@ clock shows what is left. TNS is at SS too. Hold is the worst hold slack at
 FF once the clock tree stands, and at SS with ideal clocks before it.
 Overflow is that of the final global route, and DRC the router's count
 after detailed routing. Area is the cell area with taps and without fill,
-and its share of the core.
+and its share of the core. At the top the macros fill another 45% of the
+core.
 
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 run                                       level     stage reached  WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC     area (um2)
@@ -17,6 +18,10 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``aeq_tile_route``, without port buffers  aeq_tile  GDS            +23.2     0         +4.6       0         0       1,868 (73.3%)
 ``aeq_tile_route``, routed on M1          aeq_tile  GDS            +23.6     0         +4.4       0         0 [1]_  1,883 (73.9%)
 ``aeq_tile_route``                        aeq_tile  GDS            +21.9     0         +5.1       0         0       1,883 (73.9%)
+``aeq_top_placement``, first run          aeq_top   placement      -158.8    -58,028   -58.3                        19,159 (19.9%)
+``aeq_top_placement``                     aeq_top   placement      +2.0      0         +18.3                        18,505 (19.3%)
+``aeq_top_route``, memories at the mean   aeq_top   GDS            +10.9     0         +6.8       0         0       19,237 (20.0%)
+``aeq_top_route``                         aeq_top   GDS            +4.1      0         +8.0       0         0       19,463 (20.3%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
