@@ -497,19 +497,22 @@ at most 12 um. The two 256 x 128 memories stand stacked in the spine, the
 matched-filter memory facing west and the iterate memory east.
 
 The top's logic fills a band along the south edge, west to east: the
-register file, the sequencer, the chain interface behind the link pins and
-the update. The band is 78 um tall, because the top's logic came to about
+register file, the chain interface behind the link pins, the sequencer under
+the spine (below the pins of the in-flight memories that it drives for
+itself and for the update) and the update. The band is 78 um tall, because the top's logic came to about
 90,000 cells against the 35,000 of the first estimate (runs/lanes.rst). The
 rooms left beside the memories and above the spine stack are fenced for top
-logic: the broadcast register and the first reset stage stand at the centre
-of the array, and each tile's reset copy beside its tile. The stall register
-is fixed where the west spine channel crosses the channel between the first
-and second rows, so its farthest tile pin is about 220 um away. The
-broadcast and the stall rise up the spine and branch along the channels
-between rows.
+logic: the operand stage, the broadcast register and the first reset stage
+stand in the four spine-side rooms of the first two rows, and each tile's
+reset copy under its tile's reset pin. The stall register is fixed where the
+west spine channel crosses the channel between the first and second rows,
+so its farthest tile pin is about 220 um away. The stall and each broadcast
+bit reach the tiles through a root cell at the register and one buffer for
+each pair of tile columns in the channel between the first two rows, routed
+on M6 and M7.
 
 The 788 pins of the streams and links stand on the south edge, west to east
-samples, estimates, reduce link, return link and symbols, each group over
+reduce link, return link, samples, estimates and symbols, each group over
 the unit behind it; within a link, input and output bits of the same index
 stand side by side, so each adder slice sits at its own pins. AXI, clocks,
 resets and scan stand on the west edge.
