@@ -246,6 +246,53 @@ clean-top: clean-aeq_top
   $(addprefix clean-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 FORCE:
 
+# flat timing
+# The top and its tiles are linked as one netlist from their final layouts
+# and timed across the hierarchy, setup at SS and hold at FF, each corner in
+# a session of its own. A row with negative slack fails the target unless
+# signoff/pending lists it as flat_timing_ROW.
+FLAT_DIR ?= $(BUILD)/flat_timing
+FLAT_TILE_VIEWS ?= $(TILE_VIEWS)
+FLAT_CORNERS := SS FF
+
+$(FLAT_DIR)/%: export LEVEL := aeq_top
+$(FLAT_DIR)/%: export DESIGN := $(aeq_top_TOP)
+$(FLAT_DIR)/%: export BUILD_DIR := $(aeq_top_DIR)
+$(FLAT_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(FLAT_DIR)/%: export SDC := constraints/aeq_top.sdc
+$(FLAT_DIR)/%: export SCAN_ENABLE_FREE := 0
+$(FLAT_DIR)/%: export FLAT_DIR := $(FLAT_DIR)
+$(FLAT_DIR)/%: export FLAT_TILE_VIEWS := $(FLAT_TILE_VIEWS)
+
+$(FLAT_DIR)/$(aeq_top_TOP).spef: export FLAT_STEP := extract
+$(FLAT_DIR)/$(aeq_top_TOP).spef: FORCE
+	@mkdir -p $(@D)
+	$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/extract.log)
+
+define flat_corner
+$(FLAT_DIR)/flat_$(1).txt: export FLAT_STEP := $(1)
+$(FLAT_DIR)/flat_$(1).txt: export LIBS := $(call corner_libs,$(1)) $(SRAM_LIBS)
+$(FLAT_DIR)/flat_$(1).txt: $(FLAT_DIR)/$(aeq_top_TOP).spef
+	@rm -f $$@
+	$$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/flat_$(1).log)
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
+
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).txt)
+	@status=0; for corner in $(FLAT_CORNERS); do report=$(FLAT_DIR)/flat_$$corner.txt; \
+	  if [ ! -s $$report ]; then echo "flat timing at $$corner: FAIL, no $$report"; status=1; continue; fi; \
+	  echo "flat timing at $$corner ($$report):"; grep -E '^(slack|share|skew|design) ' $$report; \
+	  for row in $$(awk '$$1 == "slack" && $$3 < 0 { print $$2 }' $$report); do \
+	    if awk -v name=flat_timing_$$row '$$1 == name { found = 1 } END { exit !found }' signoff/pending; then \
+	      echo "flat_timing_$$row at $$corner: open, listed in signoff/pending"; \
+	    else echo "flat_timing_$$row at $$corner: FAIL, negative slack"; status=1; fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; false; fi
+
+.PHONY: flat-timing
+
 # checks
 # Each check reads the netlist of the level's furthest stage as it stands, or
 # NETLIST where given, and fails where that netlist is missing.

@@ -133,7 +133,7 @@ set ROW(stall) 250
 set ROW(broadcast) 330
 set ROW(result) 330
 set ROW(read) 320
-set ROW(command) 300
+set ROW(command) 200
 
 # scan
 # Chains 0 to 23 run inside the tiles; 24 to 28 take the top's core
