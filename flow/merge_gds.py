@@ -1,6 +1,7 @@
 # GDS of a block from its DEF and the layouts of its cells, run by KLayout
 # with -rd def_file, gds, tech, lefs, cells, allow_empty (comma lists) and top.
 
+import os
 from fnmatch import fnmatch
 
 import pya
@@ -11,7 +12,10 @@ options = technology.load_layout_options
 
 # The technology file names its LEF relative to where the flow ran, so the
 # LEF files are given here with their full paths, or the vias are lost.
-options.lefdef_config.lef_files = lefs.split(",")
+# A relative path would be taken from the DEF's folder, and a block whose
+# LEF is not found is placed as an empty cell of no size, so a mirrored
+# block lands one width off its place.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split(",")]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

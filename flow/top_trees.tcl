@@ -29,6 +29,9 @@ proc tree_source {iterm} {
 }
 
 proc new_cell {master name} {
+  # Cells take a suffix of their own, since a cell and a net of one name
+  # make a netlist that Verilog readers refuse.
+  set name ${name}_buffer
   lappend ::tree_cells $name
   odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name
 }
