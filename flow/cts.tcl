@@ -49,7 +49,7 @@ if {[info exists CTS_FOLLOW]} {
       set lag [expr {$lead - [mean_register_arrival $clock]}]
       if {$lag < $CTS_FOLLOW_STEP} break
       insert_buffer -buffer_cell $CTS_FOLLOW_BUFFER -net [[$bterm getNet] getName] \
-        -buffer_name ${clock}_follow -net_name ${clock}_follow -location $location
+        -buffer_name ${clock}_follow_buffer -net_name ${clock}_follow_net -location $location
       estimate_parasitics -placement
     }
     puts [format "following clocks: %s %d buffers later, %.1f ps from %s" $clock $added \

@@ -70,7 +70,7 @@ foreach entry $late_sinks {
   set path [lrange [lindex $best 0] 0 end-1]
   set name late_sink_[incr count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $CTS_LATE_BUFFER] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
