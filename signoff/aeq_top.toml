@@ -107,3 +107,24 @@ name = "aeq_tile"
 lef = "$build/aeq_tile/abstract/aeq_tile.lef"
 gds = "$build/aeq_tile/8_finish.gds"
 lib = { slow = "$build/aeq_tile/abstract/aeq_tile_SS.lib", typical = "$build/aeq_tile/abstract/aeq_tile_TT.lib", fast = "$build/aeq_tile/abstract/aeq_tile_FF.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin, asynchronous, clears and releases its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "the AXI reset pin, asynchronous, clears and releases its two-flop synchronizer"
+
+# The register interface ignores byte-address bits [1:0], and its registers
+# hold fewer than 32 bits, so the write-data bits and strobes above them are
+# never stored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr", "s_axi_awaddr", "s_axi_wdata", "s_axi_wstrb"]
+reason = "address bits [1:0] are ignored and no register holds all 32 data bits"
