@@ -31,9 +31,7 @@ if {$view eq "lef"} {
   if {[routed]} {
     set ::clock_tree_built 1
     read_constraints
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing
-    write_spef $views/$::env(DESIGN)_$view.spef
+    extract_wires $views/$::env(DESIGN)_$view.spef
   } else {
     read_constraints
     set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

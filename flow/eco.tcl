@@ -4,8 +4,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 open_stage_corners 6_route
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires $build/6_route.spef
 file mkdir $build/reports
 
 set setup_before [worst_slack -max -corner SS]
@@ -33,6 +32,6 @@ if {$setup_before < $ECO_SETUP_MARGIN || $hold_before < $ECO_HOLD_MARGIN} {
 
 save_stage 7_eco
 if {$changed} {
-  extract_parasitics -for_timing
+  extract_wires $build/7_eco.spef
 }
 stage_figures 7_eco [list repaired $changed drc [marker_count $build/reports/eco_drc.rpt]]

@@ -43,6 +43,5 @@ exec klayout -zz \
   -r flow/merge_gds.py >@ stdout 2>@ stderr
 
 # timing on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires $build/8_finish.spef
 stage_figures 8_finish

@@ -16,14 +16,13 @@ proc input {path} {
 }
 
 # top parasitics
-# The flow writes no SPEF of the top, so its final database is extracted
-# once, in a session of its own. The rules hold one model, so the same file
+# The top's final database is extracted once more, in a session of its own,
+# as the finish stage does. The rules hold one model, so the same file
 # serves every corner.
 if {$step eq "extract"} {
   read_db [input $build/8_finish.odb]
-  set_extraction_rules_file [input $platform/rcx_patterns.rules]
-  extract_parasitics -for_timing
-  write_spef $top_spef
+  input $platform/rcx_patterns.rules
+  write_extracted $top_spef
   exit
 }
 

@@ -30,6 +30,8 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+set timing_corners {}
+
 proc open_stage {stage} {
   read_libraries
   read_db $::build/$stage.odb
@@ -54,6 +56,7 @@ proc dbu {microns} {
 # session, with the fast libraries read as a second corner.
 proc open_stage_corners {stage} {
   define_corners SS FF
+  set ::timing_corners {SS FF}
   foreach lib $::env(LIBS) {
     read_liberty -corner SS $lib
   }
@@ -118,3 +121,49 @@ proc stage_figures {stage {figures {}}} {
   close $file
   puts "$stage: [join $lines {, }]"
 }
+
+# extraction
+# The technology LEF gives the cuts no resistance; the platform's RC
+# settings give each one its resistance in kilohms, which the estimates use.
+# They are put on the cut layers, so that extraction counts every via of a
+# route too, clock trees above all.
+proc set_cut_resistance {} {
+  set file [open $::platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {line via kohms} [regexp -all -inline -line \
+      {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} {
+      error "extraction: no cut layer $via in the technology"
+    }
+    $layer setResistance [expr {$kohms * 1000.0}]
+    incr count
+  }
+  if {!$count} {
+    error "extraction: no via resistance in $::platform/setRC.tcl"
+  }
+}
+
+# Extracts the routed wires with the platform's rules into a SPEF file.
+proc write_extracted {spef} {
+  set_cut_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# The same, and timing on it at every corner of the session. The rules hold
+# one model, so one file serves every corner.
+proc extract_wires {spef} {
+  write_extracted $spef
+  if {[llength $::timing_corners]} {
+    foreach corner $::timing_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+

@@ -52,6 +52,5 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 
 # The router's patches are lost in extraction, so the stage is saved first.
 save_stage 6_route
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires $build/6_route.spef
 stage_figures 6_route [list drc [marker_count $build/reports/route_drc.rpt]]
