@@ -158,12 +158,19 @@ set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_WIRE_LAYERS {M5 M6}
 set CTS_MAX_SKEW 30
-# The tile memories lead the registers by 120 ps. Their inputs come from
-# the tiles' registers through short paths and the macros want 45 ps of
-# hold, so at the mean arrival every address and write data pin took a
-# string of hold buffers, which also sat on the stall's path through the
-# tile. The command paths have room for the lead.
-set CTS_LATE_SINKS {u_tile_mem_*.u_macro/clk 120 *.u_macro/clk 0}
+# Each tile memory takes its clock from the net of its own tile's clock
+# pin, through one buffer beside it, so that it leads the tile's registers
+# by about the tile's own insertion delay less that buffer. Its commands and
+# read data pass only between it and its tile, and the macros want 45 ps of
+# hold, which the lead gives them. Hung on the register tree with a lead
+# of 120 ps from the mean instead, their arrivals after routing strayed from
+# 28 ps late to 160 ps early, and the stall's path through the tile into the
+# earliest missed setup. The other two memories meet the registers' mean.
+set CTS_PAIRED_SINKS {}
+for {set index 0} {$index < $TILE_ROWS * 4} {incr index} {
+  lappend CTS_PAIRED_SINKS u_tile_mem_$index.u_macro/clk [format $TILE_INSTANCE $index]/clk
+}
+set CTS_LATE_SINKS {u_iter_mem.u_macro/clk 0 u_mf_mem.u_macro/clk 0}
 set CTS_LATE_BUFFER BUFx6f_ASAP7_75t_L
 # axi_clk comes from a pin of its own, so its small tree is lengthened at the
 # root until its registers meet those of clk on average, step by step.

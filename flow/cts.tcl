@@ -26,6 +26,28 @@ if {[info exists CTS_LATE_SINKS]} {
   }
 }
 
+# paired sinks
+# A macro clock pin paired with the clock pin of another instance comes off
+# the clock too, and later takes its clock from that pin's net through a
+# buffer of its own, so that its arrival follows its partner's.
+set paired_sinks {}
+if {[info exists CTS_PAIRED_SINKS]} {
+  foreach {sink partner} $CTS_PAIRED_SINKS {
+    lassign [split $sink /] inst_name pin_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      error "paired sinks: no pin $sink"
+    }
+    lassign [split $partner /] partner_inst partner_pin
+    set other [[ord::get_db_block] findInst $partner_inst]
+    if {$other eq "NULL" || [set other_iterm [$other findITerm $partner_pin]] eq "NULL"} {
+      error "paired sinks: no pin $partner"
+    }
+    $iterm disconnect
+    lappend paired_sinks [list $iterm $other_iterm]
+  }
+}
+
 # tree
 # The platform's clock wire values are those of the thin layers, about 2.5
 # times the resistance of the layers that the trunks take.
@@ -61,6 +83,33 @@ if {[info exists CTS_FOLLOW]} {
 # nearest to its clock's registers.
 if {[llength $late_sinks]} {
   source flow/late_sinks.tcl
+}
+
+if {[llength $paired_sinks]} {
+  set count 0
+  foreach pair $paired_sinks {
+    lassign $pair iterm other_iterm
+    set net [$other_iterm getNet]
+    if {$net eq "NULL"} {
+      error "paired sinks: [[$other_iterm getInst] getName] has no clock net"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro [[$iterm getInst] getBBox]
+    set side [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
+    set name paired_sink_[incr count]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $CTS_LATE_BUFFER] $name]
+    set sink_net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+    $sink_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sink_net
+    $iterm connect $sink_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {$x + $side * [dbu 2.0]}] $y
+    $buffer setPlacementStatus PLACED
+    puts "paired sinks: [[$iterm getInst] getName] from [$net getName], the net of [[$other_iterm getInst] getName]"
+  }
+  estimate_parasitics -placement
 }
 
 # The port budgets count from the mean clock arrival, so the constraints are
