@@ -55,6 +55,8 @@ set PDN_MACRO_GRIDS {}
 # Every port that switches gets a buffer of its own, so the load and drive
 # that the top sees do not change with the logic behind the pin.
 set BUFFER_PORTS 1
+# Setup repair may take a port's buffer out; the stages then put one back.
+set PORT_BUFFER BUFx3_ASAP7_75t_SL
 # The SLVT share is held a little under the 32% limit for the later stages;
 # a cell swaps to LVT only with this much setup slack (ps) in hand.
 set PLACE_DENSITY 0.72

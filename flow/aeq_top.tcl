@@ -123,6 +123,8 @@ set PDN_MACRO_GRIDS {
 set PLACE_SCRIPT flow/top_place.tcl
 set PLACE_DENSITY 0.65
 set BUFFER_PORTS 1
+# Setup repair may take a port's buffer out; the stages then put one back.
+set PORT_BUFFER BUFx3_ASAP7_75t_SL
 set SLVT_MAX_PCT 30
 set SLVT_SWAP_MARGIN 15
 

@@ -125,6 +125,7 @@ estimate_parasitics -placement
 hook before_repair
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+mend_port_buffers $PORT_BUFFER
 detailed_placement
 check_placement -verbose
 

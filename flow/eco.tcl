@@ -18,6 +18,7 @@ if {$setup_before < $ECO_SETUP_MARGIN || $hold_before < $ECO_HOLD_MARGIN} {
   hook before_repair
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  mend_port_buffers $PORT_BUFFER
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

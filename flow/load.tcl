@@ -167,3 +167,42 @@ proc extract_wires {spef} {
   }
 }
 
+# port buffers
+# Setup repair may take out the buffer that buffer_ports put behind an
+# input. Each input but a clock whose net meets any cell but a buffer gets
+# one again, placed at the port. Outputs are only counted.
+proc mend_port_buffers {cell} {
+  set block [ord::get_db_block]
+  set mended {}
+  set bare_outputs {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    if {[$bterm getIoType] ne "INPUT"} {
+      lappend bare_outputs [$bterm getName]
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $cell \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port_net \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    lappend mended [$bterm getName]
+  }
+  puts "port buffers: [llength $mended] inputs mended [join $mended {, }]"
+  puts "port buffers: [llength $bare_outputs] outputs meet logic [join $bare_outputs {, }]"
+}

@@ -17,13 +17,14 @@ if {[info exists PLACE_SCRIPT]} {
 # repair
 estimate_parasitics -placement
 if {[info exists BUFFER_PORTS] && $BUFFER_PORTS} {
-  buffer_ports
+  buffer_ports -buffer_cell $PORT_BUFFER
 }
 repair_design
 detailed_placement
 estimate_parasitics -placement
 hook before_repair
 repair_timing -setup
+mend_port_buffers $PORT_BUFFER
 source flow/threshold.tcl
 detailed_placement
 optimize_mirroring

@@ -25,6 +25,7 @@ if {[worst_slack -max -corner SS] < 0 || [worst_slack -min -corner FF] < 0} {
   hook before_repair
   repair_timing -setup -setup_margin $SETUP_MARGIN
   repair_timing -hold -hold_margin $HOLD_MARGIN
+  mend_port_buffers $PORT_BUFFER
   detailed_placement
   check_placement -verbose
   file delete $build/reports/congestion.rpt
