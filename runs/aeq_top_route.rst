@@ -1,14 +1,12 @@
 Top from placement to GDS
 =========================
 
-The top was taken on from the placed run of ``aeq_top_placement.rst``
-through the clock tree, routing, the ECO stage and the finish with ``make
-top-finish`` on 8 threads, and its picture was drawn with ``make
-top-picture`` (``doc/aeq_top.png``). Setup is at SS and hold at FF, both in
+The top was taken from synthesis through placement, the clock tree,
+routing, the ECO stage and the finish with ``make top-finish`` on 4
+threads, on the tile's final views. Setup is at SS and hold at FF, both in
 one session with the two corners loaded. From the global route on, wires
-are those of the global routes, and from detailed routing on, extracted.
-The tile's views are those of its final layout, rebuilt from the same
-scripts on 4 threads.
+are those of the global routes, and from detailed routing on, extracted
+with the platform's rules and via resistances.
 
 Stages
 ------
@@ -17,62 +15,79 @@ Stages
 stage           setup (ps)  TNS (ps)  hold (ps)   overflow  DRC  wall   peak
 ==============  ==========  ========  ==========  ========  ===  =====  ======
 placement       +2.0        0         +18.3 [1]_                 44 s   1.6 GB
-clock tree      +1.1        0         +5.5                       88 s   2.7 GB
-global route    +5.3        0         +8.3        0              26 s   2.5 GB
-detailed route  +4.2        0         +8.0                  0    280 s  4.0 GB
-ECO             +4.2        0         +8.0                  0    8 s    2.3 GB
-finish          +4.1        0         +8.0                       24 s   1.9 GB
+clock tree      -22.0       -22.0     +5.5                       118 s  2.5 GB
+global route    +11.9       0         +8.3        0              43 s   2.4 GB
+detailed route  +13.3       0         +8.3                  0    375 s  3.9 GB
+ECO             +13.3       0         +8.3                  0    13 s   2.1 GB
+finish          +13.1       0         +8.3                       28 s   1.8 GB
 ==============  ==========  ========  ==========  ========  ===  =====  ======
 
 .. [1] At SS with ideal clocks, as the placement report gives it.
 
-The whole flow, synthesis (20 s) included, takes about 8.5 minutes. The
-final layout has 126,558 cells and 4,859 taps, 19,463 um2 of cell area
-(20.3% of the core, 65% with the macros), 144,770 fill cells and 1.01 m
-of signal wire, most of it on M3 and M4. Detailed routing started from
-75,783 violations and reached none in its second pass. The ECO stage found
-nothing under its margins of 0 ps.
+The whole flow, synthesis included, took 10.7 minutes. Synthesis gave 88,781
+cells. The final layout has 129,373 cells with 5,531 taps, 149,221 fill
+cells and 1.01 m of signal wire, most of it on M3 and M4. Detailed routing
+started from 60,586 violations and reached none in its first pass. The
+ECO stage found nothing under its margins of 0 ps. The clock tree's one
+miss (-22.0 ps from ``estimate_valid`` to the sequencer's
+``estimate_ready`` register) was mended by the repair on the global
+routes.
 
 Clock tree
 ----------
 
-One tree of 1,037 LVT buffers takes the 23,917 sinks of ``clk``. Its
-latency runs from 255 ps at the tiles' clock pins to 468 ps at the top's
-registers, because the builder balances the tiles' own insertion delay of
-about 200 ps from their views. On the final layout, extracted:
+One tree of LVT buffers takes the sinks of ``clk``. Its latency runs from
+about 255 ps at the tiles' clock pins to 468 ps at the top's registers,
+because the builder balances the tiles' own insertion delay from their
+views. On the final layout, extracted:
 
 ==========================  ============  ============
-arrival (ps)                SS            FF
+arrival (ps)                SS (latest)   FF (earliest)
 ==========================  ============  ============
-top's registers             414 to 481    249 to 279
-tiles' clock pins           216 to 285    138 to 164
-tile memories               276 to 364    181 to 208
-in-flight memories          418, 430      255, 255
-``axi_clk`` registers       481           280
+top's registers             413 to 445    216 to 231
+tile memories               271 to 290    147 to 155
+in-flight memories          392, 404      209, 214
+``axi_clk`` registers       481 to 483    248 to 250
 ==========================  ============  ============
 
-With the views' insertion delay (166 to 222 ps at SS, 91 to 121 at FF),
-the tiles' registers lie within 81 ps of the top's at SS and 49 ps at FF,
-inside the 120 ps that the budget rows leave for skew across the
-hierarchy.
+Flat timing with the tiles' netlists (``flat_timing.rst``) puts all 49,645
+registers of ``clk`` within 33.2 ps at SS and 20.9 ps at FF, inside the
+120 ps that the budget rows leave for skew across the hierarchy.
 
 Runs that decided something
 ---------------------------
 
-**Memory clocks.** The builder puts macros on a tree of its own, so the
+**Memory clocks.** The builder puts macros on a tree of their own, so the
 fourteen memories' clock pins come off the clock before the tree is built
-(``CTS_LATE_SINKS``) and join it after (``flow/late_sinks.tcl``). Hung
-straight on the nearest leaf net, the memories arrived 412 to 667 ps
-against a register mean of 480 ps, up to 100 um from their buffers, and
-hold repair then added 10,499 buffers. Each memory now gets a buffer of its
-own, fed from the nearest leaf net or a net above it, whichever brings it
-nearest its aim. Trying the levels for all memories at once left the tile
-memories 45 to 135 ps off, since several of them shared a net; trying them
-one at a time brings all fourteen within 19 ps of their aim. The tile
-memories aim 120 ps ahead of the registers. At the mean, 768 of their
-``wd_in`` pins and 96 of their ``addr_in`` pins took strings of up to seven
-hold buffers (300 ps at SS), which also lay on the stall's path through the
-tile and left it -75.8 ps. With the lead none of them needs one.
+and join it after. Hung straight on the nearest leaf net, the memories
+arrived 412 to 667 ps against a register mean of 480 ps, and hold repair
+then added 10,499 buffers. Each memory then got a buffer of its own, fed
+from the nearest leaf net or a net above it, whichever brought it nearest
+its aim (``CTS_LATE_SINKS``, ``flow/late_sinks.tcl``), and the tile
+memories aimed 120 ps ahead of the registers, because at the mean 768 of
+their ``wd_in`` pins took strings of hold buffers that also lay on the
+stall's path through the tile. Once the extraction counted the vias, that
+layout showed the aims missed after routing: the tile memories arrived from
+28 ps late to 160 ps early, and the stall's path through tile 11's re-read
+multiplexer into its memory missed setup by 55.1 ps at SS (the sign-off
+run read -65.3 ps, ``aeq_top_signoff.rst``). Each tile memory now takes its
+buffer from the net of its own tile's clock pin (``CTS_PAIRED_SINKS``), so
+it leads the tile's registers by about the tile's insertion delay, and all
+twelve arrive within 19 ps of each other. The two in-flight memories keep
+the aim at the mean. Hold repair at the clock tree stage added 4,785
+buffers, against 8,275 before.
+
+**Extraction.** The technology LEF gives the cut layers no resistance, so
+the flow's extraction left the vias out while the estimates and the
+sign-off counted them. The cut layers now take the platform's values before
+each extraction. On the tile's final database, extracted both ways, the
+vias move the registers' mean clock arrival at SS from 205.1 to 208.4 ps
+and setup from +26.9 to +23.8 ps.
+
+**Port buffers.** Setup repair at placement took out the buffer behind
+``symbol_ready``, which the sign-off's electrical check failed. After each
+repair the stages now put a buffer behind every input but a clock that
+meets any other cell; on this run that was ``symbol_ready`` alone.
 
 **axi_clk.** ``axi_clk`` enters on a pin of its own, and its tree of 95
 registers came out at 83 ps against 480 ps for ``clk``. The crossings then
@@ -110,27 +125,26 @@ Budget rows
 -----------
 
 On the final layout, extracted, with each arrival counted from the mean
-arrival at the top's registers (the read from the memory's own clock pin):
+arrival at the top's registers (``flow/top_paths.tcl`` sourced on the
+finished database with its SPEF):
 
 ::
 
-    stall      224.2 of 250 ps at u_tile_10  within stall register to tile pin
-    broadcast  316.7 of 330 ps at u_tile_9   within broadcast register to tile pin
-    result     500.6 of 330 ps at u_tile_7   OVER tile result pin to chain register, with setup
-    read       240.3 of 320 ps at u_tile_8   within memory clock to tile pin
-    command    109.6 of 300 ps at u_tile_2   within tile pin to memory, with setup
+    stall      203.6 of 250 ps at u_tile_10  within stall register to tile pin
+    broadcast  305.6 of 330 ps at u_tile_9   within broadcast register to tile pin
+    result     426.8 of 330 ps at u_tile_10  OVER tile result pin to chain register, with setup
+    command     56.7 of 200 ps at u_tile_9   within tile pin to memory, with setup
 
-The result row stays over, as at placement (``aeq_top_placement.rst``).
-Its paths meet only because the tile's results leave early.
+The result row stays over, as at placement (``aeq_top_placement.rst``),
+because the chain's registers lie in the band south of the tiles, up to
+three rows away. Its paths meet (+61.8 ps at SS in flat timing) because
+the tile's results leave from registers at its edge, well inside the
+tile's share. The read row is now counted from each memory's own clock and
+is reported by flat timing.
 
 Not checked
 -----------
 
-No run of ``signoff`` was made on the top, so its timing at TT, the shift
-mode, the electrical limits, power, drop and the deck are not judged. The
-shift mode's paths were repaired for hold in the flow, where ``scan_en`` is
-left free, but their setup at 5 ns was not reported. Hold repair added
-8,275 buffers: 3,334 end at scan inputs, 801 at data inputs, and 3,672
-drive another hold buffer. That is more than the logic should need, and
-where the scan inputs' share comes from (the chains cross the array's
-clock branches, for one) was not looked into further.
+Hold repair still adds about 7,000 buffers in all (7,041 cells named for
+hold in the final netlist). Where the scan inputs' share of them comes
+from was not looked into.
