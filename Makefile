@@ -88,6 +88,10 @@ $$($(1)_DIR)/%: export SCAN_ENABLE_FREE := 1
 $$($(1)_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
 $$($(1)_DIR)/%: export THREADS := $(THREADS)
 $$($(1)_DIR)/%: export MACRO_GDS := $$($(1)_MACRO_GDS)
+# Make hands a target's variables on to the files it builds first, so a tile
+# built on the way to its views would otherwise be synthesized and laid out
+# under the views' constraints without drivers.
+$$($(1)_DIR)/%: export SDC_NO_DRIVERS := 0
 
 $$($(1)_DIR)/synth.key: $$($(1)_INPUTS) FORCE
 	$$(call update_key,$$($(1)_RTL) $$($(1)_INPUTS) constraints/$(1).sdc tools/synth.tcl,$$($(1)_SETTINGS))

@@ -55,5 +55,8 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(block)
-result.write(gds)
+# No time stamps, so that a rebuild from the same database gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds, options)
 print(f"merge_gds: {gds} with {len(list(block.each_child_cell()))} cells")
