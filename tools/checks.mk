@@ -69,6 +69,46 @@ if [ -z "$$failed" ]; then echo "equivalence of $(1): PASS"; \
 else echo "equivalence of $(1): FAIL ($${failed# })"; false; fi
 endef
 
+# prove_layout: top, stitched netlist, synthesized netlist, libraries,
+# clocks, work folder
+# The layout flattens the units of the synthesized netlist but keeps the
+# names of its registers, and eqcheck reads the layout's unit/name as the
+# unit.name of the hierarchy, so the two are compared register by register.
+# The scan outputs come off both, and scan_en is held at 0, as in the proof
+# against the RTL.
+define prove_layout
+@rm -rf $(6) && mkdir -p $(6)/in
+@for netlist in '$(2)' '$(3)'; do test -f "$$netlist" \
+  || { echo "equivalence of $(1) layout: FAIL, no netlist '$$netlist'"; false; }; done
+@echo "equivalence of $(1): $(2) against $(3)"
+@python3 tests/equiv/netlist_part.py $(3) $(6)/in/reference.v --module $(1) --drop-output scan_out \
+  --rest $(6)/in/units.v > $(6)/reference_ports.txt
+@python3 tests/equiv/netlist_part.py $(2) $(6)/in/netlist.v --module $(1) --drop-output scan_out > $(6)/ports.txt
+@inputs=" $$(sed -n 's/^inputs: //p' $(6)/ports.txt) "; \
+clocks=""; for clock in $(5); do \
+  case "$$inputs" in *" $$clock "*) clocks="$$clocks, '$$clock'";; esac; done; \
+{ echo "input_paths:"; \
+  if [ -s $(6)/in/units.v ]; then echo "  - ['in/reference.v', 'in/units.v']"; \
+  else echo "  - ['in/reference.v']"; fi; \
+  echo "  - ['in/netlist.v']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$$(for library in $(4); do printf "'%s', " "$$(realpath -m $$library)"; done | sed 's/, $$//')]"; \
+  echo "registers: paired"; \
+  echo "clock: [$${clocks#, }]"; \
+  case "$$clocks" in *,*,*) echo "control_rule: off";; esac; \
+  case "$$inputs" in *" scan_en "*) echo "constants: {scan_en: 0}";; esac; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
+  echo "report_json: 'report.json'"; \
+} > $(6)/job.yaml
+@status=0; (cd "$$(realpath $(6))" && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1) || status=$$?; \
+grep -h 'Verdict' $(6)/equivalence.log | sed 's/^.*\] Verdict: //' || true; \
+if [ $$status -eq 0 ]; then echo "equivalence of $(1) layout: PASS"; \
+else tail -12 $(6)/equivalence.log | grep -v Verdict || true; \
+  echo "equivalence of $(1) layout: FAIL (exit $$status, log $(6)/equivalence.log)"; false; fi
+endef
+
 # run_bench: name of the check, testbench top, options and files, log
 # The simulator runs in four states, and a bench passes only with a zero exit
 # and its own PASS line.

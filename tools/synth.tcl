@@ -21,6 +21,12 @@ set_layout_estimate -figures {latency 0}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # sources
+# The units named keep their modules and ports, each built in its place with
+# the times of the whole design, so the RTL can be proved unit by unit.
+if {$::env(SYNTH_UNITS) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_UNITS)
+}
+
 set options [list -top $::env(SYNTH_TOP) -include rtl]
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend options -parameter $parameter

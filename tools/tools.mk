@@ -10,12 +10,12 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1) $(shell $(PLACE_ROUTE) --version 2>/dev/null | head -1)
 
 # synthesize: top, sources, libraries, LEF files, black boxes, parameters,
-# constraints, output folder
+# constraints, output folder, units kept as modules
 define synthesize
 @mkdir -p $(8)
 @echo "synthesis of $(1) in $(8)"
 @SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_LIBS='$(3)' SYNTH_LEFS='$(4)' \
-  SYNTH_BLACKBOXES='$(5)' SYNTH_PARAMETERS='$(6)' SYNTH_SDC='$(7)' SYNTH_OUT='$(8)' \
+  SYNTH_BLACKBOXES='$(5)' SYNTH_PARAMETERS='$(6)' SYNTH_SDC='$(7)' SYNTH_OUT='$(8)' SYNTH_UNITS='$(9)' \
   $(SYNTHESIS) tools/synth.tcl > $(8)/1_synth.log 2>&1 || { tail -20 $(8)/1_synth.log; false; }
 @grep -h 'FLOW-040' $(8)/1_synth.log || true
 endef
