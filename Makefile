@@ -42,6 +42,7 @@ aeq_tile_LIBS := $(call corner_libs,SS)
 aeq_tile_FAST_LIBS := $(call corner_libs,FF)
 aeq_tile_LEFS := $(TECH_LEF) $(CELL_LEFS)
 aeq_tile_BLACKBOXES :=
+aeq_tile_UNITS :=
 aeq_tile_INPUTS :=
 aeq_tile_SCRIPTS :=
 
@@ -52,6 +53,10 @@ aeq_top_LIBS := $(call corner_libs,SS) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_SS.li
 aeq_top_FAST_LIBS := $(call corner_libs,FF) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_FF.lib
 aeq_top_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/aeq_tile.lef
 aeq_top_BLACKBOXES := aeq_tile
+# Synthesis keeps these units as modules, so that the RTL of the top can be
+# proved unit by unit. The layout flattens them, and their cells are then
+# named unit/cell.
+aeq_top_UNITS := aeq_sequencer aeq_update aeq_regs aeq_chain
 aeq_top_MACRO_GDS := $(BUILD)/aeq_tile/8_finish.gds
 aeq_top_INPUTS := $(TILE_VIEWS)/aeq_tile_SS.lib $(TILE_VIEWS)/aeq_tile_FF.lib $(TILE_VIEWS)/aeq_tile.lef
 aeq_top_SCRIPTS := $(wildcard flow/top_*.tcl)
@@ -74,7 +79,7 @@ LAYOUT_SCRIPTS := flow/load.tcl $(LAYOUT_HOOKS)
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_SETTINGS := $(TOOL_VERSIONS) $(PLATFORM_DIR) $$($(1)_LIBS) $$($(1)_LEFS) $(DONT_USE_CELLS) $$($(1)_BLACKBOXES)
+$(1)_SETTINGS := $(TOOL_VERSIONS) $(PLATFORM_DIR) $$($(1)_LIBS) $$($(1)_LEFS) $(DONT_USE_CELLS) $$($(1)_BLACKBOXES) $$($(1)_UNITS)
 
 $$($(1)_DIR)/%: export LEVEL := $(1)
 $$($(1)_DIR)/%: export DESIGN := $$($(1)_TOP)
@@ -97,7 +102,7 @@ $$($(1)_DIR)/synth.key: $$($(1)_INPUTS) FORCE
 	$$(call update_key,$$($(1)_RTL) $$($(1)_INPUTS) constraints/$(1).sdc tools/synth.tcl,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.key
-	$$(call synthesize,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOXES),,constraints/$(1).sdc,$$(@D))
+	$$(call synthesize,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_BLACKBOXES),,constraints/$(1).sdc,$$(@D),$$($(1)_UNITS))
 
 $$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/1_synth.v FORCE
 	$$(call update_key,$$< $$(or $$($(1)_FLOORPLAN),flow/floorplan.tcl) $$(filter-out $$($(1)_REPORTS),$$($(1)_SCRIPTS)) flow/scan_swap.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS))
@@ -299,7 +304,9 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).txt)
 
 # checks
 # Each check reads the netlist of the level's furthest stage as it stands, or
-# NETLIST where given, and fails where that netlist is missing.
+# NETLIST where given, and fails where that netlist is missing. A level with
+# units has its RTL proved against the synthesized netlist (or NETLIST), and
+# its stitched netlist (or LAYOUT_NETLIST) against that one.
 CHECKS_DIR ?= $(BUILD)/checks
 aeq_tile_CLOCKS := clk
 aeq_top_CLOCKS := clk axi_clk
@@ -307,9 +314,7 @@ aeq_top_RESET := rst_n=0 axi_rst_n=0
 aeq_top_RESET_CYCLES := 16
 
 # The top is proved unit by unit, because as one design its proof found no
-# answer in 40 minutes. Its netlist must therefore keep these units as
-# modules of their own.
-aeq_top_UNITS := aeq_sequencer aeq_update aeq_regs aeq_chain
+# answer in 40 minutes.
 aeq_top_SCAN_BLOCKS = $(call stitched_netlist,aeq_tile)
 aeq_top_SCAN_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
 XCHECK_RTL ?= $(aeq_top_RTL)
@@ -339,8 +344,11 @@ $(CHECKS_DIR)/cells/cells_%.v: $(CELL_SOURCES)
 define check_rules
 $(1)_SCAN_NETLIST = $$(or $$(NETLIST),$$(call stitched_netlist,$(1)))
 
+$(1)_PROOF_NETLIST = $$(or $$(NETLIST),$$(if $$($(1)_UNITS),$$($(1)_DIR)/1_synth.v,$$(call last_netlist,$(1))))
+
 equiv-$(1):
-	$$(call prove_equivalence,$$($(1)_TOP),$$(or $$(NETLIST),$$(call last_netlist,$(1))),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/synth_stages,$(CHECKS_DIR)/equiv-$(1),$$($(1)_RESET),$$($(1)_RESET_CYCLES),$$($(1)_UNITS))
+	$$(call prove_equivalence,$$($(1)_TOP),$$($(1)_PROOF_NETLIST),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_BLACKBOXES),$$($(1)_CLOCKS),$$($(1)_DIR)/synth_stages,$(CHECKS_DIR)/equiv-$(1),$$($(1)_RESET),$$($(1)_RESET_CYCLES),$$($(1)_UNITS))
+	$$(if $$($(1)_UNITS),$$(call prove_layout,$$($(1)_TOP),$$(or $$(LAYOUT_NETLIST),$$(call stitched_netlist,$(1))),$$($(1)_PROOF_NETLIST),$$($(1)_LIBS),$$($(1)_CLOCKS),$(CHECKS_DIR)/equiv-$(1)-layout))
 
 # The chains are traced from the netlist, scan input to scan output, and the
 # bench shifts a pattern through each at 5 ns with scan_en high.
@@ -413,9 +421,7 @@ ci-gate:
 	python3 tests/ci/flow_gate.py aeq_tile aeq_top --build $(BUILD)
 
 # An own check that fails stays open only while signoff/pending lists it.
-ci-equiv: equiv-tile
-	@$(MAKE) --no-print-directory equiv-top || { grep -q '^equiv_aeq_top ' signoff/pending \
-	  && echo "equivalence of aeq_top: open, listed in signoff/pending"; }
+ci-equiv: equiv-tile equiv-top
 
 ci-scan: scan-sim-tile scan-sim-top
 

@@ -76,10 +76,10 @@ set UNIT_GAP 4.32
 # reset copy under the tile's reset pin.
 set BROADCAST_ROOMS {1 2 5 6}
 set BROADCAST_CELLS {
-  u_sequencer.bcast_* u_sequencer.operand_* u_sequencer.lane_word* u_sequencer.pick_*
-  u_sequencer.load_* u_sequencer.g_lane* u_sequencer.u_gate_operand* core_reset_center_n*
+  u_sequencer/bcast_* u_sequencer/operand_* u_sequencer/lane_word* u_sequencer/pick_*
+  u_sequencer/load_* u_sequencer/g_lane* u_sequencer/u_gate_operand* core_reset_center_n*
 }
-set STALL_REGISTER u_sequencer.stall
+set STALL_REGISTER u_sequencer/stall
 set TILE_RESET_REGISTER {tile_reset_n[%d]}
 
 # trees

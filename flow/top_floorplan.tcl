@@ -243,6 +243,10 @@ proc add_region {name boxes patterns} {
   set members 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
+    # The gates of a kept unit are named unit/_N_. They are left to
+    # spread_regions, as in a flat netlist, so the regions grow from the
+    # registers.
+    if {[regexp {/_\d+_$} [$inst getName]]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $region addInst $inst
@@ -339,7 +343,7 @@ foreach {unit low high} $UNITS {
   lassign $span($unit) x0 x1
   set x0 [expr {$low > 0 ? $x0 + $UNIT_GAP / 2 : $x0}]
   set x1 [expr {$high < 1 ? $x1 - $UNIT_GAP / 2 : $x1}]
-  add_region $unit [list [list $x0 $core_bottom $x1 [expr {$band_top - $UNIT_GAP}]]] [list "$unit.*"]
+  add_region $unit [list [list $x0 $core_bottom $x1 [expr {$band_top - $UNIT_GAP}]]] [list "$unit/*"]
   lappend units $unit
 }
 spread_regions [concat $units broadcast] 40

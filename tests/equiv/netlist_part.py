@@ -17,6 +17,7 @@ def part(text, module, drop):
     if not found:
         sys.exit(f"the netlist holds no module {module}")
     header, body = found[0].group(2), found[0].group(3)
+    rest = "".join(m.group(0) + "\n" for m in MODULE.finditer(text) if m.group(1).lstrip("\\") != module)
 
     names = [name.strip() for name in header.split(",")]
     dropped = [port for port in drop if port in names]
@@ -33,7 +34,7 @@ def part(text, module, drop):
     kept = [name for name in names if name not in dropped]
     inputs = [name for name in kept if declaration("input", name).search(body)]
     netlist = f"module {module} (" + ",\n    ".join(kept) + ");" + body + "endmodule\n"
-    return netlist, inputs, dropped
+    return netlist, inputs, dropped, rest
 
 
 def main():
@@ -42,12 +43,16 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--module", required=True)
     parser.add_argument("--drop-output", action="append", default=[])
+    parser.add_argument("--rest", help="file for the netlist's other modules")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
-        netlist, inputs, dropped = part(source.read(), args.module, args.drop_output)
+        netlist, inputs, dropped, rest = part(source.read(), args.module, args.drop_output)
     with open(args.output, "w") as target:
         target.write(netlist)
+    if args.rest:
+        with open(args.rest, "w") as target:
+            target.write(rest)
     print("inputs: " + " ".join(inputs))
     print("dropped: " + " ".join(dropped))
 
