@@ -60,7 +60,8 @@
       "+test=axi_reset",
       "+test=errors",
       "+test=events",
-      "+test=resets"
+      "+test=resets",
+      "+test=tile_pins"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"

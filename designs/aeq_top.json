@@ -72,7 +72,9 @@
       "+test=axi_reset",
       "+test=errors",
       "+test=events",
-      "+test=resets"
+      "+test=resets",
+      "+test=recip_banks",
+      "+test=back_to_back"
     ],
     "timescale": "1ns/1ps"
   },

@@ -285,6 +285,62 @@ module aeq_tb;
     .rresp            (s_axi_rresp)
   );
 
+  // Spare tile with its own memory, driven by the bench for checks at the tile's pins. Its
+  // clock runs only in the test that uses it.
+  typedef struct packed {
+    logic [aeq_pkg::BCAST_W-1:0] data;
+    aeq_pkg::bcast_ctrl_t        ctrl;
+  } bcast_word_t;
+
+  logic                                 tile_clock_on;
+  logic                                 tile_clk;
+  logic                                 tile_rst_n;
+  bcast_word_t                          tile_word;
+  logic                                 tile_mem_en;
+  logic                                 tile_mem_we;
+  logic [7:0]                           tile_mem_addr;
+  logic [63:0]                          tile_mem_wdata;
+  logic [63:0]                          tile_mem_rdata;
+  logic                                 tile_result_valid;
+  logic [aeq_pkg::RESULT_W-1:0]         tile_result_data;
+  logic [aeq_pkg::TILE_SCAN_CHAINS-1:0] tile_scan_out;
+
+  initial begin
+    tile_clock_on = 1'b0;
+    tile_rst_n = 1'b0;
+    tile_word = '0;
+  end
+
+  assign tile_clk = clk && tile_clock_on;
+
+  aeq_tile u_spare_tile (
+    .clk          (tile_clk),
+    .rst_n        (tile_rst_n),
+    .stall        (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      ('0),
+    .scan_out     (tile_scan_out),
+    .bcast_user   (4'd0),
+    .bcast_data   (tile_word.data),
+    .bcast_ctrl   (tile_word.ctrl),
+    .mem_en       (tile_mem_en),
+    .mem_we       (tile_mem_we),
+    .mem_addr     (tile_mem_addr),
+    .mem_wdata    (tile_mem_wdata),
+    .mem_rdata    (tile_mem_rdata),
+    .result_valid (tile_result_valid),
+    .result_data  (tile_result_data)
+  );
+
+  aeq_sram_256x64 u_spare_memory (
+    .clk   (tile_clk),
+    .en    (tile_mem_en),
+    .we    (tile_mem_we),
+    .addr  (tile_mem_addr),
+    .wdata (tile_mem_wdata),
+    .rdata (tile_mem_rdata)
+  );
+
   // clocks: axi_clk rises on every other rising edge of clk
   initial begin
     clk = 1'b0;
@@ -391,7 +447,7 @@ module aeq_tb;
     case (test)
       "head": return "head_c1";
       "tail", "burst_end": return "tail_c1";
-      "workload", "links": return "middle8_c2";
+      "workload", "links", "recip_banks": return "middle8_c2";
       "stalls", "events": return "middle8_d3";
       "backpressure", "axi_reset", "errors": return "middle4_c1_sat";
       default: return "single_c1";
@@ -400,6 +456,11 @@ module aeq_tb;
 
   task automatic load_case();
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_name);
+    load_named_case(case_name);
+  endtask
+
+  task automatic load_named_case(input string name);
+    case_name = name;
     case_dir = {"tests/cases/", case_name};
     for (int i = 0; i < PARAM_WORDS; i++) params[i] = 'x;
     $readmemh({case_dir, "/params.hex"}, params);
@@ -1125,6 +1186,234 @@ module aeq_tb;
     run_burst(0);
   endtask
 
+  // Link beat that opens the messages of a frame, counted from the start of the burst
+  function automatic int frame_first_beat(input int frame);
+    int beats;
+    int groups;
+    int spare_cycles;
+    groups = symbols * subcarriers_per_symbol / lanes;
+    spare_cycles = 16 * 12 / lanes + ((lanes == 1) ? 192 : 96);
+    beats = aeq_pkg::DIAG_BEATS;
+    for (int f = 0; f < frame; f++) begin
+      for (int step = 0; step < 4; step++) begin
+        if (f >= step * depth && f - step * depth < groups) beats += aeq_pkg::MESSAGE_BEATS;
+      end
+      for (int b = 1; b < bundles; b++) begin
+        if (f == (b * spare_cycles + 11) / 12 - 1) beats += aeq_pkg::DIAG_BEATS;
+      end
+    end
+    return beats;
+  endfunction
+
+  // Three bursts without a reset, so the update's operand slots and reciprocal banks carry over.
+  // Messages take the three slots in turn, and a burst of this case leaves the next one two
+  // slots on. In the second burst the totals of the last message of bundle 0 in the first
+  // symbol are held back until the first message of bundle 1 has taken a bank. In the third,
+  // the first vector message waits in the last slot for its reciprocals with its totals in
+  // hand, while its bank still holds those of bundle 1.
+  task automatic test_recip_banks();
+    int held;
+
+    if (bundles < 2 || role != ROLE_MIDDLE) fail($sformatf("case %s is not a middle node with two bundles or more", case_name));
+    set_budget(3);
+    smooth_traffic();
+    write_config();
+    run_burst(0);
+
+    smooth_traffic();
+    u_downstream.chain_delay = 4;
+    held = frame_first_beat(SUBCARRIERS_PER_BUNDLE / lanes) - aeq_pkg::MESSAGE_BEATS;
+    u_upstream.probe_wait = 200;
+    u_upstream.probe_list.push_back(held);
+    run_burst(0);
+    if (u_chain.probes_seen < 1) fail($sformatf("reduce_in beat %0d was not held back", held));
+
+    smooth_traffic();
+    run_burst(0);
+    $display("three bursts, reduce_in beat %0d held back in the second", held);
+  endtask
+
+  // Broadcast words straight onto the spare tile. Gram staging entries of every number, odd ones
+  // from lane 0 too, are written with the operand A at 4096, so each entry takes its lane's
+  // operand B. Words with gram_v past the last lane 0 entry and no op must leave the entries
+  // alone. The six staging words are then written and checked on the tile's memory port.
+  localparam logic [7:0] OPERAND_ADDR = 8'hF0;
+  localparam logic [7:0] STAGING_ADDR = 8'hF8;
+  localparam int STAGING_WORDS = aeq_pkg::USERS / 2;
+
+  bcast_word_t gram_words [$];
+
+  function automatic logic [31:0] gram_value(input int k);
+    return {16'(-(k * 291 + 64)), 16'(k * 1110 + 17)};
+  endfunction
+
+  function automatic void push_idle_words(input int count, input int gram_v);
+    bcast_word_t word;
+    word = '0;
+    word.ctrl.gram_v = 4'(gram_v);
+    repeat (count) gram_words.push_back(word);
+  endfunction
+
+  task automatic test_tile_pins();
+    localparam int OPS = 8;
+    int op_entry [OPS] = '{0, 1, 3, 6, 5, 8, 7, 10};
+    logic [31:0] expected [aeq_pkg::USERS];
+    logic [63:0] written [STAGING_WORDS];
+    bit seen [STAGING_WORDS];
+    bcast_word_t word;
+    int value;
+    int w;
+
+    set_budget(1);
+    for (int e = 0; e < aeq_pkg::USERS; e++) expected[e] = 'x;
+
+    // operand A into the tile memory through the estimate staging word
+    word = '0;
+    word.ctrl.est_valid = 1'b1;
+    word.data[31:0] = 32'h0000_1000;
+    gram_words.push_back(word);
+    word.ctrl.est_half = 1'b1;
+    gram_words.push_back(word);
+    word = '0;
+    word.ctrl.mem_en = 1'b1;
+    word.ctrl.mem_we = 1'b1;
+    word.ctrl.mem_addr = OPERAND_ADDR;
+    gram_words.push_back(word);
+    push_idle_words(2, 0);
+
+    // one-word Gram sums, lane l into entry gram_v + l
+    value = 0;
+    for (int i = 0; i < OPS; i++) begin
+      word = '0;
+      word.ctrl.op_valid = 1'b1;
+      word.ctrl.op_gram = 1'b1;
+      word.ctrl.op_first = 1'b1;
+      word.ctrl.op_last = 1'b1;
+      word.ctrl.op_conj = 1'b1;
+      word.ctrl.op_kind = aeq_pkg::KIND_GRAM;
+      word.ctrl.gram_v = 4'(op_entry[i]);
+      word.ctrl.mem_en = 1'b1;
+      word.ctrl.mem_addr = OPERAND_ADDR;
+      for (int l = 0; l < aeq_pkg::LANES; l++) begin
+        word.data[32*l +: 32] = gram_value(value);
+        if (op_entry[i] + l < aeq_pkg::USERS) expected[op_entry[i] + l] = gram_value(value);
+        value++;
+      end
+      gram_words.push_back(word);
+      push_idle_words(3, 0);
+    end
+    push_idle_words(aeq_pkg::TILE_STAGE_LATENCY, 0);
+    push_idle_words(2, aeq_pkg::USERS - 1);
+    push_idle_words(aeq_pkg::TILE_STAGE_LATENCY, 0);
+
+    // staging words to memory
+    for (int i = 0; i < STAGING_WORDS; i++) begin
+      word = '0;
+      word.ctrl.mem_en = 1'b1;
+      word.ctrl.mem_we = 1'b1;
+      word.ctrl.mem_sel = 1'b1;
+      word.ctrl.gram_v = 4'(i);
+      word.ctrl.mem_addr = STAGING_ADDR + 8'(i);
+      gram_words.push_back(word);
+      seen[i] = 1'b0;
+    end
+    push_idle_words(8, 0);
+
+    // clock the tile through a reset, then play the words one a cycle
+    @(negedge clk);
+    tile_clock_on = 1'b1;
+    tile_rst_n = 1'b0;
+    tile_word = '0;
+    wait_cycles(8);
+    after_edge(-1);
+    tile_rst_n = 1'b1;
+    foreach (gram_words[i]) begin
+      tile_word = gram_words[i];
+      after_edge(-1);
+      if (tile_mem_en && tile_mem_we && tile_mem_addr >= STAGING_ADDR && tile_mem_addr < STAGING_ADDR + 8'(STAGING_WORDS)) begin
+        w = int'(tile_mem_addr - STAGING_ADDR);
+        written[w] = tile_mem_wdata;
+        seen[w] = 1'b1;
+      end
+      if (tile_result_valid) fail("the spare tile sent a result");
+    end
+    for (int i = 0; i < STAGING_WORDS; i++) begin
+      if (!seen[i]) fail($sformatf("the tile wrote no staging word %0d", i));
+      if (written[i] !== {expected[2*i+1], expected[2*i]}) begin
+        fail($sformatf("the tile wrote staging word %0d as %h, expected entries %0d and %0d as %h",
+                       i, written[i], 2 * i + 1, 2 * i, {expected[2*i+1], expected[2*i]}));
+      end
+    end
+    $display("%0d Gram ops and %0d staging words checked on the spare tile", OPS, STAGING_WORDS);
+
+    // A reset of one word drops every result still in the tile, whichever word it hits.
+    for (int offset = 1; offset <= aeq_pkg::TILE_RESULT_LATENCY + aeq_pkg::LANES; offset++) begin
+      word = '0;
+      word.ctrl.op_valid = 1'b1;
+      word.ctrl.op_first = 1'b1;
+      word.ctrl.op_last = 1'b1;
+      word.ctrl.op_kind = aeq_pkg::KIND_MF;
+      word.ctrl.mem_en = 1'b1;
+      word.ctrl.mem_addr = OPERAND_ADDR;
+      word.data = {aeq_pkg::LANES{gram_value(offset)}};
+      tile_word = word;
+      after_edge(-1);
+      tile_word = '0;
+      repeat (offset - 1) after_edge(-1);
+      tile_rst_n = 1'b0;
+      after_edge(-1);
+      tile_rst_n = 1'b1;
+      repeat (aeq_pkg::TILE_RESULT_LATENCY + 2 * aeq_pkg::LANES) begin
+        after_edge(-1);
+        if (tile_result_valid) fail($sformatf("the spare tile sent a result after a one-word reset %0d words behind its op", offset));
+      end
+    end
+    @(negedge clk);
+    tile_clock_on = 1'b0;
+    $display("one-word resets at %0d offsets checked", aeq_pkg::TILE_RESULT_LATENCY + aeq_pkg::LANES);
+  endtask
+
+  // Bursts of different cases with no core reset between them, each with its own CONFIG and
+  // estimate set. Every setting and buffer of the core must be taken afresh at a start. A stream
+  // source offers the next burst's first beat as soon as the burst before has taken its last and
+  // must then hold it, which is why that beat is replaced by the next case's own early in the burst.
+  string back_to_back_cases [4] = '{"middle4_c1_sat", "middle8_c2", "middle8_d3", "middle4_c1_sat"};
+  logic [31:0] next_params [PARAM_WORDS];
+  logic [96:0] next_beats [STREAM_BEATS_MAX];
+
+  task automatic offer_next_case(input string name);
+    string dir;
+    dir = {"tests/cases/", name};
+    $readmemh({dir, "/params.hex"}, next_params);
+    watch_start();
+    while (u_samples.taken == 0 || u_estimates.taken == 0) watch_tick("the first beats of the burst");
+    $readmemh({dir, "/samples.hex"}, next_beats, 0, next_params[PARAM_SAMPLE_BEATS] - 1);
+    u_samples.beats[0] = next_beats[0];
+    $readmemh({dir, "/estimates.hex"}, next_beats, 0, next_params[PARAM_ESTIMATE_BEATS] - 1);
+    u_estimates.beats[0] = next_beats[0];
+  endtask
+
+  task automatic test_back_to_back();
+    int first_role;
+
+    foreach (back_to_back_cases[i]) begin
+      load_named_case(back_to_back_cases[i]);
+      if (i == 0) first_role = role;
+      if (role != first_role) fail($sformatf("case %s has another role, which needs a core reset", case_name));
+      set_budget(1);
+      smooth_traffic();
+      write_config();
+      start_burst(0);
+      if (i + 1 < $size(back_to_back_cases)) offer_next_case(back_to_back_cases[i + 1]);
+      wait_burst_done();
+      check_after_burst();
+      $display("burst %0d on case %s done at cycle %0d", i, case_name, cycle);
+
+      // the upstream stand-in would go on with the next case's beats before the start
+      u_upstream.send_enable = 1'b0;
+    end
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // main
 
@@ -1163,7 +1452,7 @@ module aeq_tb;
 
     case (test_name)
       "single", "head", "tail", "workload", "stalls", "backpressure", "links", "burst_end", "axi_reset", "errors",
-      "events", "resets": setup_done = 1'b1;
+      "events", "resets", "recip_banks", "tile_pins", "back_to_back": setup_done = 1'b1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1251,6 +1540,30 @@ module aeq_tb;
     wait (setup_done);
     if (test_name == "resets") begin
       test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "recip_banks") begin
+      test_recip_banks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "tile_pins") begin
+      test_tile_pins();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "back_to_back") begin
+      test_back_to_back();
       finish_run();
     end
   end

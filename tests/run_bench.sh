@@ -26,6 +26,9 @@ runs=(
   "+test=errors +seed=6"
   "+test=events +seed=7"
   "+test=resets +seed=8"
+  "+test=recip_banks +seed=9"
+  "+test=tile_pins +seed=10"
+  "+test=back_to_back +seed=11"
 )
 
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module aeq_tb -f "$file_list" \
