@@ -201,7 +201,9 @@ Messages
 ~~~~~~~~
 
 Every node runs the same schedule on the same subcarriers, so the n-th beat on
-a link belongs to the n-th message of the schedule on every node. The
+a link belongs to the n-th message of the schedule on every node. ``D`` and
+``C`` may change between bursts without a reset, but only on every node of
+the chain together. The
 messages of a burst, in order, are:
 
 1. the diagonal message of bundle 0;

@@ -28,8 +28,9 @@ field            meaning in the tile
                  to the result port; ``KIND_GRAM``: rhu 12, sat16 into the Gram staging
                  entry ``gram_v + l`` of lane ``l``, and where ``gram_v + l`` is the tile's
                  own user, rhu 11, sat17 of the real part into the diagonal register
-``gram_v``       on a GRAM ``op_last``: lane 0's user; on a write with ``mem_sel`` = 1: the
-                 staging word (0 to 5) to write
+``gram_v``       on a GRAM ``op_last``: lane 0's user, any user whose lane entries exist; on
+                 a write with ``mem_sel`` = 1: the staging word (0 to 5) to write; ignored
+                 in other words
 ``mem_en``       a memory access at ``mem_addr``
 ``mem_we``       it is a write
 ``mem_sel``      write data: 0 the estimate staging word, 1 the Gram staging word
@@ -58,6 +59,7 @@ broadcast register.
 * An ``op_last`` narrows the accumulator that its kind names (MF and GX the
   data accumulator, GRAM the Gram accumulator), so ``op_gram`` agrees with
   ``op_kind`` in that word.
+* A reset of one word clears the tile, and no result leaves after it.
 * Words pass only while ``stall`` is low; a stalled word is not counted.
 
 ``bcast_user`` (4 bits) is tied at the top to the tile's user index.
