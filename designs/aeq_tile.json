@@ -57,8 +57,7 @@
       "+test=backpressure +seed=3",
       "+test=links",
       "+test=burst_end",
-      "+test=axi_reset",
-      "+test=errors",
+      "+test=axi",
       "+test=events",
       "+test=resets",
       "+test=tile_pins"

@@ -69,12 +69,10 @@
       "+test=backpressure +seed=3",
       "+test=links",
       "+test=burst_end",
-      "+test=axi_reset",
-      "+test=errors",
+      "+test=axi",
       "+test=events",
       "+test=resets",
-      "+test=recip_banks",
-      "+test=back_to_back"
+      "+test=bursts"
     ],
     "timescale": "1ns/1ps"
   },

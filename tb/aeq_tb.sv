@@ -447,9 +447,9 @@ module aeq_tb;
     case (test)
       "head": return "head_c1";
       "tail", "burst_end": return "tail_c1";
-      "workload", "links", "recip_banks": return "middle8_c2";
+      "workload", "links", "recip_banks", "bursts": return "middle8_c2";
       "stalls", "events": return "middle8_d3";
-      "backpressure", "axi_reset", "errors": return "middle4_c1_sat";
+      "backpressure", "axi_reset", "errors", "axi": return "middle4_c1_sat";
       default: return "single_c1";
     endcase
   endfunction
@@ -1211,7 +1211,7 @@ module aeq_tb;
   // symbol are held back until the first message of bundle 1 has taken a bank. In the third,
   // the first vector message waits in the last slot for its reciprocals with its totals in
   // hand, while its bank still holds those of bundle 1.
-  task automatic test_recip_banks();
+  task automatic test_recip_banks(input string next_case = "");
     int held;
 
     if (bundles < 2 || role != ROLE_MIDDLE) fail($sformatf("case %s is not a middle node with two bundles or more", case_name));
@@ -1229,7 +1229,15 @@ module aeq_tb;
     if (u_chain.probes_seen < 1) fail($sformatf("reduce_in beat %0d was not held back", held));
 
     smooth_traffic();
-    run_burst(0);
+    if (next_case == "") begin
+      run_burst(0);
+    end else begin
+      start_burst(0);
+      offer_next_case(next_case);
+      wait_burst_done();
+      check_after_burst();
+      u_upstream.send_enable = 1'b0;
+    end
     $display("three bursts, reduce_in beat %0d held back in the second", held);
   endtask
 
@@ -1452,7 +1460,7 @@ module aeq_tb;
 
     case (test_name)
       "single", "head", "tail", "workload", "stalls", "backpressure", "links", "burst_end", "axi_reset", "errors",
-      "events", "resets", "recip_banks", "tile_pins", "back_to_back": setup_done = 1'b1;
+      "events", "resets", "recip_banks", "tile_pins", "back_to_back", "bursts", "axi": setup_done = 1'b1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1564,6 +1572,25 @@ module aeq_tb;
     wait (setup_done);
     if (test_name == "back_to_back") begin
       test_back_to_back();
+      finish_run();
+    end
+  end
+
+  // Runs that join two tests, so that each level's list stays within twelve runs
+  initial begin
+    wait (setup_done);
+    if (test_name == "bursts") begin
+      test_recip_banks(back_to_back_cases[0]);
+      test_back_to_back();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "axi") begin
+      test_axi_reset();
+      test_errors();
       finish_run();
     end
   end

@@ -22,13 +22,11 @@ runs=(
   "+test=backpressure +seed=2"
   "+test=links +seed=3"
   "+test=burst_end +seed=4"
-  "+test=axi_reset +seed=5"
-  "+test=errors +seed=6"
+  "+test=axi +seed=5"
   "+test=events +seed=7"
   "+test=resets +seed=8"
-  "+test=recip_banks +seed=9"
+  "+test=bursts +seed=9"
   "+test=tile_pins +seed=10"
-  "+test=back_to_back +seed=11"
 )
 
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module aeq_tb -f "$file_list" \
