@@ -3,10 +3,12 @@ Top from placement to GDS
 
 The top was taken from synthesis through placement, the clock tree,
 routing, the ECO stage and the finish with ``make top-finish`` on 4
-threads, on the tile's final views. Setup is at SS and hold at FF, both in
-one session with the two corners loaded. From the global route on, wires
-are those of the global routes, and from detailed routing on, extracted
-with the platform's rules and via resistances.
+threads, on the tile's final views. Synthesis keeps the sequencer, the
+update, the register file and the chain as modules (``equivalence.rst``),
+and the layout flattens them. Setup is at SS and hold at FF, both in one
+session with the two corners loaded. From the global route on, wires are
+those of the global routes, and from detailed routing on, extracted with
+the platform's rules and via resistances.
 
 Stages
 ------
@@ -14,45 +16,56 @@ Stages
 ==============  ==========  ========  ==========  ========  ===  =====  ======
 stage           setup (ps)  TNS (ps)  hold (ps)   overflow  DRC  wall   peak
 ==============  ==========  ========  ==========  ========  ===  =====  ======
-placement       +2.0        0         +18.3 [1]_                 44 s   1.6 GB
-clock tree      -22.0       -22.0     +5.5                       118 s  2.5 GB
-global route    +11.9       0         +8.3        0              43 s   2.4 GB
-detailed route  +13.3       0         +8.3                  0    375 s  3.9 GB
-ECO             +13.3       0         +8.3                  0    13 s   2.1 GB
-finish          +13.1       0         +8.3                       28 s   1.8 GB
+placement       +23.6       0         +18.4 [1]_
+clock tree      -2.5        -3.6      +5.8                       81 s   2.4 GB
+global route    -1.5        -1.5      +8.3        0              56 s   2.4 GB
+detailed route  -37.6       -157.1    +8.4                  0    440 s  4.2 GB
+ECO             +1.2        0         +8.4                  0    247 s  3.7 GB
+finish          +1.3        0         +8.4                       25 s   1.8 GB
 ==============  ==========  ========  ==========  ========  ===  =====  ======
 
-.. [1] At SS with ideal clocks, as the placement report gives it.
+.. [1] Register to register at SS with ideal clocks, as the placement
+   report gives it; its input paths meet with +33.0 ps.
 
-The whole flow, synthesis included, took 10.7 minutes. Synthesis gave 88,781
-cells. The final layout has 129,373 cells with 5,531 taps, 149,221 fill
-cells and 1.01 m of signal wire, most of it on M3 and M4. Detailed routing
-started from 60,586 violations and reached none in its first pass. The
-ECO stage found nothing under its margins of 0 ps. The clock tree's one
-miss (-22.0 ps from ``estimate_valid`` to the sequencer's
-``estimate_ready`` register) was mended by the repair on the global
-routes.
+The whole flow took about 16 minutes. Synthesis gave 90,188 cells. The
+final layout has 127,962 cells with 4,859 taps, 149,776 fill cells and
+1.00 m of signal wire. Detailed routing started from 154,433 violations and
+reached none. The extracted wires left three ends of the register file
+short, by up to 37.6 ps, all paths from ``axi_clk`` registers to ``clk``
+registers behind strings of seven hold buffers. The ECO stage repaired them
+on the routed database and routed again, to +1.2 ps. Port buffers were put
+back behind ``reduce_in_valid`` and ``sample_valid`` after repair had
+taken them out. Hold repair left 4,988 cells named for hold in the final
+netlist.
+
+The same flow with the units flattened in synthesis (88,781 cells) reached
++13.1 ps of setup and +8.3 ps of hold after the finish, and its whole
+sign-off run read +16.4 ps and +8.3 ps. Keeping the units costs about 12 ps
+of setup on this layout, spent on the input paths into the units.
 
 Clock tree
 ----------
 
-One tree of LVT buffers takes the sinks of ``clk``. Its latency runs from
-about 255 ps at the tiles' clock pins to 468 ps at the top's registers,
-because the builder balances the tiles' own insertion delay from their
-views. On the final layout, extracted:
+One tree of LVT buffers takes the sinks of ``clk``. It balances the tiles'
+clock pins with their views' insertion delay. On the final layout,
+extracted:
 
 ==========================  ============  ============
 arrival (ps)                SS (latest)   FF (earliest)
 ==========================  ============  ============
-top's registers             413 to 445    216 to 231
-tile memories               271 to 290    147 to 155
-in-flight memories          392, 404      209, 214
-``axi_clk`` registers       481 to 483    248 to 250
+top's registers             448 to 473    241 to 257
+tile memories               327 to 345    177 to 186
+in-flight memories          442, 453      238, 247
+``axi_clk`` registers       534 to 536    277 to 278
 ==========================  ============  ============
 
-Flat timing with the tiles' netlists (``flat_timing.rst``) puts all 49,645
-registers of ``clk`` within 33.2 ps at SS and 20.9 ps at FF, inside the
-120 ps that the budget rows leave for skew across the hierarchy.
+``axi_clk`` arrives 60 to 85 ps after the top's ``clk`` registers at SS,
+although its tree was lengthened to meet their mean at the clock tree
+stage; routing and repair moved the two apart again. Its crossings meet
+with the 70 ps of inter-clock uncertainty. Flat timing with the tiles'
+netlists (``flat_timing.rst``) puts all 49,653 registers of ``clk`` within
+55.0 ps at SS and 24.6 ps at FF, inside the 120 ps that the budget rows
+leave for skew across the hierarchy.
 
 Runs that decided something
 ---------------------------
@@ -74,8 +87,9 @@ run read -65.3 ps, ``aeq_top_signoff.rst``). Each tile memory now takes its
 buffer from the net of its own tile's clock pin (``CTS_PAIRED_SINKS``), so
 it leads the tile's registers by about the tile's insertion delay, and all
 twelve arrive within 19 ps of each other. The two in-flight memories keep
-the aim at the mean. Hold repair at the clock tree stage added 4,785
-buffers, against 8,275 before.
+the aim at the mean. Hold repair at the clock tree stage then added 4,785
+buffers on the first layout so built and 4,169 on the final one, against
+8,275 before.
 
 **Extraction.** The technology LEF gives the cut layers no resistance, so
 the flow's extraction left the vias out while the estimates and the
@@ -130,14 +144,14 @@ finished database with its SPEF):
 
 ::
 
-    stall      203.6 of 250 ps at u_tile_10  within stall register to tile pin
-    broadcast  305.6 of 330 ps at u_tile_9   within broadcast register to tile pin
-    result     426.8 of 330 ps at u_tile_10  OVER tile result pin to chain register, with setup
-    command     56.7 of 200 ps at u_tile_9   within tile pin to memory, with setup
+    stall      215.2 of 250 ps at u_tile_10  within stall register to tile pin
+    broadcast  312.4 of 330 ps at u_tile_9   within broadcast register to tile pin
+    result     455.2 of 330 ps at u_tile_7   OVER tile result pin to chain register, with setup
+    command     56.8 of 200 ps at u_tile_9   within tile pin to memory, with setup
 
 The result row stays over, as at placement (``aeq_top_placement.rst``),
 because the chain's registers lie in the band south of the tiles, up to
-three rows away. Its paths meet (+61.8 ps at SS in flat timing) because
+three rows away. Its paths meet (+26.6 ps at SS in flat timing) because
 the tile's results leave from registers at its edge, well inside the
 tile's share. The read row is now counted from each memory's own clock and
 is reported by flat timing.
@@ -145,6 +159,6 @@ is reported by flat timing.
 Not checked
 -----------
 
-Hold repair still adds about 7,000 buffers in all (7,041 cells named for
-hold in the final netlist). Where the scan inputs' share of them comes
-from was not looked into.
+Where the hold buffers end (scan inputs, data inputs, crossings) was not
+counted on this layout. Why ``axi_clk`` drifts late after the clock tree
+stage was not looked into.

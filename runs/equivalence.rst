@@ -3,7 +3,8 @@ Equivalence of the netlists to the RTL
 
 ``make equiv-tile`` and ``make equiv-top`` prove the netlist of the level's
 furthest stage (``8_finish.v``, else ``4_place.v``, else ``1_synth.v``, or
-``NETLIST=...``) equal to the RTL. Synthesis writes the reference of the RTL
+``NETLIST=...``) equal to the RTL; the top goes through its synthesized
+netlist in two steps, as below. Synthesis writes the reference of the RTL
 and its own stages, which guide the proof. The scan outputs are taken off the
 reference and off a copy of the netlist, and ``scan_en`` is held at 0, so the
 chains stitched after synthesis are not part of the claim. The scan shift
@@ -46,35 +47,47 @@ it searched for 41 minutes and stopped with its budget used up, with no
 answer (exit 2). Pairing registers by name, or searching only for moved
 registers, gave no answer either.
 
-The top is therefore proved unit by unit: the sequencer, the update, the
-register file and the chain interface each on its own, and then the top with
-those units and the tiles as black boxes. This needs a netlist that keeps the
-four units as modules. A trial synthesis that keeps them with their ports
-as written (91,127 cells at two lanes) was proved against a copy of the RTL
-taken at the same time. The wall times are the checker's own, and the whole
-target, references included, took 44 seconds:
+Synthesis now keeps the sequencer, the update, the register file and the
+chain interface in place as modules with their ports (90,188 cells, against
+88,781 flat), and the router flattens them when it links the netlist. The
+top is then proved in two steps, which together prove the final netlist
+equal to the RTL:
 
-====================  =======  ======
-part                  wall     result
-====================  =======  ======
-``aeq_sequencer``     2.4 s    PASS
-``aeq_update``        11.0 s   PASS
-``aeq_regs``          0.7 s    PASS
-``aeq_chain``         9.8 s    PASS
-``aeq_top`` (glue)    1.9 s    PASS
-====================  =======  ======
+1. ``1_synth.v`` against the RTL, unit by unit: each of the four units on
+   its own, then the top with the units and the tiles as black boxes.
+2. The stitched layout netlist (``8_finish.v``) against ``1_synth.v``, gate
+   level against gate level, with registers paired by name, the twelve
+   tiles and fourteen memories compared at their pins, the scan outputs
+   taken off both and ``scan_en`` held at 0. The fill, tap and decap cells
+   of the layout (154,635) are dropped.
 
-A copy of that netlist with one AND of
-``aeq_regs`` (``_1180_``) turned into an OR fails in that unit alone. The
-checker finds a difference at ``s_axi_rdata[13]`` and names ``_1180_`` as
-the one cell whose change would mend it::
+On the final layout, ``make equiv-top`` took 44.9 s in all on 4 threads:
+
+==========================================  ======
+part                                        result
+==========================================  ======
+``aeq_sequencer``                           PASS
+``aeq_update``                              PASS
+``aeq_regs``                                PASS
+``aeq_chain``                               PASS
+``aeq_top`` (glue)                          PASS
+``8_finish.v`` against ``1_synth.v``        PASS
+==========================================  ======
+
+A copy of the final netlist with one NAND2 of the chain (``u_chain/_32931_``)
+turned into a NOR2 fails the second step. The checker finds differences at
+the chain's reduce write pointer and slots and names that cell as the one
+whose change would mend them::
+
+    diagnosis: suspect: u_chain/_32931_ (NOR2x1_ASAP7_75t_R) net u_chain/_10375_, should be the golden's u_chain._10375_; a change here can mend all
+    equivalence of aeq_top layout: FAIL (exit 1, log build/checks/demo-layout/equiv-aeq_top-layout/equivalence.log)
+
+For the first step, a copy of a trial netlist that kept the units, with one
+AND of ``aeq_regs`` (``_1180_``) turned into an OR, failed in that unit
+alone, at ``s_axi_rdata[13]``::
 
     equivalence of aeq_regs: FAIL (exit 1, log build/checks/demo-top-regs/equiv-aeq_top/aeq_regs/equivalence.log)
     equivalence of aeq_top: FAIL (aeq_regs)
-
-The project's own ``build/aeq_top/4_place.v`` is flat, so ``make
-equiv-top`` fails on it at once, with "not in the netlist" for each unit,
-and does not run the top.
 
 Not checked
 -----------

@@ -33,30 +33,33 @@ Rows
 The stall row of the budget table is split in two, because the stall ends
 both at the tile's clock-gate enables and, through the re-read
 multiplexer, at the tile's memory. Each figure is the worst over the twelve
-tiles. These are the figures of the layout in ``aeq_top_route.rst``, whose
-tile memories take their clocks from their tiles' clock nets.
+tiles. These are the figures of the final layout in ``aeq_top_route.rst``,
+whose tile memories take their clocks from their tiles' clock nets and
+whose synthesis kept the top's four units as modules.
 
 ================  ==========================================  ==================  ==================
 row               path                                        setup at SS (ps)    hold at FF (ps)
 ================  ==========================================  ==================  ==================
-``stall_gate``    stall register to the tile's clock-gate     +148.9 (tile 10)    +187.2 (tile 6)
+``stall_gate``    stall register to the tile's clock-gate     +157.6 (tile 2)     +179.2 (tile 5)
                   enables
-``stall_memory``  stall register through the multiplexer to   +84.6 (tile 10)     +154.4 (tile 7)
+``stall_memory``  stall register through the multiplexer to   +92.7 (tile 2)      +144.9 (tile 5)
                   the tile memory
-``broadcast``     broadcast registers to the tile's input     +169.9 (tile 9)     +95.5 (tile 4)
+``broadcast``     broadcast registers to the tile's input     +192.7 (tile 11)    +84.2 (tile 5)
                   registers
-``result``        tile result registers to the chain's        +61.8 (tile 6)      +24.3 (tile 0)
+``result``        tile result registers to the chain's        +26.6 (tile 6)      +31.7 (tile 1)
                   registers
-``read``          tile memory clock to the read-data          +421.5 (tile 4)     +123.4 (tile 6)
+``read``          tile memory clock to the read-data          +421.2 (tile 7)     +129.3 (tile 2)
                   register
-``command``       tile command registers to the tile memory   +241.7 (tile 6)     +65.5 (tile 4)
+``command``       tile command registers to the tile memory   +245.5 (tile 2)     +65.1 (tile 7)
 ================  ==========================================  ==================  ==================
 
 Every row meets at both corners, and the target passes. On the layout
-before, whose tile memories were hung on the register tree 120 ps ahead
-of the registers' mean, the tightest row was the stall into the memory
-(+47.7 ps here, but -55.1 ps in the top's own timing with the tile's
-Liberty view and -65.3 ps at sign-off).
+whose tile memories were hung on the register tree 120 ps ahead of the
+registers' mean, the tightest row was the stall into the memory (+47.7 ps
+here, but -55.1 ps in the top's own timing with the tile's Liberty view
+and -65.3 ps at sign-off). The layout built from the flat synthesis, with
+the memories as now, read +84.6 ps on that row and +61.8 ps on the result
+row.
 
 Shares at the tile pins
 -----------------------
@@ -68,8 +71,8 @@ the tile's constraints put the top's share:
 =============  ==============  =====  ==========  ========
 pin            worst arrival   share  tile        verdict
 =============  ==============  =====  ==========  ========
-``stall``      200.0 ps        250    tile 10     within
-``bcast_*``    303.3 ps        330    tile 9      within
+``stall``      190.9 ps        250    tile 7      within
+``bcast_*``    289.0 ps        330    tile 11     within
 =============  ==============  =====  ==========  ========
 
 Clock skew
@@ -81,23 +84,31 @@ memories' clock pins are left out, because they are no sinks of the tree.
 =========================  ===============  ===============
 registers                  SS               FF
 =========================  ===============  ===============
-top (23,905)               413.1 to 445.0   246.0 to 265.0
-tiles (12 x 2,145)         416.9 to 446.3   248.6 to 267.0
-tile means                 422.9 to 440.7   253.7 to 262.3
-spread over all 49,645     33.2             20.9
+top (23,913)               447.7 to 473.2   276.0 to 291.1
+tiles (12 x 2,145)         471.6 to 502.8   278.7 to 300.6
+tile means                 477.6 to 497.1   283.8 to 295.9
+spread over all 49,653     55.0             24.6
 =========================  ===============  ===============
 
 Within a tile the registers lie within 12 ps of each other. The spread
-stays well inside the 120 ps that the budget rows leave for skew across
-the hierarchy.
+stays inside the 120 ps that the budget rows leave for skew across the
+hierarchy, but the tiles' registers come 5 to 35 ps after the top's at
+SS: the top's tree balanced the tiles' clock pins with the insertion
+delay of their views, and the tiles' own netlists and wires give more.
+Why the views fall short was not looked into.
 
 Whole design
 ------------
 
-The worst setup slack of the flat design is +4.8 ps, at
-``u_sequencer.sample_bundle[1]``, and the worst hold slack is +5.0 ps, at a
-scan input in tile 1. The miss of -13.8 ps on the top's input paths from
-``return_in_valid`` that the layout before showed is gone on this one.
+The worst hold slack of the flat design is +5.0 ps, at a scan input in
+tile 1. The worst setup slack is -10.7 ps, on the top's input paths from
+``reduce_in_data`` to the chain's ``reduce_in_beat_q``. These are no rows
+and do not fail the target, and the top's own timing and sign-off, which
+see the tiles through their views, meet them. The port budgets count from
+the mean clock arrival at the registers, and here that mean takes in the
+tiles' late registers, about 14 ps after the top's own mean, so the input
+paths lose that much. The layout from the flat synthesis met the same
+paths with +4.8 ps.
 
 Failure check
 -------------
