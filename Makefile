@@ -167,29 +167,49 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# tile views for the top
-# Each corner is written in a session of its own, and from constraints
-# without drivers.
+# views
+# The tile's views serve the top, and both levels' serve the hand-off. Each
+# corner is written in a session of its own, and from constraints without
+# drivers. The top's views see the tiles through the tile's view of the same
+# corner.
 ABSTRACT_STAGE ?= 8_finish
 CORNERS := SS TT FF
+aeq_tile_VIEW_LIBS = $(call corner_libs,$(1))
+aeq_top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_$(1).lib
 
-define tile_view
-$(TILE_VIEWS)/$(1).key: $(aeq_tile_DIR)/$(ABSTRACT_STAGE).odb FORCE
-	$$(call update_key,$(aeq_tile_DIR)/$(ABSTRACT_STAGE).def flow/abstract.tcl $(LAYOUT_SCRIPTS) constraints/aeq_tile.sdc,$(aeq_tile_SETTINGS) $(2))
+# level_view: level, view, libraries, file suffix
+define level_view
+$(BUILD)/$(1)/abstract/$(2).key: $($(1)_DIR)/$(ABSTRACT_STAGE).odb $(filter $(TILE_VIEWS)/%,$(3)) FORCE
+	$$(call update_key,$($(1)_DIR)/$(ABSTRACT_STAGE).def $(filter $(TILE_VIEWS)/%,$(3)) flow/abstract.tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$($(1)_SETTINGS) $(3))
 
-$(TILE_VIEWS)/aeq_tile$(3): export LIBS := $(2)
-$(TILE_VIEWS)/aeq_tile$(3): export ABSTRACT_VIEW := $(1)
-$(TILE_VIEWS)/aeq_tile$(3): export ABSTRACT_STAGE := $(ABSTRACT_STAGE)
-$(TILE_VIEWS)/aeq_tile$(3): export SDC_NO_DRIVERS := 1
-$(TILE_VIEWS)/aeq_tile$(3): export SCAN_ENABLE_FREE := 0
-$(TILE_VIEWS)/aeq_tile$(3): $(TILE_VIEWS)/$(1).key
-	$$(call run_layout,flow/abstract.tcl,$(TILE_VIEWS)/$(1).log)
+$(BUILD)/$(1)/abstract/$(1)$(4): export LIBS := $(3)
+$(BUILD)/$(1)/abstract/$(1)$(4): export ABSTRACT_VIEW := $(2)
+$(BUILD)/$(1)/abstract/$(1)$(4): export ABSTRACT_STAGE := $(ABSTRACT_STAGE)
+$(BUILD)/$(1)/abstract/$(1)$(4): export SDC_NO_DRIVERS := 1
+$(BUILD)/$(1)/abstract/$(1)$(4): export SCAN_ENABLE_FREE := 0
+$(BUILD)/$(1)/abstract/$(1)$(4): $(BUILD)/$(1)/abstract/$(2).key
+	$$(call run_layout,flow/abstract.tcl,$(BUILD)/$(1)/abstract/$(2).log)
 endef
 
-$(eval $(call tile_view,lef,,.lef))
-$(foreach corner,$(CORNERS),$(eval $(call tile_view,$(corner),$(call corner_libs,$(corner)),_$(corner).lib)))
+$(foreach level,$(LEVELS),$(eval $(call level_view,$(level),lef,,.lef)))
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),\
+  $(eval $(call level_view,$(level),$(corner),$(call $(level)_VIEW_LIBS,$(corner)),_$(corner).lib))))
 
-tile-abstract: $(TILE_VIEWS)/aeq_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/aeq_tile_$(corner).lib)
+level_views = $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+tile-abstract: $(call level_views,aeq_tile)
+top-abstract: $(call level_views,aeq_top)
+
+# hand-off
+# GDS, LEF, Liberty and SPEF at each corner, the netlist and the SDC of each
+# level, as they stand in the build folder.
+handoff: tile-abstract top-abstract
+	@for level in $(LEVELS); do \
+	  for file in $(BUILD)/$$level/8_finish.gds $(BUILD)/$$level/abstract/$$level.lef \
+	      $(BUILD)/$$level/abstract/$$level.v constraints/$$level.sdc \
+	      $(foreach corner,$(CORNERS),$(BUILD)/$$level/abstract/$${level}_$(corner).lib $(BUILD)/$$level/abstract/$${level}_$(corner).spef); do \
+	    test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; echo "hand-off: $$file"; done; done
+
+.PHONY: tile-abstract top-abstract handoff
 
 # tile cell count at other lane counts
 # The parameter is given to synthesis alone, so no committed file changes.

@@ -63,8 +63,12 @@ if {!$scan_enable_free && $mode eq "shift"} {
 }
 
 # drivers and loads
+# The hand-off views are written without drivers, because the timing model
+# would otherwise count the clock driver into every arc.
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budgets
 # Each budget is the outside's share of the cycle, counted from the mean
