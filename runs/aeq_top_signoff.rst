@@ -66,3 +66,55 @@ tile's Liberty view; the flat run with the tile's own netlist and
 parasitics reads +47.7 ps on the same path, so the view is more pessimistic
 than the tile itself, which has not been looked into. The other three stand
 in ``signoff/pending``.
+
+Fourth run
+----------
+
+The fourth run was made on a layout built from the flat synthesis, with
+the tile memories clocked from their tiles' clock nets, the extraction
+counting the vias and the port buffers put back (``aeq_top_route.rst``).
+Every check of the layout passed: slack (+16.4 ps setup, +8.3 ps hold),
+electrical, DRC, LVS, routing, corners, clocks, rtl and equivalence among
+them. Slack and electrical failed only because their rows in
+``signoff/pending`` no longer matched a failure, and levels and record for
+the same reason. Four checks could not run, because a bench run then being
+written reached into the DUT by hierarchical names, which the gate-level
+builds do not have::
+
+    ERROR mutants      the bench does not build: %Error: tb/aeq_tb.sv:1279:15: Can't find definition of 'bcast_data' in dotted variable/method: 'dut.bcast_data'
+
+That run was rewritten to keep to the DUT's ports, the rows were taken
+out of ``signoff/pending``, and the top was rebuilt from the synthesis
+that keeps its units before the next run.
+
+Fifth run
+---------
+
+The fifth run was made on the final layout, built from the synthesis that
+keeps the top's four units (``aeq_top_route.rst``), after a whole run of
+the tile on its own final GDS had passed again (26 checks). All 29
+applicable checks passed::
+
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ======================================
+figure                      value
+==========================  ======================================
+setup at SS, func           +6.4 ps, from ``reduce_in_valid`` to
+                            the chain's ``reduce_in_beat_q``
+hold at FF, func            +8.3 ps, at a scan input of the
+                            register file
+power at TT                 309.9 mW, the twelve tiles at 9.55 mW
+                            each from the tile's run
+static IR drop              VDD 1.17%, VSS 1.14% (2% allowed)
+synthesized cells           90,162
+cell area                   18,910 um2 of a 96,082 um2 core
+==========================  ======================================
+
+The figures went to ``runs/signoff.csv`` with ``--record``. The third run's
+196.2 mW left the tiles out, because the tile's own run did not then match
+its GDS. The rtl check compared 555 of 75,665 points, in the update's
+multipliers, by 20,000 random cycles rather than by proof; the project's
+own proof covers them (``equivalence.rst``). DRC ran on 200 of the die's
+999 windows, and 93,437 markers in 13 rules that stock blocks also break
+were not judged.

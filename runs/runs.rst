@@ -21,8 +21,18 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``aeq_top_placement``, first run          aeq_top   placement      -158.8    -58,028   -58.3                        19,159 (19.9%)
 ``aeq_top_placement``                     aeq_top   placement      +2.0      0         +18.3                        18,505 (19.3%)
 ``aeq_top_route``, memories at the mean   aeq_top   GDS            +10.9     0         +6.8       0         0       19,237 (20.0%)
-``aeq_top_route``                         aeq_top   GDS            +4.1      0         +8.0       0         0       19,463 (20.3%)
+``aeq_top_route``, memories on the tree   aeq_top   GDS            +4.1      0         +8.0       0         0       19,463 (20.3%)
+``aeq_top_route``, flat synthesis         aeq_top   GDS            +13.1     0         +8.3       0         0       19,050 (19.8%)
+``aeq_top_route``                         aeq_top   GDS            +1.3      0         +8.4       0         0       18,910 (19.7%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
    markers under the router's M1 wires.
+
+The last two top rows take their area from the sign-off runs' cell area
+figure (``aeq_top_signoff.rst``), which was not checked against the other
+rows' count with taps. The last row is the
+signed-off layout; its sign-off run read +6.4 ps of setup and +8.3 ps of
+hold. Records without a row of their own: ``aeq_top_signoff`` (the top's
+whole sign-off runs), ``flat_timing``, ``equivalence``, ``mutants``,
+``scan_shift``, ``xcheck``, ``rtl_timing`` and ``lanes``.
