@@ -51,7 +51,8 @@ Building a chain
 5. For each burst, deliver the estimate set (``48 C`` beats) and the samples
    of whole symbols to every node, ending with ``sample_last`` on the same
    subcarrier everywhere. Each node returns to idle after its last symbol has
-   left; start every node again for the next burst.
+   left; start every node again for the next burst. ``D`` and ``C`` may be
+   changed between bursts without a reset, on every node together.
 
 Choosing ``D``
 ~~~~~~~~~~~~~~
@@ -72,3 +73,17 @@ either link (the beat is dropped), a framing bit that disagrees with the
 node's own schedule on either link (the beat is used), and ``sample_last`` on
 a beat that does not end a symbol (ignored). Any of the link flags means that
 the chain lost its common order: reset and restart the whole chain.
+
+Views
+-----
+
+``make handoff`` builds the macro's views beside its GDS: the abstract LEF,
+Liberty timing models at SS, TT and FF, the netlist, and SPEF at each
+corner, in ``build/aeq_top/abstract/``, and the constraints in
+``constraints/aeq_top.sdc`` (``SIGNOFF_MODE`` selects ``func`` or
+``shift``). Each Liberty view is written in a session of its own and from
+the constraints without input drivers, so that no arc counts the driver of
+the clock. The port budgets in the constraints count from the mean clock
+arrival at the macro's registers, which is about 460 ps after the ``clk``
+pin at SS on the signed-off layout; the chip's clock tree should meet the
+macro's pin that much earlier than it meets registers next to the macro.
