@@ -118,3 +118,8 @@ multipliers, by 20,000 random cycles rather than by proof; the project's
 own proof covers them (``equivalence.rst``). DRC ran on 200 of the die's
 999 windows, and 93,437 markers in 13 rules that stock blocks also break
 were not judged.
+
+After the fifth run the top's constraints gained the switch that leaves the
+input drivers out of the hand-off views. The flow, rerun with them, gave the
+same DEF, GDS and netlist, and a sixth whole run on that build passed the
+same 29 checks with the same figures (34 minutes on 8 jobs).
