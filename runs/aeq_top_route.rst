@@ -36,7 +36,7 @@ registers behind strings of seven hold buffers. The ECO stage repaired them
 on the routed database and routed again, to +1.2 ps. Port buffers were put
 back behind ``reduce_in_valid`` and ``sample_valid`` after repair had
 taken them out. Hold repair left 4,988 cells named for hold in the final
-netlist.
+netlist (5,575 with the units' own).
 
 The same flow with the units flattened in synthesis (88,781 cells) reached
 +13.1 ps of setup and +8.3 ps of hold after the finish, and its whole
@@ -159,6 +159,10 @@ is reported by flat timing.
 Not checked
 -----------
 
-Where the hold buffers end (scan inputs, data inputs, crossings) was not
-counted on this layout. Why ``axi_clk`` drifts late after the clock tree
+The final database holds 5,575 cells named for hold, the units' included.
+Followed down their strings to the first other cell (a session of the
+router on ``8_finish.odb``, not kept as a script), 2,862 end at scan
+inputs, 2,106 at data inputs, 604 at other logic and 3 at a tile's scan
+input. Why the scan paths need so many, with chains stitched by location,
+was not looked into. Why ``axi_clk`` drifts late after the clock tree
 stage was not looked into.
