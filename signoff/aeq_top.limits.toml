@@ -1,7 +1,7 @@
 # Aletheia-EQ top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 70000                  # top logic alone, tiles as hardened blocks: twice the planned 35,000
+cells = 90000                  # top logic alone, tiles as hardened blocks: the trial synthesis at two lanes
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail; the tile holds 1.0
@@ -89,3 +89,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_subcarrier_cycles"
 max = 32
+
+# The outline that tiles at 68% utilization, channels of at most 12 um and
+# the band of top logic give: a 4:3 die of about 360 x 270 um.
+[[goal]]
+figure = "die_area_um2"
+max = 98000
