@@ -493,26 +493,42 @@ module aeq_tb;
       fail($sformatf("case %s is larger than the bench stores", case_name));
     end
 
-    u_samples.name = "samples";
-    u_estimates.name = "estimates";
-    u_samples.load({case_dir, "/samples.hex"}, sample_beats);
-    u_estimates.load({case_dir, "/estimates.hex"}, estimate_beats);
     u_symbols.load({case_dir, "/symbols.hex"}, symbol_beats);
-    for (int i = 0; i < sample_beats; i++) begin
-      if (u_samples.beats[i][96] != (i == sample_beats - 1)) fail($sformatf("%s/samples.hex: last flag on beat %0d", case_dir, i));
+    for (int i = 0; i < symbol_beats; i++) begin
       if (u_symbols.expected[i][96] != (i == symbol_beats - 1)) fail($sformatf("%s/symbols.hex: last flag on beat %0d", case_dir, i));
     end
     if (role_sends_reduce(role)) begin
       u_downstream.load({case_dir, "/reduce.hex"}, {case_dir, "/totals.hex"}, link_beats);
-    end
-    if (role_takes_reduce(role)) begin
-      u_upstream.load({case_dir, "/upstream.hex"}, {case_dir, "/totals.hex"}, link_beats);
     end
 
     config_value = 32'(role) | (32'(depth) << 4) | (32'(bundles) << 8);
     $display("case %s: node %0d of %0d in role %0d, D %0d, C %0d, %0d symbols, %0d link beats, chain delay %0d, model seed %0d",
              case_name, params[PARAM_NODE_INDEX], params[PARAM_NODES], role, depth, bundles, symbols, link_beats,
              chain_delay, params[PARAM_SEED]);
+  endtask
+
+  // The stream sources and the upstream stand-in keep a queue of cases, one entry a burst, and
+  // a burst must start on the case at the head of their queues. A run queues every burst it
+  // starts before the first, so that each burst's first beats wait on the ports as soon as
+  // the burst before has taken its last.
+  task automatic queue_case(input string name, input int bursts = 1);
+    logic [31:0] words [PARAM_WORDS];
+    string dir;
+
+    dir = {"tests/cases/", name};
+    for (int i = 0; i < PARAM_WORDS; i++) words[i] = 'x;
+    $readmemh({dir, "/params.hex"}, words);
+    for (int i = 0; i < PARAM_WORDS; i++) begin
+      if ($isunknown(words[i])) fail($sformatf("%s/params.hex has no word %0d", dir, i));
+    end
+
+    repeat (bursts) begin
+      u_samples.queue_burst(name, {dir, "/samples.hex"}, words[PARAM_SAMPLE_BEATS], 1'b1);
+      u_estimates.queue_burst(name, {dir, "/estimates.hex"}, words[PARAM_ESTIMATE_BEATS], 1'b0);
+      if (role_takes_reduce(words[PARAM_ROLE])) begin
+        u_upstream.queue_burst(name, {dir, "/upstream.hex"}, {dir, "/totals.hex"}, words[PARAM_LINK_BEATS]);
+      end
+    end
   endtask
 
   // cycles that a burst of this case may take, with margin for stalls
@@ -562,7 +578,7 @@ module aeq_tb;
 
   task automatic arm_neighbours();
     if (role_sends_reduce(role)) u_downstream.arm();
-    if (role_takes_reduce(role)) u_upstream.arm(1'b1, 1'b1, role == ROLE_TAIL);
+    if (role_takes_reduce(role)) u_upstream.arm(case_name, 1'b1, 1'b1, role == ROLE_TAIL);
   endtask
 
   // neighbour_lead > 0 starts the neighbouring nodes that many cycles before this one
@@ -571,8 +587,8 @@ module aeq_tb;
     chain_check_enable = 1'b1;
     core_role = role;
     credits_allowed = 1'b1;
-    u_samples.arm();
-    u_estimates.arm();
+    u_samples.arm(case_name);
+    u_estimates.arm(case_name);
     u_symbols.arm();
     if (neighbour_lead > 0) begin
       arm_neighbours();
@@ -1211,7 +1227,7 @@ module aeq_tb;
   // symbol are held back until the first message of bundle 1 has taken a bank. In the third,
   // the first vector message waits in the last slot for its reciprocals with its totals in
   // hand, while its bank still holds those of bundle 1.
-  task automatic test_recip_banks(input string next_case = "");
+  task automatic test_recip_banks();
     int held;
 
     if (bundles < 2 || role != ROLE_MIDDLE) fail($sformatf("case %s is not a middle node with two bundles or more", case_name));
@@ -1229,15 +1245,7 @@ module aeq_tb;
     if (u_chain.probes_seen < 1) fail($sformatf("reduce_in beat %0d was not held back", held));
 
     smooth_traffic();
-    if (next_case == "") begin
-      run_burst(0);
-    end else begin
-      start_burst(0);
-      offer_next_case(next_case);
-      wait_burst_done();
-      check_after_burst();
-      u_upstream.send_enable = 1'b0;
-    end
+    run_burst(0);
     $display("three bursts, reduce_in beat %0d held back in the second", held);
   endtask
 
@@ -1382,23 +1390,13 @@ module aeq_tb;
   endtask
 
   // Bursts of different cases with no core reset between them, each with its own CONFIG and
-  // estimate set. Every setting and buffer of the core must be taken afresh at a start. A stream
-  // source offers the next burst's first beat as soon as the burst before has taken its last and
-  // must then hold it, which is why that beat is replaced by the next case's own early in the burst.
+  // estimate set. Every setting and buffer of the core must be taken afresh at a start. The
+  // first beats of each burst wait on the ports from the end of the burst before, taken from
+  // the next queued case.
   string back_to_back_cases [4] = '{"middle4_c1_sat", "middle8_c2", "middle8_d3", "middle4_c1_sat"};
-  logic [31:0] next_params [PARAM_WORDS];
-  logic [96:0] next_beats [STREAM_BEATS_MAX];
 
-  task automatic offer_next_case(input string name);
-    string dir;
-    dir = {"tests/cases/", name};
-    $readmemh({dir, "/params.hex"}, next_params);
-    watch_start();
-    while (u_samples.taken == 0 || u_estimates.taken == 0) watch_tick("the first beats of the burst");
-    $readmemh({dir, "/samples.hex"}, next_beats, 0, next_params[PARAM_SAMPLE_BEATS] - 1);
-    u_samples.beats[0] = next_beats[0];
-    $readmemh({dir, "/estimates.hex"}, next_beats, 0, next_params[PARAM_ESTIMATE_BEATS] - 1);
-    u_estimates.beats[0] = next_beats[0];
+  task automatic queue_back_to_back();
+    foreach (back_to_back_cases[i]) queue_case(back_to_back_cases[i]);
   endtask
 
   task automatic test_back_to_back();
@@ -1411,14 +1409,8 @@ module aeq_tb;
       set_budget(1);
       smooth_traffic();
       write_config();
-      start_burst(0);
-      if (i + 1 < $size(back_to_back_cases)) offer_next_case(back_to_back_cases[i + 1]);
-      wait_burst_done();
-      check_after_burst();
+      run_burst(0);
       $display("burst %0d on case %s done at cycle %0d", i, case_name, cycle);
-
-      // the upstream stand-in would go on with the next case's beats before the start
-      u_upstream.send_enable = 1'b0;
     end
   endtask
 
@@ -1456,6 +1448,8 @@ module aeq_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     wait_core_out_of_reset();
+    u_samples.name = "samples";
+    u_estimates.name = "estimates";
     load_case();
 
     case (test_name)
@@ -1471,10 +1465,12 @@ module aeq_tb;
     $finish;
   endtask
 
-  // Each test runs in a process of its own, which keeps the compiled model small.
+  // Each test runs in a process of its own, which keeps the compiled model small. A run first
+  // queues the case of every burst it starts, a burst that a core reset gives up included.
   initial begin
     wait (setup_done);
     if (test_name == "single") begin
+      queue_case(case_name);
       test_single();
       finish_run();
     end
@@ -1483,6 +1479,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "head" || test_name == "tail" || test_name == "workload") begin
+      queue_case(case_name);
       test_throughput();
       finish_run();
     end
@@ -1491,6 +1488,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "stalls") begin
+      queue_case(case_name);
       test_stalls();
       finish_run();
     end
@@ -1499,6 +1497,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "backpressure") begin
+      queue_case(case_name);
       test_backpressure();
       finish_run();
     end
@@ -1507,6 +1506,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "links") begin
+      queue_case(case_name);
       test_links();
       finish_run();
     end
@@ -1515,6 +1515,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "burst_end") begin
+      queue_case(case_name, 2);
       test_burst_end();
       finish_run();
     end
@@ -1523,6 +1524,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "axi_reset") begin
+      queue_case(case_name);
       test_axi_reset();
       finish_run();
     end
@@ -1531,6 +1533,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "errors") begin
+      queue_case(case_name, 3);
       test_errors();
       finish_run();
     end
@@ -1539,6 +1542,8 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "events") begin
+      // the second burst is never started, and its first beats wait on the ports at the end
+      queue_case(case_name, 2);
       test_events();
       finish_run();
     end
@@ -1547,6 +1552,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "resets") begin
+      queue_case(case_name, 2);
       test_resets();
       finish_run();
     end
@@ -1555,6 +1561,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "recip_banks") begin
+      queue_case(case_name, 3);
       test_recip_banks();
       finish_run();
     end
@@ -1571,6 +1578,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "back_to_back") begin
+      queue_back_to_back();
       test_back_to_back();
       finish_run();
     end
@@ -1580,7 +1588,9 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "bursts") begin
-      test_recip_banks(back_to_back_cases[0]);
+      queue_case(case_name, 3);
+      queue_back_to_back();
+      test_recip_banks();
       test_back_to_back();
       finish_run();
     end
@@ -1589,6 +1599,7 @@ module aeq_tb;
   initial begin
     wait (setup_done);
     if (test_name == "axi") begin
+      queue_case(case_name, 4);
       test_axi_reset();
       test_errors();
       finish_run();

@@ -21,8 +21,13 @@ module aeq_tb_link_upstream
   input  int           downstream_sent
 );
 
-  logic [120:0] upstream [LINK_BEATS_MAX];
-  logic [120:0] totals [LINK_BEATS_MAX];
+  // queued bursts: their beats and totals in order, and the beat count and case of each
+  logic [120:0] upstream [$];
+  logic [120:0] totals [$];
+  int burst_beats [$];
+  string burst_cases [$];
+  logic [120:0] upstream_words [LINK_BEATS_MAX];
+  logic [120:0] totals_words [LINK_BEATS_MAX];
 
   // knobs set by the test
   int seed;
@@ -47,6 +52,10 @@ module aeq_tb_link_upstream
   int misframe_phase;
   bit overflow_request;
   bit junk;
+
+  // the burst at the head of the queue
+  int bursts;
+  bit current;
 
   // reduce_in side
   int sent;
@@ -91,6 +100,8 @@ module aeq_tb_link_upstream
     misframe_phase = -1;
     overflow_request = 1'b0;
     junk = 1'b0;
+    bursts = 0;
+    current = 1'b0;
     sent = 0;
     reduce_credits = 0;
     gap_left = 0;
@@ -104,18 +115,47 @@ module aeq_tb_link_upstream
     credit_owed = 0;
   end
 
-  task automatic load(input string upstream_path, input string totals_path, input int count);
-    $readmemh(upstream_path, upstream, 0, count - 1);
-    $readmemh(totals_path, totals, 0, count - 1);
-    total = count;
+  task automatic queue_burst(input string case_name, input string upstream_path, input string totals_path,
+                             input int count);
+    if (count < 1 || count > LINK_BEATS_MAX) fail($sformatf("upstream: case %s has %0d link beats", case_name, count));
     for (int i = 0; i < count; i++) begin
-      if ($isunknown(upstream[i]) || $isunknown(totals[i])) begin
-        fail($sformatf("upstream: link beat %0d of the vectors is not a hex word", i));
-      end
+      upstream_words[i] = 'x;
+      totals_words[i] = 'x;
     end
+    $readmemh(upstream_path, upstream_words, 0, count - 1);
+    $readmemh(totals_path, totals_words, 0, count - 1);
+    for (int i = 0; i < count; i++) begin
+      if ($isunknown(upstream_words[i]) || $isunknown(totals_words[i])) begin
+        fail($sformatf("upstream: link beat %0d of case %s is not a hex word", i, case_name));
+      end
+      upstream.push_back(upstream_words[i]);
+      totals.push_back(totals_words[i]);
+    end
+    burst_beats.push_back(count);
+    burst_cases.push_back(case_name);
   endtask
 
-  task automatic arm(input bit send, input bit take, input bit is_tail);
+  task automatic drop_burst();
+    repeat (burst_beats[0]) begin
+      void'(upstream.pop_front());
+      void'(totals.pop_front());
+    end
+    void'(burst_beats.pop_front());
+    void'(burst_cases.pop_front());
+    current = 1'b0;
+  endtask
+
+  // Start a burst on the case at the head of the queue, once the burst before has been dropped.
+  // The head must be the case that the bench starts.
+  task automatic arm(input string case_name, input bit send, input bit take, input bit is_tail);
+    if (current) drop_burst();
+    if (burst_cases.size() == 0) fail($sformatf("upstream: no case queued for burst %0d", bursts));
+    if (burst_cases[0] != case_name) begin
+      fail($sformatf("upstream: burst %0d would take case %s, the bench starts it on case %s", bursts, burst_cases[0], case_name));
+    end
+    total = burst_beats[0];
+    bursts++;
+    current = 1'b1;
     sent = 0;
     received = 0;
     gap_left = 0;
@@ -130,7 +170,9 @@ module aeq_tb_link_upstream
     if (send || take) fresh = 1'b0;
   endtask
 
+  // Core reset: the burst is given up and the next one takes the next queued case.
   task automatic abort();
+    if (current) drop_burst();
     send_enable = 1'b0;
     take_enable = 1'b0;
     fresh = 1'b1;
@@ -197,7 +239,7 @@ module aeq_tb_link_upstream
       reduce_probe <= 1'b0;
       overflow_request = 1'b0;
       overflow_cycle = cycle + 1;
-    end else if (send_enable && sent < total && reduce_credits > 0 && gap_left == 0 && phase_ok
+    end else if (send_enable && current && sent < total && reduce_credits > 0 && gap_left == 0 && phase_ok
                  && cycle >= start_cycle + send_after
                  && (!probe_beat || probe_timer >= probe_wait)) begin
       reduce_valid <= 1'b1;
@@ -223,7 +265,7 @@ module aeq_tb_link_upstream
 
     // return_out beat
     if (return_valid === 1'b1 && rst_n === 1'b1) begin
-      if (!take_enable) fail($sformatf("upstream: return_out beat outside a burst (cycle %0d)", cycle));
+      if (!take_enable || !current) fail($sformatf("upstream: return_out beat outside a burst (cycle %0d)", cycle));
       if (beats_taken >= credits_given) fail($sformatf("upstream: return_out beat %0d sent without a credit (cycle %0d)", received, cycle));
       if (received >= total) fail($sformatf("upstream: return_out beat %0d is beyond the %0d of the burst", received, total));
       if (return_data !== totals[received][119:0]

@@ -10,7 +10,11 @@ module aeq_tb_stream_source
   output logic [95:0] data
 );
 
-  logic [96:0] beats [STREAM_BEATS_MAX];
+  // queued bursts: their beats in order, and the beat count and case of each
+  logic [96:0] beats [$];
+  int burst_beats [$];
+  string burst_cases [$];
+  logic [96:0] words [STREAM_BEATS_MAX];
 
   // knobs set by the test
   int seed;
@@ -26,6 +30,8 @@ module aeq_tb_stream_source
   int framing_phase;
 
   // progress
+  int bursts;
+  bit running;
   int taken;
   int gap_left;
   int first_taken_cycle;
@@ -47,6 +53,8 @@ module aeq_tb_stream_source
     starve_cycles = 0;
     framing_index = -1;
     framing_phase = -1;
+    bursts = 0;
+    running = 1'b0;
     taken = 0;
     gap_left = 0;
     first_taken_cycle = -1;
@@ -54,26 +62,53 @@ module aeq_tb_stream_source
     starves = 0;
   end
 
-  task automatic load(input string path, input int count);
-    $readmemh(path, beats, 0, count - 1);
-    total = count;
+  // On a framed stream the last flag must be set on the final beat of the burst and on no other.
+  task automatic queue_burst(input string case_name, input string path, input int count, input bit framed);
+    if (count < 1 || count > STREAM_BEATS_MAX) fail($sformatf("%s: case %s has %0d beats", name, case_name, count));
+    for (int i = 0; i < count; i++) words[i] = 'x;
+    $readmemh(path, words, 0, count - 1);
     for (int i = 0; i < count; i++) begin
-      if ($isunknown(beats[i])) fail($sformatf("%s: beat %0d of %s is not a hex word", name, i, path));
+      if ($isunknown(words[i])) fail($sformatf("%s: beat %0d of %s is not a hex word", name, i, path));
+      if (framed && words[i][96] != (i == count - 1)) fail($sformatf("%s: last flag on beat %0d", path, i));
+      beats.push_back(words[i]);
     end
+    burst_beats.push_back(count);
+    burst_cases.push_back(case_name);
   endtask
 
-  // Start a burst. The first beat may already be on the port from the previous burst, which
-  // is legal because it is the same beat.
-  task automatic arm();
+  task automatic drop_burst();
+    repeat (burst_beats[0]) void'(beats.pop_front());
+    void'(burst_beats.pop_front());
+    void'(burst_cases.pop_front());
+    running = 1'b0;
+  endtask
+
+  // Start a burst on the case at the head of the queue, which must be the one the bench starts.
+  // Its first beat may already wait on the port, offered when the burst before took its last.
+  task automatic arm(input string case_name);
+    if (running) fail($sformatf("%s: burst %0d starts before burst %0d has taken its last beat", name, bursts, bursts - 1));
+    if (burst_cases.size() == 0) fail($sformatf("%s: no case queued for burst %0d", name, bursts));
+    if (burst_cases[0] != case_name) begin
+      fail($sformatf("%s: burst %0d would take case %s, the bench starts it on case %s", name, bursts, burst_cases[0], case_name));
+    end
+    if (valid && {last, data} !== beats[0]) begin
+      fail($sformatf("%s: the beat waiting for burst %0d is last=%b data=%h, not the first of case %s (cycle %0d)",
+                     name, bursts, last, data, case_name, cycle));
+    end
+    total = burst_beats[0];
     taken = 0;
     first_taken_cycle = -1;
     framing_taken_cycle = -1;
     starves = 0;
+    bursts++;
+    running = 1'b1;
     enable = 1'b1;
   endtask
 
-  // Core reset: the beat on the port stays with the sender, so it can be withdrawn.
+  // Core reset: the beat on the port stays with the sender, so it can be withdrawn. The burst
+  // is given up and the next one takes the next queued case.
   task automatic abort();
+    if (running) drop_burst();
     enable = 1'b0;
     gap_left = 0;
     valid = 1'b0;
@@ -99,12 +134,16 @@ module aeq_tb_stream_source
     end
 
     if (valid && ready) begin
-      if (!enable || taken >= total) begin
+      if (!enable || !running) begin
         fail($sformatf("%s: beat taken outside a burst (cycle %0d)", name, cycle));
+      end else if (data !== beats[taken][95:0] || (taken != framing_index && last !== beats[taken][96])) begin
+        fail($sformatf("%s: beat %0d of burst %0d is last=%b data=%h, not that of case %s (cycle %0d)",
+                       name, taken, bursts - 1, last, data, burst_cases[0], cycle));
       end
       if (first_taken_cycle < 0) first_taken_cycle = cycle;
       if (taken == framing_index) framing_taken_cycle = cycle;
       taken++;
+      if (taken >= total) drop_burst();
       gap_left = pick_gap();
     end else if (gap_left > 0) begin
       gap_left--;
@@ -114,11 +153,13 @@ module aeq_tb_stream_source
       valid <= 1'b0;
     end else if (valid && !ready) begin
       valid <= 1'b1;
-    end else if (taken >= total) begin
-      // the next burst's first beat waits on the port and must not be taken
-      valid <= (total > 0);
-      last <= beats[0][96];
-      data <= beats[0][95:0];
+    end else if (!running) begin
+      // the next burst's first beat, from its own case, waits on the port and must not be taken
+      valid <= (burst_beats.size() > 0);
+      if (burst_beats.size() > 0) begin
+        last <= beats[0][96];
+        data <= beats[0][95:0];
+      end
     end else if (gap_left > 0) begin
       valid <= 1'b0;
     end else if (taken == framing_index && framing_phase >= 0 && !(ready && !valid && (cycle + 1) % 2 == framing_phase)) begin
