@@ -148,7 +148,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/eco.tcl,$$(@D)/7_eco.log)
 
 $$($(1)_DIR)/finish.key: $$($(1)_DIR)/7_eco.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/7_eco.def $$($(1)_MACRO_GDS) flow/finish.tcl flow/merge_gds.py flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/7_eco.def $$($(1)_MACRO_GDS) flow/finish.tcl flow/merge_gds.py $$($(1)_REPORTS) flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/8_finish.odb: $$($(1)_DIR)/finish.key
 	$$(call run_layout,flow/finish.tcl,$$(@D)/8_finish.log)
@@ -277,12 +277,16 @@ FORCE:
 
 # flat timing
 # The top and its tiles are linked as one netlist from their final layouts
-# and timed across the hierarchy, setup at SS and hold at FF, each corner in
-# a session of its own. A row with negative slack fails the target unless
-# signoff/pending lists it as flat_timing_ROW.
+# and timed across the hierarchy, setup and hold at SS and FF in both modes,
+# each corner and mode in a session of its own. Any negative slack, of a row
+# or of the whole design, fails the target unless signoff/pending lists it
+# as flat_timing_NAME with the figure that it may reach at worst, such as
+# "flat_timing_SS_func_setup  -10.7 ps ...".
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_TILE_VIEWS ?= $(TILE_VIEWS)
 FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addsuffix _$(mode),$(FLAT_CORNERS)))
 
 $(FLAT_DIR)/%: export LEVEL := aeq_top
 $(FLAT_DIR)/%: export DESIGN := $(aeq_top_TOP)
@@ -298,29 +302,114 @@ $(FLAT_DIR)/$(aeq_top_TOP).spef: FORCE
 	@mkdir -p $(@D)
 	$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/extract.log)
 
-define flat_corner
-$(FLAT_DIR)/flat_$(1).txt: export FLAT_STEP := $(1)
-$(FLAT_DIR)/flat_$(1).txt: export LIBS := $(call corner_libs,$(1)) $(SRAM_LIBS)
-$(FLAT_DIR)/flat_$(1).txt: $(FLAT_DIR)/$(aeq_top_TOP).spef
+define flat_session
+$(FLAT_DIR)/flat_$(1)_$(2).txt: export FLAT_STEP := $(1)
+$(FLAT_DIR)/flat_$(1)_$(2).txt: export SIGNOFF_MODE := $(2)
+$(FLAT_DIR)/flat_$(1)_$(2).txt: export LIBS := $(call corner_libs,$(1)) $(SRAM_LIBS)
+$(FLAT_DIR)/flat_$(1)_$(2).txt: $(FLAT_DIR)/$(aeq_top_TOP).spef
 	@rm -f $$@
-	$$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/flat_$(1).log)
+	$$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/flat_$(1)_$(2).log)
 endef
 
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(corner),$(mode)))))
 
-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).txt)
-	@status=0; for corner in $(FLAT_CORNERS); do report=$(FLAT_DIR)/flat_$$corner.txt; \
-	  if [ ! -s $$report ]; then echo "flat timing at $$corner: FAIL, no $$report"; status=1; continue; fi; \
-	  echo "flat timing at $$corner ($$report):"; grep -E '^(slack|share|skew|design) ' $$report; \
-	  for row in $$(awk '$$1 == "slack" && $$3 < 0 { print $$2 }' $$report); do \
-	    if awk -v name=flat_timing_$$row '$$1 == name { found = 1 } END { exit !found }' signoff/pending; then \
-	      echo "flat_timing_$$row at $$corner: open, listed in signoff/pending"; \
-	    else echo "flat_timing_$$row at $$corner: FAIL, negative slack"; status=1; fi; \
-	  done; \
+# The pending list is told from the report by its file name, because an empty
+# list would defeat awk's usual FNR == NR test.
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/flat_$(session).txt)
+	@status=0; for session in $(FLAT_SESSIONS); do report=$(FLAT_DIR)/flat_$$session.txt; \
+	  if [ ! -s $$report ]; then echo "flat timing $$session: FAIL, no $$report"; status=1; continue; fi; \
+	  echo "flat timing $$session ($$report):"; grep -E '^(slack|share|skew|design) ' $$report; \
+	  awk 'FILENAME == "signoff/pending" { if ($$1 ~ /^flat_timing_/) listed[$$1] = $$2; next } \
+	    $$1 == "slack" && $$3 < 0 { name = "flat_timing_" $$2; \
+	      if (!(name in listed)) { print name ": FAIL, " $$3 " ps"; failed = 1 } \
+	      else if (listed[name] !~ /^-?[0-9]+(\.[0-9]*)?$$/) { print name ": FAIL, listed without its figure"; failed = 1 } \
+	      else if ($$3 < listed[name] + 0) { print name ": FAIL, " $$3 " ps, worse than the " listed[name] " ps listed"; failed = 1 } \
+	      else print name ": open, " $$3 " ps, listed in signoff/pending" } \
+	    END { exit failed }' signoff/pending $$report || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; false; fi
 
 .PHONY: flat-timing
+
+# view check
+# Each corner's Liberty view of a level is timed against the level's netlist
+# and SPEF, each in a session of its own, and the two are compared by pin
+# class. The tile's pins take the slew and load that the top's final layout
+# gives them, the top's the driver and load of its own constraints. The
+# top's netlist sees its tiles through the tile views that it was built on.
+VIEW_CHECK_DIR ?= $(BUILD)/view_check
+VIEW_CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
+VIEW_CHECK_TOP_VIEWS ?= $(BUILD)/aeq_top/abstract
+aeq_tile_CHECK_VIEWS = $(VIEW_CHECK_TILE_VIEWS)
+aeq_top_CHECK_VIEWS = $(VIEW_CHECK_TOP_VIEWS)
+aeq_tile_CHECK_NO_DRIVERS := 1
+aeq_top_CHECK_NO_DRIVERS := 0
+aeq_tile_CHECK_LIBS = $(call corner_libs,$(1))
+aeq_top_CHECK_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_$(1).lib
+
+define view_check_conditions
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export LEVEL := aeq_top
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export DESIGN := $(aeq_top_TOP)
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export BUILD_DIR := $(aeq_top_DIR)
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export LIBS := $(call aeq_top_CHECK_LIBS,$(1))
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export SDC := constraints/aeq_top.sdc
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export SDC_NO_DRIVERS := 0
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export SCAN_ENABLE_FREE := 0
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export VIEW_CHECK_STEP := conditions
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export VIEW_CHECK_CORNER := $(1)
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export VIEW_CHECK_DIR := $(VIEW_CHECK_DIR)
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: export VIEW_CHECK_VIEWS := $(TILE_VIEWS)
+$(VIEW_CHECK_DIR)/conditions_$(1).txt: FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	$$(call run_layout,flow/view_check.tcl,$(VIEW_CHECK_DIR)/conditions_$(1).log)
+endef
+
+# view_check_side: level, corner, side
+define view_check_side
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export LEVEL := $(1)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export DESIGN := $($(1)_TOP)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export BUILD_DIR := $($(1)_DIR)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export LIBS := $(call $(1)_CHECK_LIBS,$(2))
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export SDC := constraints/$(1).sdc
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export SDC_NO_DRIVERS := $($(1)_CHECK_NO_DRIVERS)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export SCAN_ENABLE_FREE := 0
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export VIEW_CHECK_STEP := $(3)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export VIEW_CHECK_CORNER := $(2)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export VIEW_CHECK_DIR := $(VIEW_CHECK_DIR)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export VIEW_CHECK_VIEWS := $($(1)_CHECK_VIEWS)
+$(if $(filter aeq_tile,$(1)),$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: export VIEW_CHECK_CONDITIONS := $(VIEW_CHECK_DIR)/conditions_$(2).txt)
+$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).txt: $(if $(filter aeq_tile,$(1)),$(VIEW_CHECK_DIR)/conditions_$(2).txt) FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	$$(call run_layout,flow/view_check.tcl,$(VIEW_CHECK_DIR)/$(1)_$(3)_$(2).log)
+endef
+
+define view_check_level
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export LEVEL := $(1)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export DESIGN := $($(1)_TOP)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export BUILD_DIR := $($(1)_DIR)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export VIEW_CHECK_STEP := compare
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export VIEW_CHECK_CORNERS := $(CORNERS)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export VIEW_CHECK_DIR := $(VIEW_CHECK_DIR)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: export VIEW_CHECK_VIEWS := $($(1)_CHECK_VIEWS)
+$(VIEW_CHECK_DIR)/$(1)_view_check.txt: $(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/$(1)_view_$(corner).txt $(VIEW_CHECK_DIR)/$(1)_netlist_$(corner).txt)
+	@rm -f $$@
+	$$(call run_layout,flow/view_check.tcl,$(VIEW_CHECK_DIR)/$(1)_compare.log)
+	@cat $$@
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call view_check_conditions,$(corner))))
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(foreach side,view netlist,\
+  $(eval $(call view_check_side,$(level),$(corner),$(side))))))
+$(foreach level,$(LEVELS),$(eval $(call view_check_level,$(level))))
+
+view-check-tile: $(VIEW_CHECK_DIR)/aeq_tile_view_check.txt
+view-check-top: $(VIEW_CHECK_DIR)/aeq_top_view_check.txt
+view-check: view-check-tile view-check-top
+
+.PHONY: view-check view-check-tile view-check-top
 
 # checks
 # Each check reads the netlist of the level's furthest stage as it stands, or
@@ -454,3 +543,63 @@ model:
 	bash model/murphi/run.sh
 
 .PHONY: model
+
+# targets that the sign-off command does not measure
+# The SLVT share of the final netlists, and from flat timing the skew
+# across the hierarchy and the offset of axi_clk's registers from clk's,
+# which stand for phase at the pins; utilization and channels are in the floorplan checks and
+# the chain's pass-through in its unit bench.
+SLVT_MAX_PCT := 32
+HIERARCHY_SKEW_MAX_PS := 120
+CLOCK_OFFSET_MAX_PS := 20
+
+targets: flat-timing
+	python3 tests/targets.py --top $(aeq_top_DIR)/8_finish.v --tile $(aeq_tile_DIR)/8_finish.v \
+	  --flat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner)_func.txt) \
+	  --slvt-max $(SLVT_MAX_PCT) --skew-max $(HIERARCHY_SKEW_MAX_PS) --clock-offset-max $(CLOCK_OFFSET_MAX_PS)
+
+.PHONY: targets
+
+# sign-off
+# Both levels from this checkout to GDS through the ECO stage, the tile and
+# its views first, then each level's whole sign-off run, one at a time, and
+# then the project's own checks. Every step runs even when an earlier one
+# fails, and the target fails if any step fails or cannot run. The verdicts,
+# wall times and the commit go to $(SIGNOFF_SUMMARY). SIGNOFF_RECORD=1
+# records the sign-off figures in runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
+SIGNOFF_STEPS := signoff-build signoff-aeq_tile signoff-aeq_top ci-gate flat-timing targets \
+  view-check scan-sim-tile scan-sim-top xcheck check-floorplan-tile check-floorplan-top \
+  equiv-tile equiv-top signoff-unit
+
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), $$(date -u '+%Y-%m-%d %H:%M UTC'), THREADS=$(THREADS)"; } > $(SIGNOFF_SUMMARY)
+	@start=$$(date +%s); failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed="$$failed $$step"; fi; \
+	  printf '%-22s %s %6d s\n' $$step $$verdict $$(( $$(date +%s) - begin )) >> $(SIGNOFF_SUMMARY); done; \
+	printf '%-22s %s %6d s\n' total $$([ -z "$$failed" ] && echo PASS || echo FAIL) $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
+	cat $(SIGNOFF_SUMMARY); \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; false; else echo "make signoff: PASS"; fi
+
+signoff-build:
+	$(MAKE) --no-print-directory tile-finish tile-abstract
+	$(MAKE) --no-print-directory top-finish top-abstract handoff
+
+# A level passes only on the command's own last line, SIGNOFF PASS.
+signoff-%:
+	@test -f signoff/$*.toml || { echo "sign-off of $*: no signoff/$*.toml"; false; }
+	@mkdir -p $(BUILD)/signoff
+	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) \
+	  > $(BUILD)/signoff/$*.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|OPEN|PEND)|^SIGNOFF' $(BUILD)/signoff/$*.log || true; \
+	  last=$$(grep -v '^\s*$$' $(BUILD)/signoff/$*.log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$${last%% *}" = SIGNOFF ] && [ "$$(echo $$last | cut -d' ' -f2)" = PASS ]; then \
+	    echo "sign-off of $*: PASS"; \
+	  else echo "sign-off of $*: FAIL (exit $$status, log $(BUILD)/signoff/$*.log)"; false; fi
+
+signoff-unit: ci-unit
+
+.PHONY: signoff signoff-build signoff-unit

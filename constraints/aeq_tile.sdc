@@ -44,6 +44,21 @@ if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
+# tile edge
+# Each path between the top and a tile is shared out as the top's part, the
+# tile's part, 120 ps of skew across the hierarchy and the 20 ps of setup
+# uncertainty. The top's parts stand here and, the same, in the other
+# level's constraints, counted from the mean clock arrival at the registers.
+# The result row's split follows the floorplan: the chain's registers lie
+# in the band, up to three rows of tiles south, behind the chain's select
+# and its load enables, so the top takes 400 ps and the tile 138.
+set tile_edge_share(stall) 250
+set tile_edge_share(broadcast) 330
+set tile_edge_share(result) 400
+set tile_edge_share(read) 320
+set tile_edge_share(command) 200
+set tile_edge_skew 120
+
 # port budgets
 # Each delay is the top's share of the cycle, counted from the mean clock
 # arrival at the tile's registers, and the tile keeps the rest. The shares
@@ -53,13 +68,13 @@ set outside [at_mean_arrival clk]
 
 # stall
 # The top's share runs from its stall register to this pin.
-set_input_delay {*}$outside -max 250 [get_ports stall]
+set_input_delay {*}$outside -max $tile_edge_share(stall) [get_ports stall]
 set_input_delay {*}$outside -min 0 [get_ports stall]
 
 # broadcast and reset
 # The top's share runs from its broadcast register to these pins.
 set broadcast [get_ports {bcast_data* bcast_ctrl* rst_n}]
-set_input_delay {*}$outside -max 330 $broadcast
+set_input_delay {*}$outside -max $tile_edge_share(broadcast) $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
 # user index
@@ -71,7 +86,7 @@ set_false_path -hold -from [get_ports bcast_user*]
 # memory read data
 # The macro's clock-to-output of 240 ps and a short wire.
 set read_data [get_ports mem_rdata*]
-set_input_delay {*}$outside -max 320 $read_data
+set_input_delay {*}$outside -max $tile_edge_share(read) $read_data
 set_input_delay {*}$outside -min 0 $read_data
 
 # memory command
@@ -82,12 +97,14 @@ set_input_delay {*}$outside -min 0 $read_data
 # uncertainty, 250 for the stall and 200 here leaves about 200 ps for the
 # way through the tile.
 set command [get_ports {mem_en mem_we mem_addr* mem_wdata*}]
-set_output_delay {*}$outside -max 200 $command
+set_output_delay {*}$outside -max $tile_edge_share(command) $command
 set_output_delay {*}$outside -min 0 $command
 
 # results
+# The tile keeps only its own part of the result row, so that a change in
+# the tile cannot spend the top's.
 set results [get_ports result_*]
-set_output_delay {*}$outside -max 330 $results
+set_output_delay {*}$outside -max [expr {$tile_edge_share(result) + $tile_edge_skew}] $results
 set_output_delay {*}$outside -min 0 $results
 
 # scan chains

@@ -116,6 +116,21 @@ for {set chain 0} {$chain < 29} {incr chain} {
 budget $core $scan_budget $core_chains
 budget $axi $scan_budget {scan_in[29] scan_out[29]}
 
+# tile edge
+# Each path between the top and a tile is shared out as the top's part, the
+# tile's part, 120 ps of skew across the hierarchy and the 20 ps of setup
+# uncertainty. The top's parts stand here and, the same, in the other
+# level's constraints, counted from the mean clock arrival at the registers.
+# The result row's split follows the floorplan: the chain's registers lie
+# in the band, up to three rows of tiles south, behind the chain's select
+# and its load enables, so the top takes 400 ps and the tile 138.
+set tile_edge_share(stall) 250
+set tile_edge_share(broadcast) 330
+set tile_edge_share(result) 400
+set tile_edge_share(read) 320
+set tile_edge_share(command) 200
+set tile_edge_skew 120
+
 # resets
 # Both resets are asynchronous at the pin and reach only the clear inputs of
 # their synchronizers. Each is given to its own clock, but a bound on the

@@ -129,13 +129,8 @@ set SLVT_MAX_PCT 30
 set SLVT_SWAP_MARGIN 15
 
 # reports
-# The top's share of each cycle that crosses a tile's edge, in ps.
+# The budget rows take the top's shares from the constraints.
 set REPORT_SCRIPT flow/top_paths.tcl
-set ROW(stall) 250
-set ROW(broadcast) 330
-set ROW(result) 330
-set ROW(read) 320
-set ROW(command) 200
 
 # scan
 # Chains 0 to 23 run inside the tiles; 24 to 28 take the top's core
@@ -148,14 +143,23 @@ set SCAN_CHAINS(axi_clk) {{scan_in[29] scan_out[29]}}
 set SCAN_MAX_LENGTH 6000
 
 # clock tree
-# One tree takes the top's registers and the tiles' clock pins, whose
-# insertion delay from the views it balances, of LVT buffers like the
-# tile's. The skew bound is the 30 ps within which the registers on port
-# paths must stay of the mean. The memories' clock pins come off the clock
-# while the tree is built, because the builder would put the fourteen macros
-# on a tree of their own, clocked well before the registers around them.
-# Each then gets a buffer on the register tree, at the level that brings it
-# nearest to its aim.
+# One tree takes the top's registers and the tiles' clock pins, of LVT
+# buffers like the tile's. The skew bound is the 30 ps within which the
+# registers on port paths must stay of the mean. The builder balanced the
+# tiles' pins on a shorter insertion delay than their views give at the
+# slew that the pins see, and the tiles' registers came 20 to 35 ps after
+# the top's. So once the tree stands, each tile pin is taken off it again
+# and gets a buffer of its own at the level and size that bring its
+# registers, by its view, nearest to the mean of the top's. Taken off before
+# the tree instead, the tiles left a register tree of 300 ps that the far
+# tiles could not reach ahead of by their 200 ps. The view's insertion
+# delay is taken as it stands, without the constraints' 5% late derate,
+# which its arc leaves out, and the memories' buffers join the tiles' nets
+# after: with the derate and that load the far tiles hung on the root's
+# trunks and missed their aim by up to 78 ps. The memories' clock pins
+# come off the clock while the tree is built, because the builder would put
+# the fourteen macros on a tree of their own, clocked well before the
+# registers around them, and join it after.
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_WIRE_LAYERS {M5 M6}
@@ -173,6 +177,8 @@ for {set index 0} {$index < $TILE_ROWS * 4} {incr index} {
   lappend CTS_PAIRED_SINKS u_tile_mem_$index.u_macro/clk [format $TILE_INSTANCE $index]/clk
 }
 set CTS_LATE_SINKS {u_iter_mem.u_macro/clk 0 u_mf_mem.u_macro/clk 0}
+set CTS_RETUNED_SINKS {u_tile_[0-9]*/clk view}
+set CTS_VIEW_DERATE 1.0
 set CTS_LATE_BUFFER BUFx6f_ASAP7_75t_L
 # axi_clk comes from a pin of its own, so its small tree is lengthened at the
 # root until its registers meet those of clk on average, step by step.
@@ -195,6 +201,8 @@ set DETAIL_ROUTE_LAYERS {M2 M7}
 # ECO on the routed top, in ps
 set ECO_SETUP_MARGIN 0
 set ECO_HOLD_MARGIN 0
+set HOLD_RECOVERY_SETUP 50
+set HOLD_RECOVERY_MARGIN 10
 
 # finish
 # The memories have no layout of their own, so their cells stay empty in the

@@ -79,9 +79,9 @@ if {[info exists CTS_FOLLOW]} {
   }
 }
 
-# Each late sink gets a buffer on the tree, at the level that brings it
-# nearest to its clock's registers.
-if {[llength $late_sinks]} {
+# Each late sink, and each retuned one, gets a buffer on the tree, at the
+# level that brings it nearest to its aim.
+if {[llength $late_sinks] || [info exists CTS_RETUNED_SINKS]} {
   source flow/late_sinks.tcl
 }
 

@@ -42,6 +42,14 @@ exec klayout -zz \
   -rd top=$::env(DESIGN) \
   -r flow/merge_gds.py >@ stdout 2>@ stderr
 
-# timing on extracted wires
+# timing on extracted wires, and the level's own reports
 extract_wires $build/8_finish.spef
-stage_figures 8_finish
+set figures {}
+if {[info exists REPORT_SCRIPT]} {
+  set reports $build/reports
+  source $REPORT_SCRIPT
+  if {[info exists ::rows_over]} {
+    lappend figures rows_over $::rows_over
+  }
+}
+stage_figures 8_finish $figures

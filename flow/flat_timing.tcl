@@ -26,17 +26,17 @@ if {$step eq "extract"} {
   exit
 }
 
-# A corner times one side: setup at SS, hold at FF.
+# A session times one corner in one mode, setup and hold both.
 set corner $step
-if {$corner eq "SS"} {
-  set side max
-  set check setup
-} elseif {$corner eq "FF"} {
-  set side min
-  set check hold
-} else {
-  error "flat timing: no side is timed at corner '$corner'"
+set mode $::env(SIGNOFF_MODE)
+if {$corner ni {SS FF}} {
+  error "flat timing: no corner '$corner'"
 }
+if {$mode ni {func shift}} {
+  error "flat timing: no mode '$mode'"
+}
+set session ${corner}_$mode
+set checks {max setup min hold}
 
 # flat netlist
 # No LEF is read, so the netlist is linked from the libraries for timing
@@ -64,34 +64,39 @@ report_parasitic_annotation
 # constraints
 # The mean arrival that the port budgets count from now takes in the tiles'
 # registers as well as the top's.
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc [input $::env(SDC)]
 set_propagated_clock [all_clocks]
 
-# registers of clk
+# registers by clock and group
 # Memories are edge-triggered cells too, but no sinks of the tree.
-set flops [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
-  set name [get_full_name $pin]
-  set group top
-  if {[regexp {^([^/]+)/} $name -> owner] && $owner in $tiles} {
-    set group $owner
+foreach clock {clk axi_clk} {
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    set group top
+    if {[regexp {^([^/]+)/} [get_full_name $pin] -> owner] && $owner in $tiles} {
+      set group $owner
+    }
+    lappend flops($clock,$group) $pin
   }
-  dict lappend flops $group $pin
 }
 foreach group [concat top $tiles] {
-  if {![dict exists $flops $group]} {
+  if {![info exists flops(clk,$group)]} {
     error "flat timing: no registers of clk in $group"
   }
+}
+if {![info exists flops(axi_clk,top)]} {
+  error "flat timing: no registers of axi_clk in the top"
 }
 
 # worst path
 # Slack in ps, start and end of the worst of the paths that the options
-# select. A row that finds no path at a tile is an error.
-proc worst_path {row tile args} {
-  set ends [find_timing_paths {*}$args -path_delay $::side -group_path_count 10000 -endpoint_path_count 1]
+# select. A row that finds no path at a tile is an error, and so is one
+# whose worst path does not start or end inside the tile where it should,
+# because the path would then not be timed whole.
+proc worst_path {side row tile inside args} {
+  set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 10000 -endpoint_path_count 1]
   if {![llength $ends]} {
     error "flat timing: no $row path at $tile"
   }
@@ -101,6 +106,10 @@ proc worst_path {row tile args} {
     if {![llength $worst] || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
+  }
+  set pin [lindex $worst [expr {$inside eq "start" ? 1 : 2}]]
+  if {$inside ne "" && ![string match $tile/* $pin]} {
+    error "flat timing: the worst $row path at $tile has its $inside at $pin, outside the tile"
   }
   return $worst
 }
@@ -139,8 +148,15 @@ if {[llength $stall_register] != 1} {
   error "flat timing: [llength $stall_register] cells match the stall register $STALL_REGISTER"
 }
 
-# rows, tile by tile
-set rows {stall_gate stall_memory broadcast result read command}
+# rows
+# Each row names the end of its path that must lie in the tile. In shift
+# mode the rows are the scan chains across the tile's edge and its reset.
+if {$mode eq "func"} {
+  set rows {stall_gate end stall_memory {} broadcast end result start read end command start reset end}
+} else {
+  set rows {scan_in end scan_out start reset end}
+}
+
 set slacks [dict create]
 set arrivals [dict create]
 foreach tile $tiles {
@@ -149,16 +165,23 @@ foreach tile $tiles {
   set stall [get_pins $tile/stall]
   set broadcast [get_pins "$tile/bcast_data* $tile/bcast_ctrl*"]
   set command [get_pins "$tile/mem_en $tile/mem_we $tile/mem_addr* $tile/mem_wdata*"]
-  set starts [dict get $flops $tile]
+  set starts $flops(clk,$tile)
+  set paths [dict create \
+    stall_gate [list -from $stall_register -through $stall -to [get_pins $tile/*/ENA]] \
+    stall_memory [list -from $stall_register -through $stall -to $memory] \
+    broadcast [list -through $broadcast] \
+    result [list -through [get_pins $tile/result_*]] \
+    read [list -from $memory -through [get_pins $tile/mem_rdata*]] \
+    command [list -from $starts -through $command -to $memory] \
+    reset [list -through [get_pins $tile/rst_n]] \
+    scan_in [list -through [get_pins $tile/scan_in*]] \
+    scan_out [list -through [get_pins $tile/scan_out*]]]
 
-  dict set slacks $tile stall_gate [worst_path stall_gate $tile \
-    -from $stall_register -through $stall -to [get_pins $tile/*/ENA]]
-  dict set slacks $tile stall_memory [worst_path stall_memory $tile \
-    -from $stall_register -through $stall -to $memory]
-  dict set slacks $tile broadcast [worst_path broadcast $tile -through $broadcast]
-  dict set slacks $tile result [worst_path result $tile -through [get_pins $tile/result_*]]
-  dict set slacks $tile read [worst_path read $tile -from $memory -through [get_pins $tile/mem_rdata*]]
-  dict set slacks $tile command [worst_path command $tile -from $starts -through $command -to $memory]
+  foreach {side check} $checks {
+    foreach {row inside} $rows {
+      dict set slacks $check $tile $row [worst_path $side $row $tile $inside {*}[dict get $paths $row]]
+    }
+  }
 
   # Each share counts from the mean clock arrival at the tile's own
   # registers, as the tile's constraints take it.
@@ -168,48 +191,42 @@ foreach tile $tiles {
 }
 
 # report
-# The shares are setup budgets, so the arrivals at the pins are reported at
-# the slow corner alone.
-set shares {}
-if {$corner eq "SS"} {
-  set shares [list stall $ROW(stall) broadcast $ROW(broadcast)]
-}
-set lines [list "Flat timing of $::env(DESIGN) and its tiles at $corner: $check slack in ps" ""]
-set header [format "%-10s" tile]
-foreach row $rows {
-  append header [format " %13s" $row]
-}
-foreach {row share} $shares {
-  append header [format " %13s" ${row}_pin]
-}
-lappend lines $header
-foreach tile $tiles {
-  set line [format "%-10s" $tile]
-  foreach row $rows {
-    append line [format " %13.1f" [lindex [dict get $slacks $tile $row] 0]]
+set lines [list "Flat timing of $::env(DESIGN) and its tiles at $corner in $mode mode: slack in ps"]
+foreach {side check} $checks {
+  lappend lines "" "$check:"
+  set header [format "%-10s" tile]
+  foreach {row inside} $rows {
+    append header [format " %13s" $row]
   }
-  foreach {row share} $shares {
-    append line [format " %13.1f" [dict get $arrivals $tile $row]]
+  lappend lines $header
+  foreach tile $tiles {
+    set line [format "%-10s" $tile]
+    foreach {row inside} $rows {
+      append line [format " %13.1f" [lindex [dict get $slacks $check $tile $row] 0]]
+    }
+    lappend lines $line
   }
-  lappend lines $line
 }
 
 lappend lines "" "worst of each row:"
-foreach row $rows {
-  set worst {}
-  foreach tile $tiles {
-    set entry [dict get $slacks $tile $row]
-    if {![llength $worst] || [lindex $entry 0] < [lindex $worst 0]} {
-      set worst [list {*}$entry $tile]
+foreach {side check} $checks {
+  foreach {row inside} $rows {
+    set worst {}
+    foreach tile $tiles {
+      set entry [dict get $slacks $check $tile $row]
+      if {![llength $worst] || [lindex $entry 0] < [lindex $worst 0]} {
+        set worst [list {*}$entry $tile]
+      }
     }
+    lassign $worst slack start end tile
+    lappend lines [format "slack %-28s %7.1f %-9s %s -> %s" ${session}_${check}_$row $slack $tile $start $end]
   }
-  lassign $worst slack start end tile
-  lappend lines [format "slack %-12s %7.1f %-9s %s -> %s" $row $slack $tile $start $end]
 }
 
-if {[llength $shares]} {
+# The shares are setup budgets of the functional cycle.
+if {$mode eq "func"} {
   lappend lines "" "arrival at the tile pin after the mean clock arrival at the tile's registers:"
-  foreach {row share} $shares {
+  foreach {row share} [list stall $::tile_edge_share(stall) broadcast $::tile_edge_share(broadcast)] {
     set worst {}
     foreach tile $tiles {
       set arrival [dict get $arrivals $tile $row]
@@ -224,31 +241,48 @@ if {[llength $shares]} {
 }
 
 # clock skew
-lappend lines "" "clock arrival at the registers of clk (ps):"
-lappend lines [format "%-10s %9s %9s %9s %9s" group registers min mean max]
-set all {}
-foreach group [concat top $tiles] {
-  set times [clock_arrivals [dict get $flops $group]]
-  lappend all {*}$times
-  lappend lines [format "%-10s %9d %9.1f %9.1f %9.1f" $group [llength $times] \
-    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+lappend lines "" "clock arrival at the registers (ps):"
+lappend lines [format "%-8s %-10s %9s %9s %9s %9s" clock group registers min mean max]
+set skews {}
+foreach clock {clk axi_clk} {
+  set all {}
+  foreach group [concat top $tiles] {
+    if {![info exists flops($clock,$group)]} continue
+    set times [clock_arrivals $flops($clock,$group)]
+    lappend all {*}$times
+    lappend lines [format "%-8s %-10s %9d %9.1f %9.1f %9.1f" $clock $group [llength $times] \
+      [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  lappend skews [format "skew %-8s %.1f ps over %d registers, %.1f to %.1f" $clock [expr {$high - $low}] [llength $all] $low $high]
 }
-set low [tcl::mathfunc::min {*}$all]
-set high [tcl::mathfunc::max {*}$all]
-lappend lines [format "skew %.1f ps over %d registers, %.1f to %.1f" [expr {$high - $low}] [llength $all] $low $high]
+lappend lines {*}$skews
 
 # whole design
-set ends [find_timing_paths -path_delay $side -group_path_count 1]
-set worst {}
-foreach end $ends {
-  set slack [expr {[$end slack] * 1e12}]
-  if {![llength $worst] || $slack < [lindex $worst 0]} {
-    set worst [list $slack [get_full_name [get_property $end endpoint]]]
+# The worst path of every path group, and the endpoints that miss.
+lappend lines "" "whole design:"
+foreach {side check} $checks {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
   }
+  set misses 0
+  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end slack] < 0} {
+      incr misses
+    }
+  }
+  lassign $worst slack start end
+  lappend lines [format "slack %-28s %7.1f %-9s %s -> %s" ${session}_$check $slack design $start $end]
+  lappend lines [format "design %-27s %7.1f ps total over %d endpoints that miss" ${session}_$check \
+    [total_negative_slack -$side] $misses]
 }
-lappend lines "" [format "design worst %s slack %.1f ps at %s" $check {*}$worst]
 
-set file [open $flat/flat_$corner.txt w]
+set file [open $flat/flat_$session.txt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]

@@ -2,8 +2,11 @@
 # the name of the clock net it came from and the time by which it is to lead
 # the mean arrival at the clock's registers. The pin gets a buffer of its
 # own, fed from the nearest leaf net that the tree's buffers drive from that
-# net, or from a net above it short of the clock's own. Of these, the one
-# that brings the pin nearest to its aim is kept.
+# net, or from a net above it short of the clock's own. Of these, and of the
+# tree's buffer sizes, the one that brings the pin nearest to its aim is
+# kept. A lead of "view" is the block's own insertion delay, read from the
+# max_clock_tree_path arc of its slow view at the slew that the pin sees.
+# Retuned pins take with them the paired sinks that hang on their nets.
 
 set block [ord::get_db_block]
 set tree_masters $CTS_BUFFERS
@@ -25,6 +28,103 @@ proc tree_path {net} {
     lappend path $net
   }
   return $path
+}
+
+# The insertion delay of a block's clock pin at a slew, in ps, from the
+# rise table of the max_clock_tree_path arc in the first library of LIBS
+# that holds the block.
+proc view_insertion {master pin slew} {
+  if {[info exists ::view_tables($master/$pin)]} {
+    lassign $::view_tables($master/$pin) slews delays
+    return [interpolate $slews $delays $slew]
+  }
+  foreach lib $::env(LIBS) {
+    if {[string match *.gz $lib]} continue
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set cell [string first "cell (\"$master\")" $text]
+    if {$cell < 0} continue
+    set start [string first "pin(\"$pin\")" $text $cell]
+    set arc [string first "timing_type : max_clock_tree_path" $text $start]
+    set next [string first "pin(" $text [expr {$start + 1}]]
+    if {$start < 0 || $arc < 0 || ($next >= 0 && $next < $arc)} {
+      error "late sinks: no max_clock_tree_path of $master/$pin in $lib"
+    }
+    if {![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+      error "late sinks: no rise table of $master/$pin in $lib"
+    }
+    set pattern [string cat {lu_table_template\(} $template {\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> index]} {
+      error "late sinks: no template $template in $lib"
+    }
+    set ::view_tables($master/$pin) [list [split $index ,] [split $values ,]]
+    return [view_insertion $master $pin $slew]
+  }
+  error "late sinks: no view of $master among the libraries"
+}
+
+proc interpolate {slews delays slew} {
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  lassign [lrange $slews [expr {$i - 1}] $i] low high
+  lassign [lrange $delays [expr {$i - 1}] $i] early late
+  return [expr {$early + ($late - $early) * ($slew - $low) / ($high - $low)}]
+}
+
+# The view's arc carries no derate, so the lead takes the late one of the
+# constraints, which the block's own registers see.
+proc sink_lead {iterm pin lead} {
+  if {$lead ne "view"} {
+    return $lead
+  }
+  return [expr {$::CTS_VIEW_DERATE * [view_insertion [[[$iterm getInst] getMaster] getName] \
+    [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]}]
+}
+
+# retuned sinks
+# Macro clock pins that the tree took in come off it again and join the
+# late sinks. Each keeps the branch that the builder made for it, whose
+# nets lie near the pin, and takes its feed from one of them; the buffers
+# below that feed, which then drive nothing, are removed.
+proc prune_tree {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [tree_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > 1} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+if {[info exists CTS_RETUNED_SINKS]} {
+  set retuned {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      foreach {pattern lead} $CTS_RETUNED_SINKS {
+        if {[string match $pattern $name] && [$iterm getNet] ne "NULL"} {
+          lappend retuned [list $iterm $lead]
+          break
+        }
+      }
+    }
+  }
+  foreach entry $retuned {
+    lassign $entry iterm lead
+    set net [$iterm getNet]
+    set branch [tree_path $net]
+    set companions {}
+    foreach other [$net getITerms] {
+      if {[string match paired_sink_* [[$other getInst] getName]]} {
+        lappend companions $other
+        $other disconnect
+      }
+    }
+    $iterm disconnect
+    lappend late_sinks [list $iterm [[lindex $branch end] getName] $lead [lrange $branch 0 end-1] $companions]
+  }
 }
 
 # leaf nets by the net at the top of their tree: those that reach a
@@ -50,12 +150,14 @@ foreach inst [$block getInsts] {
 set sinks {}
 set count 0
 foreach entry $late_sinks {
-  lassign $entry iterm root lead
+  lassign $entry iterm root lead branch companions
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  if {[dict exists $leaves $root]} {
+  if {[llength $branch]} {
+    set best [list [concat $branch [list [$block findNet $root]]] 0]
+  } elseif {[dict exists $leaves $root]} {
     foreach leaf [dict get $leaves $root] {
       lassign $leaf path leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -74,11 +176,21 @@ foreach entry $late_sinks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  foreach other $companions {
+    $other connect $net
+  }
+  # outside the macro edge nearest the pin
   set macro [[$iterm getInst] getBBox]
-  set side [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
-  $buffer setLocation [expr {$x + $side * [dbu 2.0]}] $y
+  set gap [dbu 2.0]
+  set edges [list \
+    [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap}] $y] \
+    [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y] \
+    [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap}]] \
+    [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  lappend sinks [list $iterm $buffer $path $root $lead]
+  lappend sinks [list $iterm $buffer $path $root $lead [llength $branch]]
 }
 
 set pin_name [lmap sink $sinks {
@@ -114,14 +226,46 @@ foreach sink $sinks pin $pin_name {
   for {set level 0} {$level < [llength $path]} {incr level} {
     feed $buffer [lindex $path $level]
     estimate_parasitics -placement
-    set miss [expr {abs([get_property $pin arrival_max_rise] - ($target($root) - $lead))}]
+    set miss [expr {abs([get_property $pin arrival_max_rise] + [sink_lead $iterm $pin $lead] - $target($root))}]
     if {$best eq "" || $miss < [lindex $best 1]} {
       set best [list $level $miss]
     }
   }
+
+  # The sizes of the tree's buffers then trim the best level and its
+  # neighbours.
   lassign $best level miss
+  set best [list $level [$buffer getMaster] $miss]
+  foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+    if {$near < 0 || $near >= [llength $path]} continue
+    feed $buffer [lindex $path $near]
+    foreach name $tree_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      set miss [expr {abs([get_property $pin arrival_max_rise] + [sink_lead $iterm $pin $lead] - $target($root))}]
+      if {$miss < [lindex $best 2]} {
+        set best [list $near [$buffer getMaster] $miss]
+      }
+    }
+  }
+  lassign $best level master miss
+  $buffer swapMaster $master
   feed $buffer [lindex $path $level]
   estimate_parasitics -placement
-  puts [format "late sinks: %s from %s, %d levels over the leaf, %.1f ps from its aim" \
-    [[$iterm getInst] getName] [[lindex $path $level] getName] $level $miss]
+  puts [format "late sinks: %s from %s, %d levels over the leaf, %s, lead %.1f ps, %.1f ps from its aim" \
+    [[$iterm getInst] getName] [[lindex $path $level] getName] $level [$master getName] \
+    [sink_lead $iterm $pin $lead] $miss]
 }
+
+# A retuned sink fed from above its own leaf leaves the buffers below its
+# feed driving nothing.
+foreach sink $sinks {
+  lassign $sink iterm buffer path root lead own
+  if {$own} {
+    set feed [[$buffer findITerm A] getNet]
+    if {$feed ne [lindex $path 0]} {
+      prune_tree [lindex $path 0]
+    }
+  }
+}
+estimate_parasitics -placement

@@ -39,11 +39,11 @@ proc worst_share {pins} {
 }
 
 set rows [dict create \
-  stall [list $ROW(stall) "stall register to tile pin"] \
-  broadcast [list $ROW(broadcast) "broadcast register to tile pin"] \
-  result [list $ROW(result) "tile result pin to chain register, with setup"] \
-  read [list $ROW(read) "memory clock to tile pin"] \
-  command [list $ROW(command) "tile pin to memory, with setup"]]
+  stall [list $::tile_edge_share(stall) "stall register to tile pin"] \
+  broadcast [list $::tile_edge_share(broadcast) "broadcast register to tile pin"] \
+  result [list $::tile_edge_share(result) "tile result pin to chain register, with setup"] \
+  read [list $::tile_edge_share(read) "memory clock to tile pin"] \
+  command [list $::tile_edge_share(command) "tile pin to memory, with setup"]]
 set worst [dict create]
 set lines {}
 for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
@@ -88,9 +88,13 @@ foreach line $lines {
   puts $file $line
 }
 puts $file ""
+set ::rows_over 0
 dict for {row entry} $rows {
   lassign $entry limit meaning
   lassign [dict get $worst $row] figure name
+  if {$figure > $limit} {
+    incr ::rows_over
+  }
   puts $file [format "%-9s %6.1f of %3d ps at %-10s %s %s" $row $figure $limit $name \
     [expr {$figure <= $limit ? "within" : "OVER"}] $meaning]
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold each level's furthest flow stage to zero setup and hold slack, no
-overflow and no router violations, unless signoff/pending lists the item."""
+overflow, no router violations and no budget row over its share, unless
+signoff/pending lists the item."""
 
 import argparse
 import pathlib
@@ -62,6 +63,8 @@ def main():
             checks.append(("overflow", 0.0, "le"))
         if stage in {"6_route", "7_eco", "8_finish"}:
             checks.append(("drc", 0.0, "le"))
+        if "rows_over" in figures:
+            checks.append(("rows_over", 0.0, "le"))
         for name, bound, sense in checks:
             key = f"flow_{level}_{name}"
             if name not in figures:
