@@ -456,26 +456,42 @@ Timing budgets
 --------------
 
 Every path between the top and a tile is split into the top's share, from a
-top register (or the memory's clock) to the tile pin, and the tile's share,
-the rest of the cycle after 20 ps of uncertainty. The tile's constraints
-give each of its ports the top's share as its outside delay, counted from
-the mean clock arrival at the tile's registers, so the tile is held to what
-is left; the flat timing of the whole macro holds the sum.
+top register (or the memory's clock) to the tile pin, and the tile's share.
+Both levels' constraints hold the same table of the top's shares, counted
+from the mean clock arrival at the registers, with 120 ps of skew across the
+hierarchy and 20 ps of setup uncertainty. The tile's constraints give each
+of its inputs the top's share as its outside delay, so the tile is held to
+what is left. Its result outputs get the top's share and the 120 ps of skew,
+so the tile is held to its own share of that row and cannot spend the
+top's. The top's placement and finish stages report each row against its
+share, the flow's gate fails on a row over it, and the flat timing of the
+whole macro holds the sum.
 
-=====================================  =========  ====================================
-path                                   top share  note
-=====================================  =========  ====================================
-stall register to tile pin             250 ps     then to the clock-gate enables
-                                                  (setup about 65 ps), and through the
-                                                  memory re-read multiplexer to the
-                                                  memory
-broadcast register to tile pin         330 ps
-tile result pin to chain register      330 ps
-memory clock to tile read-data pin     320 ps     240 ps of it the macro (218 ps with
-                                                  the 10% derate of its typical view)
-tile command pin to memory, with its   200 ps     the memory stands beside its tile
-setup                                             (a wire of a few um and 50 ps setup)
-=====================================  =========  ====================================
+=====================================  =========  ==========  ====================================
+path                                   top share  tile share  note
+=====================================  =========  ==========  ====================================
+stall register to tile pin             250 ps     the rest    then to the clock-gate enables
+                                                              (setup about 65 ps), and through the
+                                                              memory re-read multiplexer to the
+                                                              memory
+broadcast register to tile pin         330 ps     the rest
+tile result pin to chain register,     400 ps     138 ps      register to pin in the tile
+with setup
+memory clock to tile read-data pin     320 ps     the rest    240 ps of it the macro (218 ps with
+                                                              the 10% derate of its typical view)
+tile command pin to memory, with its   200 ps     the rest    the memory stands beside its tile
+setup                                                         (a wire of a few um and 50 ps setup)
+=====================================  =========  ==========  ====================================
+
+The result row was first split 330 and 120 ps. On the layout the chain's
+registers lie in the band, up to three rows of tiles south of the farthest
+tile, and a result reaches them through the chain's beat select and the
+fan-out of its load enables. On the routed top of commit ``efa3aa8`` that
+part read 455.2 ps at its worst tile, about 110 ps of it hold buffers that
+the routed layout no longer needed, and the tile's own part (clock to
+output of its result register, an inverter and the port buffer) 167 ps.
+The row is therefore split 400 and 138 ps, which keeps its sum with the
+skew and the uncertainty at the 678 ps cycle: 400 + 138 + 120 + 20.
 
 The stall path is the tightest: it must reach every tile's clock gates and,
 through each tile's multiplexer, every tile memory in the same cycle. With

@@ -24,6 +24,7 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``aeq_top_route``, memories on the tree   aeq_top   GDS            +4.1      0         +8.0       0         0       19,463 (20.3%)
 ``aeq_top_route``, flat synthesis         aeq_top   GDS            +13.1     0         +8.3       0         0       19,050 (19.8%)
 ``aeq_top_route``                         aeq_top   GDS            +1.3      0         +8.4       0         0       18,910 (19.7%)
+``closure``, trial of this flow           aeq_top   GDS            +20.2     0         +7.3       0         0       not measured
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
@@ -33,6 +34,8 @@ The last two top rows take their area from the sign-off runs' cell area
 figure (``aeq_top_signoff.rst``), which was not checked against the other
 rows' count with taps. The last row is the
 signed-off layout; its sign-off run read +6.4 ps of setup and +8.3 ps of
-hold. Records without a row of their own: ``aeq_top_signoff`` (the top's
-whole sign-off runs), ``flat_timing``, ``equivalence``, ``mutants``,
-``scan_shift``, ``xcheck``, ``rtl_timing`` and ``lanes``.
+hold. The ``closure`` row is a trial of the flow after it, with no
+sign-off run. Records without a row of their own: ``aeq_top_signoff`` (the top's
+whole sign-off runs), ``flat_timing``, ``view_correlation``,
+``equivalence``, ``mutants``, ``scan_shift``, ``xcheck``, ``rtl_timing``
+and ``lanes``.
