@@ -201,11 +201,28 @@ top-abstract: $(call level_views,aeq_top)
 
 # hand-off
 # GDS, LEF, Liberty and SPEF at each corner, the netlist and the SDC of each
-# level, as they stand in the build folder.
-handoff: tile-abstract top-abstract
+# level, as they stand in the build folder, and the scan chains of its
+# finished netlist with the shift protocol of its constraints.
+aeq_top_HANDOFF_BLOCKS := $(BUILD)/aeq_tile/$(ABSTRACT_STAGE).v
+scan_description = $(BUILD)/$(1)/abstract/$(1)_scan.txt
+
+define scan_description_rule
+$(call scan_description,$(1)): FORCE | $($(1)_DIR)/$(ABSTRACT_STAGE).odb
+	@for netlist in $($(1)_DIR)/$(ABSTRACT_STAGE).v $($(1)_HANDOFF_BLOCKS); do test -s $$$$netlist \
+	  || { echo "scan description of $(1): FAIL, no netlist $$$$netlist"; false; }; done
+	@mkdir -p $$(@D)
+	@python3 tests/scan/scan_chains.py $($(1)_DIR)/$(ABSTRACT_STAGE).v $($(1)_HANDOFF_BLOCKS) --top $($(1)_TOP) \
+	  $$(addprefix --clock ,$$($(1)_CLOCKS)) --constraints constraints/$(1).sdc --describe $$@ > /dev/null \
+	  || { echo "scan description of $(1): FAIL"; false; }
+	@echo "scan description of $(1): $$@"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_description_rule,$(level))))
+
+handoff: tile-abstract top-abstract $(foreach level,$(LEVELS),$(call scan_description,$(level)))
 	@for level in $(LEVELS); do \
 	  for file in $(BUILD)/$$level/8_finish.gds $(BUILD)/$$level/abstract/$$level.lef \
-	      $(BUILD)/$$level/abstract/$$level.v constraints/$$level.sdc \
+	      $(BUILD)/$$level/abstract/$$level.v $(BUILD)/$$level/abstract/$${level}_scan.txt constraints/$$level.sdc \
 	      $(foreach corner,$(CORNERS),$(BUILD)/$$level/abstract/$${level}_$(corner).lib $(BUILD)/$$level/abstract/$${level}_$(corner).spef); do \
 	    test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; echo "hand-off: $$file"; done; done
 

@@ -8,6 +8,8 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+|CKBUF\w*)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|INVxp\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"^(DFF\w+|DHLx\w+|DLLx\w+|ASYNC_DFF\w+)_ASAP7_75t_\w+$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -189,6 +191,7 @@ class Graph:
         self.module = module
         self.loads = {}
         self.cells = {}
+        self.drivers = None
         for lhs, rhs in module.assigns:
             for target, source in zip(expression_bits(module, lhs), expression_bits(module, rhs)):
                 if source is not None:
@@ -215,6 +218,33 @@ class Graph:
             raise NetlistError(f"{instance}/{pin} drives no net")
         return nets[0]
 
+    def input_net(self, instance, pin):
+        _, pins = self.cells[instance]
+        nets = expression_bits(self.module, pins.get(pin, []))
+        if len(nets) != 1 or nets[0] is None:
+            raise NetlistError(f"{self.module.name}: {instance}/{pin} is tied or open")
+        return nets[0]
+
+    def driver(self, net):
+        """The net that drives a net through an assign, buffer, inverter or clock gate."""
+        if self.drivers is None:
+            self.drivers = {}
+            for lhs, rhs in self.module.assigns:
+                for target, source in zip(expression_bits(self.module, lhs), expression_bits(self.module, rhs)):
+                    if source is not None:
+                        self.drivers[target] = (source, False)
+            for name, (cell, pins) in self.cells.items():
+                if BUFFER.match(cell) or INVERTER.match(cell):
+                    stage = ("A", "Y", bool(INVERTER.match(cell)))
+                elif CLOCK_GATE.match(cell):
+                    stage = ("CLK", "GCLK", False)
+                else:
+                    continue
+                source, target, inverts = stage
+                if target in pins and source in pins:
+                    self.drivers[self.output_net(name, target)] = (self.input_net(name, source), inverts)
+        return self.drivers.get(net)
+
     def child_pin_net(self, instance, pin_bit, child):
         _, pins = self.cells[instance]
         name = pin_bit.split("[")[0]
@@ -232,6 +262,7 @@ class Tracer:
         self.scan_out = scan_out
         self.graphs = {}
         self.segments = {}
+        self.sources = {}
 
     def graph(self, name):
         if name not in self.graphs:
@@ -280,7 +311,7 @@ class Tracer:
         while True:
             found = self.successors(graph, net, inverted)
             if len(found) != 1:
-                where = f"{module_name}: after {flops[-1] if flops else start}"
+                where = f"{module_name}: after {flop_name(flops[-1][0]) if flops else start}"
                 if not found:
                     raise NetlistError(f"{where} the chain reaches no scan input or scan output")
                 names = ", ".join(str(item[1]) for item in found)
@@ -294,7 +325,7 @@ class Tracer:
                 if target in visited:
                     raise NetlistError(f"{module_name}: the chain loops at {target}")
                 visited.add(target)
-                flops.append(target)
+                flops.append(((target,), inverted))
                 # The scan flip-flops have only QN, so every stage inverts.
                 inverted = not inverted
                 net = graph.output_net(target, "QN")
@@ -303,9 +334,50 @@ class Tracer:
                 child_name = graph.cells[instance][0]
                 child = self.modules[child_name]
                 child_out, child_flops, child_inverted = self.segment(child_name, pin)
-                flops += [f"{instance}/{flop}" for flop in child_flops]
+                flops += [((instance,) + path, inverted != polarity) for path, polarity in child_flops]
                 inverted = inverted != child_inverted
                 net = graph.child_pin_net(instance, child_out, child)
+
+    def net_source(self, module_name, net):
+        """Input port bit that drives a net, and whether it arrives inverted."""
+        key = (module_name, net)
+        if key not in self.sources:
+            graph = self.graph(module_name)
+            start = net
+            inverted = False
+            seen = set()
+            while graph.module.direction.get(net.split("[")[0]) != "input":
+                found = graph.driver(net)
+                if found is None or net in seen:
+                    raise NetlistError(f"{module_name}: {start} comes from {net}, not from an input port")
+                seen.add(net)
+                net, inverts = found
+                inverted = inverted != inverts
+            self.sources[key] = (net, inverted)
+        return self.sources[key]
+
+    def source(self, module_name, path, pin):
+        """Input port bit of a module that reaches a pin of a cell deep inside it."""
+        graph = self.graph(module_name)
+        if len(path) == 1:
+            net = graph.input_net(path[0], pin)
+            inverted = False
+        else:
+            child_name = graph.cells[path[0]][0]
+            port, inverted = self.source(child_name, path[1:], pin)
+            net = graph.child_pin_net(path[0], port, self.modules[child_name])
+        port, more = self.net_source(module_name, net)
+        return port, inverted != more
+
+    def cells_matching(self, module_name, pattern):
+        """Instance paths and cell names of every leaf cell of a kind."""
+        found = []
+        for cell, name, pins in self.modules[module_name].instances:
+            if cell in self.modules:
+                found += [((name,) + path, leaf) for path, leaf in self.cells_matching(cell, pattern)]
+            elif pattern.match(cell):
+                found.append(((name,), cell))
+        return found
 
     def scan_flops(self, module_name):
         count = 0
@@ -325,7 +397,105 @@ class Tracer:
         return result
 
 
+# constraints
+
+# The constraints are read by running them in a plain Tcl interpreter, in which
+# the commands below are recorded and every other timing command does nothing.
+CONSTRAINT_STUBS = r"""
+set ::clocks {}
+set ::cases {}
+proc create_clock {args} { lappend ::clocks [list own {*}$args] }
+proc create_generated_clock {args} { lappend ::clocks [list generated {*}$args] }
+proc set_case_analysis {value objects} { lappend ::cases [list $value $objects] }
+proc get_ports {args} { lindex $args end }
+proc source {args} {}
+proc unknown {args} {}
+"""
+
+
+def read_constraints(path, mode):
+    """Clocks by port, and constant ports, that a mode of the constraints sets."""
+    import tkinter
+
+    interp = tkinter.Tcl()
+    interp.eval(CONSTRAINT_STUBS)
+    interp.eval(f"set ::SIGNOFF_MODE {mode}")
+    interp.eval("set ::env(SCAN_ENABLE_FREE) 0")
+    with open(path) as handle:
+        try:
+            interp.eval(handle.read())
+        except tkinter.TclError as error:
+            raise NetlistError(f"{path} in {mode} mode: {error}")
+
+    clocks = {}
+    for entry in interp.splitlist(interp.eval("set ::clocks")):
+        words = interp.splitlist(entry)
+        options = {"kind": words[0]}
+        index = 1
+        while index < len(words) - 1:
+            options[words[index].lstrip("-")] = words[index + 1]
+            index += 2
+        clocks[words[-1]] = options
+    cases = {}
+    for entry in interp.splitlist(interp.eval("set ::cases")):
+        value, ports = interp.splitlist(entry)
+        for port in interp.splitlist(ports):
+            cases[port] = value
+    return clocks, cases
+
+
+# shift facts
+
+def domains(tracer, top, chains, clocks):
+    """Clock port of every chain, from the clock pins of its flip-flops."""
+    found = []
+    for start, end, flops, inverted in chains:
+        ports = set()
+        for path, polarity in flops:
+            port, clock_inverted = tracer.source(top, path, "CLK")
+            if port not in clocks:
+                raise NetlistError(f"{flop_name(path)} is clocked from {port}, which is no clock")
+            if clock_inverted:
+                raise NetlistError(f"{flop_name(path)} is clocked on the falling edge of {port}")
+            ports.add(port)
+        if len(ports) != 1:
+            raise NetlistError(f"chain {start} mixes the clocks {', '.join(sorted(ports))}")
+        found.append(ports.pop())
+    return found
+
+
+def enabled_cells(tracer, top, pattern, scan_enable):
+    """Cells of a kind whose SE pin is scan_enable, true; fails on any other."""
+    cells = tracer.cells_matching(top, pattern)
+    for path, cell in cells:
+        port, inverted = tracer.source(top, path, "SE")
+        if port != scan_enable or inverted:
+            sense = "inverted " if inverted else ""
+            raise NetlistError(f"SE of {flop_name(path)} comes from {sense}{port}, not from {scan_enable}")
+    return len(cells)
+
+
+def off_chain(tracer, top):
+    """Flip-flops on no chain, with their clock and their set and reset ports."""
+    found = []
+    for path, cell in tracer.cells_matching(top, PLAIN_FLOP):
+        clock, _ = tracer.source(top, path, "CLK")
+        controls = []
+        for pin in ("RESETN", "SETN"):
+            try:
+                port, inverted = tracer.source(top, path, pin)
+            except NetlistError:
+                continue
+            controls.append((pin, port, inverted))
+        found.append((path, cell, clock, controls))
+    return found
+
+
 # output
+
+def flop_name(path):
+    return "/".join(path)
+
 
 def bit_index(name):
     return int(name.split("[")[1].rstrip("]")) if "[" in name else 0
@@ -378,6 +548,100 @@ def write_bench(path, module, chains, clocks, scan_enable, scan_in, scan_out):
         handle.write("\n".join(lines) + "\n")
 
 
+def period_text(picoseconds):
+    period = float(picoseconds)
+    return f"{period / 1000:g} ns ({1e6 / period:g} MHz)" if period >= 1000 else f"{period:g} ps"
+
+
+def clock_text(port, shift, functional):
+    own = shift.get(port)
+    if own is None or own["kind"] != "own":
+        raise NetlistError(f"the shift mode gives {port} no clock of its own")
+    rising = float(own.get("waveform", "0").split()[0]) / 1000
+    text = f"{period_text(own['period'])} in shift on its own pin, rising at {rising:g} ns"
+    usual = functional.get(port)
+    if usual is None:
+        return text
+    if usual["kind"] == "generated":
+        return (f"{text}; in functional mode {usual['source']} / {usual.get('divide_by', '1')} from a divider"
+                " outside the block, which must be bypassed")
+    return f"{text}; {period_text(usual['period'])} in functional mode"
+
+
+def table(rows, indent="  "):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
+    return [indent + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1]
+            for row in rows]
+
+
+def write_description(path, top, sources, chains, chain_clocks, clock_ports, modes, counts, outside, scan_enable):
+    (shift, shift_cases), (functional, functional_cases) = modes
+    scan_flops, gates = counts
+    if shift_cases.get(scan_enable) not in ("0", "1"):
+        raise NetlistError(f"the shift mode leaves {scan_enable} free")
+    shift_level = int(shift_cases[scan_enable])
+    longest = max(len(chain[2]) for chain in chains)
+
+    released = {}
+    for flop, cell, clock, controls in outside:
+        for pin, port, inverted in controls:
+            released[port] = 0 if inverted else 1
+
+    rows = [
+        (scan_enable, f"{shift_level} in shift, {1 - shift_level} in capture"
+         f" ({functional_cases.get(scan_enable, 'free')} in functional mode)"),
+        ("test mode", f"no port of its own; {scan_enable} alone selects SI at all {scan_flops} scan"
+         f" flip-flops and opens all {gates} clock gates"),
+    ]
+    rows += [(port, clock_text(port, shift, functional)) for port in clock_ports]
+    if released:
+        hold = " and ".join(f"{port} {level}" for port, level in sorted(released.items()))
+        rows.append(("resets", f"{hold} (released) through shift and capture; shift reads no reset,"
+                     f" but the {len(outside)} flip-flops off the chains follow them"))
+    else:
+        rows.append(("resets", "any level; every flip-flop is on a chain, and the scan flip-flops have no"
+                     " set or reset pin"))
+    rows.append(("shift cycles", f"{longest} load or unload every chain (the longest chain)"))
+    rows.append(("capture", f"{scan_enable} {1 - shift_level}, then one rising edge on each clock pin, in phase"))
+
+    lines = [f"Scan chains of {top}", ""]
+    lines.append(f"Traced from {' with '.join(sources[:-1])}; protocol from the shift mode of {sources[-1]}.")
+    lines += ["", "Shift and capture", ""]
+    lines += table(rows)
+
+    if outside:
+        lines += ["", "Off the chains", ""]
+        rows = []
+        for flop, cell, clock, controls in outside:
+            action = ", ".join(f"{'set' if pin == 'SETN' else 'cleared'} while {port} is"
+                               f" {'high' if inverted else 'low'}" for pin, port, inverted in controls)
+            rows.append((flop_name(flop), cell, clock, action))
+        lines += table(rows)
+
+    lines += ["", "Chains", ""]
+    lines.append("Each stage inverts, because the scan flip-flops have QN alone. A bit shifted in")
+    lines.append("comes out after as many rising edges as its chain holds flip-flops, inverted")
+    lines.append("where the last column says so.")
+    lines.append("")
+    rows = [("scan in", "scan out", "flip-flops", "clock", "output")]
+    for (start, end, flops, inverted), clock in zip(chains, chain_clocks):
+        rows.append((start, end, str(len(flops)), clock, "inverted" if inverted else "true"))
+    lines += table(rows)
+
+    lines += ["", "Order", ""]
+    lines.append("Each chain lists its flip-flops from scan in to scan out. After as many shift")
+    lines.append("cycles as the chain holds flip-flops, the first bit shifted in stands in the last")
+    lines.append("one. The second column says whether a flip-flop stores the bit shifted in true or")
+    lines.append("inverted (its state, which QN drives out inverted).")
+    for (start, end, flops, inverted), clock in zip(chains, chain_clocks):
+        lines += ["", f"chain {start} -> {end}, {len(flops)} flip-flops, {clock}"]
+        for index, (flop, polarity) in enumerate(flops, 1):
+            lines.append(f"{index:>6}  {'inverted' if polarity else 'true':<8}  {flop_name(flop)}")
+
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+")
@@ -388,12 +652,19 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--bench", help="include file for the shift testbench")
     parser.add_argument("--order", help="text file of every chain's flip-flops in shift order")
+    parser.add_argument("--describe", help="description of the chains and the shift protocol for test")
+    parser.add_argument("--constraints", help="constraints whose shift mode gives the protocol")
     args = parser.parse_args()
+    if args.describe and not args.constraints:
+        parser.error("--describe needs --constraints")
 
     modules = {}
     for path in args.netlists:
-        with open(path) as handle:
-            modules.update(parse(handle.read()))
+        try:
+            with open(path) as handle:
+                modules.update(parse(handle.read()))
+        except OSError as error:
+            sys.exit(f"scan chains of {args.top}: {error}")
     if args.top not in modules:
         sys.exit(f"no module {args.top} in {' '.join(args.netlists)}")
 
@@ -418,11 +689,22 @@ def main():
     if stitched != total:
         sys.exit(f"scan chains of {args.top}: {stitched} of {total} scan flip-flops are on a chain")
 
+    if args.describe:
+        try:
+            chain_clocks = domains(tracer, args.top, chains, args.clock)
+            counts = (enabled_cells(tracer, args.top, SCAN_FLOP, args.scan_enable),
+                      enabled_cells(tracer, args.top, CLOCK_GATE, args.scan_enable))
+            modes = (read_constraints(args.constraints, "shift"), read_constraints(args.constraints, "func"))
+            write_description(args.describe, args.top, args.netlists + [args.constraints], chains, chain_clocks,
+                              args.clock, modes, counts, off_chain(tracer, args.top), args.scan_enable)
+        except NetlistError as error:
+            sys.exit(f"scan description of {args.top}: {error}")
+
     if args.order:
         with open(args.order, "w") as handle:
             for start, end, flops, inverted in chains:
                 handle.write(f"# {start} -> {end}\n")
-                handle.write("\n".join(flops) + "\n")
+                handle.write("\n".join(flop_name(path) for path, polarity in flops) + "\n")
     if args.bench:
         write_bench(args.bench, modules[args.top], chains, args.clock, args.scan_enable, args.scan_in, args.scan_out)
 
