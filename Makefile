@@ -130,7 +130,7 @@ $$($(1)_DIR)/reports/summary.txt: $$($(1)_DIR)/report.key
 
 # From the clock tree on, the keys also hold the fast corner's libraries.
 $$($(1)_DIR)/cts.key: $$($(1)_DIR)/4_place.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/4_place.def flow/cts.tcl flow/late_sinks.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/4_place.def flow/cts.tcl flow/late_sinks.tcl flow/clock_sinks.tcl flow/scan_restitch.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/cts.key
 	$$(call run_layout,flow/cts.tcl,$$(@D)/5_cts.log)
@@ -142,7 +142,7 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/route.key
 	$$(call run_layout,flow/route.tcl,$$(@D)/6_route.log)
 
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/6_route.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/6_route.def flow/eco.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/6_route.def flow/eco.tcl flow/clock_sinks.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/eco.tcl,$$(@D)/7_eco.log)

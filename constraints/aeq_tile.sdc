@@ -64,7 +64,33 @@ set tile_edge_skew 120
 # arrival at the tile's registers, and the tile keeps the rest. The shares
 # are fixed times, so the shift mode sees the same ones in its longer cycle.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flow's sessions load the slow and the fast corner together, where no
+# register need lie near the mean at both, and at_mean_arrival then picks
+# one that can lie well off the slow corner's mean (28 ps in the top's case). Such
+# a session takes the register nearest the slow corner's mean, as a session
+# of that corner alone does, so that the flow repairs what sign-off times.
+proc mean_reference {clock} {
+  if {![info exists ::timing_corners] || [llength $::timing_corners] < 2
+      || [info commands ::clock_arrival::sinks] eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  set found [::clock_arrival::sinks $clock]
+  set corner [lindex $::timing_corners 0]
+  if {![dict exists $found $corner]} {
+    return [list -clock $clock]
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set best {}
+  dict for {pin time} $pins {
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  return [list -clock $clock -reference_pin [lindex $best 1]]
+}
+set outside [mean_reference clk]
 
 # stall
 # The top's share runs from its stall register to this pin.

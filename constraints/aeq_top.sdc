@@ -74,7 +74,36 @@ if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
 # Each budget is the outside's share of the cycle, counted from the mean
 # clock arrival at the block's registers.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# The flow's sessions load the slow and the fast corner together, where no
+# register need lie near the mean at both, and at_mean_arrival then picks
+# one that can lie well off the slow corner's mean (28 ps at the top). Such
+# a session takes the register nearest the slow corner's mean, as a session
+# of that corner alone does, so that the flow repairs what sign-off times.
+proc mean_reference {clock} {
+  if {![info exists ::timing_corners] || [llength $::timing_corners] < 2
+      || [info commands ::clock_arrival::sinks] eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  set found [::clock_arrival::sinks $clock]
+  set corner [lindex $::timing_corners 0]
+  if {![dict exists $found $corner]} {
+    return [list -clock $clock]
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set best {}
+  dict for {pin time} $pins {
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  return [list -clock $clock -reference_pin [lindex $best 1]]
+}
+set core [mean_reference clk]
+# axi_clk keeps the helper's own choice. With the slow corner's register
+# for it as well, the flow put chains of hold buffers on the AXI crossings
+# that cost over 300 ps of setup; the cause was not pinned down.
 set axi [at_mean_arrival axi_clk]
 
 proc budget {clock_options delay patterns} {
@@ -130,6 +159,17 @@ set tile_edge_share(result) 400
 set tile_edge_share(read) 320
 set tile_edge_share(command) 200
 set tile_edge_skew 120
+
+# The top's share of the result row binds the paths from the tiles' result
+# pins to the chain, setup included. The clock check alone would let the
+# top's wires take what a tile leaves unused, and repair would stop at the
+# clock's slack. Timed flat, the tiles are modules and their pins no
+# startpoints, so the bound stands only over hardened tiles.
+set hardened_tiles [get_cells -quiet -filter "is_hierarchical == false" u_tile_*]
+if {[llength $hardened_tiles]} {
+  set_max_delay -ignore_clock_latency $tile_edge_share(result) \
+    -from [get_pins -of_objects $hardened_tiles -filter "direction == output && name =~ result_*"]
+}
 
 # resets
 # Both resets are asynchronous at the pin and reach only the clear inputs of

@@ -34,6 +34,11 @@ set CLOCK_GATE_REGION {8.64 4.32}
 # loads, the 74 selects of the memory command multiplexer, one buffer.
 set CLOCK_GATE_BUFFER BUFx4f_ASAP7_75t_SL
 set CLOCK_GATE_INVERTER INVx3_ASAP7_75t_SL
+# The RTL's gates are ICGx2 RVT, two in series before most registers, and
+# the tree put a buffer of its own behind each of them. LVT gates of five
+# times the drive take their branches without it, which takes about 45 ps
+# off the tree at SS (runs/hold_latency.rst).
+set CLOCK_GATE_CELL ICGx5_ASAP7_75t_L
 
 # floorplan targets after placement
 set CHECK_UTILIZATION {66 75}
@@ -86,8 +91,10 @@ set HOLD_MARGIN 5
 
 # routing
 # Detailed routing keeps M1 for the ways into pins. Wires of its own on M1
-# ran over the cells' V0 cuts and broke the deck's V0.M1.AUX.3.
-set GRT_ADJUSTMENTS {M2 0.4 M3 0.2 M4 0.2 M5 0.2}
+# ran over the cells' V0 cuts and broke the deck's V0.M1.AUX.3. M4 gives up
+# 0.15 of its tracks rather than 0.2, because with the stronger clock gates
+# the placement left two gcell edges in the middle of the tile one track over.
+set GRT_ADJUSTMENTS {M2 0.4 M3 0.2 M4 0.15 M5 0.2}
 set DETAIL_ROUTE_LAYERS {M2 M5}
 
 # ECO on the routed tile

@@ -201,8 +201,9 @@ set DETAIL_ROUTE_LAYERS {M2 M7}
 # ECO on the routed top, in ps
 set ECO_SETUP_MARGIN 0
 set ECO_HOLD_MARGIN 0
-set HOLD_RECOVERY_SETUP 50
 set HOLD_RECOVERY_MARGIN 10
+set ECO_SINK_TOLERANCE 5
+set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_L
 
 # finish
 # The memories have no layout of their own, so their cells stay empty in the

@@ -112,6 +112,8 @@ if {[llength $paired_sinks]} {
   estimate_parasitics -placement
 }
 
+source flow/scan_restitch.tcl
+
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again once the tree stands.
 set ::clock_tree_built 1

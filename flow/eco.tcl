@@ -1,5 +1,5 @@
-# ECO on the routed database: clocks that follow another aligned on
-# extracted wires, then repair of the ends that still miss
+# ECO on the routed database: clocks aligned on extracted wires and spare
+# hold buffers taken out
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -61,24 +61,50 @@ proc follower_chain {clock} {
 # The tree stage lengthens a following clock's root on estimated wires,
 # which price the long trunks of the leading clock about 10% above
 # extraction, so once routed the follower came 60 to 85 ps late. Its chain
-# loses or gains buffers until its registers' mean lies within half a
-# buffer of the leader's. The nets that change are routed again.
+# then loses or gains buffers. The chain is all cells and the leader's tree
+# largely wire, so the two scale apart between the corners: aligned at SS,
+# axi_clk came 37 ps early at FF and hold repair on its crossings cost 300
+# ps of setup. The count taken is the one whose larger offset of the two
+# corners is least, with each buffer worth the chain's own delay scaled by
+# the follower's arrival at that corner. The nets that
+# change are routed again.
+proc corner_means {clock} {
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict set means $corner [::clock_arrival::mean $pins]
+  }
+  return $means
+}
+
 set aligned 0
 set changes {}
 if {[info exists CTS_FOLLOW]} {
   foreach {clock leader} $CTS_FOLLOW {
     set chain [follower_chain $clock]
-    set lag [expr {[mean_register_arrival $clock] - [mean_register_arrival $leader]}]
+    set follower [corner_means $clock]
+    set leading [corner_means $leader]
+    set slow [lindex $timing_corners 0]
     set step 0.0
     foreach inst $chain {
       set step [expr {$step + [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
         - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
     }
     set step [expr {[llength $chain] ? $step / [llength $chain] : 0.0}]
-    set count [expr {$step > 0 ? round($lag / $step) : 0}]
-    set count [expr {min($count, [llength $chain])}]
-    puts [format "clock alignment: %s %.1f ps after %s, %d buffers of %.1f ps, %+d" \
-      $clock $lag $leader [llength $chain] $step [expr {-$count}]]
+    set best {}
+    for {set count [expr {-[llength $chain]}]} {$count <= [llength $chain]} {incr count} {
+      set worst 0.0
+      dict for {corner time} $follower {
+        set shift [expr {$count * $step * $time / [dict get $follower $slow]}]
+        set worst [expr {max($worst, abs($time - $shift - [dict get $leading $corner]))}]
+      }
+      if {$best eq "" || $worst < [lindex $best 1]} {
+        set best [list $count $worst]
+      }
+    }
+    set count [lindex $best 0]
+    set offsets [lmap {corner time} $follower {format "%s %+.1f" $corner [expr {$time - [dict get $leading $corner]}]}]
+    puts [format "clock alignment: %s after %s by %s, %d buffers of %.1f ps, %+d" \
+      $clock $leader [join $offsets ", "] [llength $chain] $step [expr {-$count}]]
     if {$count != 0} {
       lappend changes $clock $count $chain
     }
@@ -87,7 +113,7 @@ if {[info exists CTS_FOLLOW]} {
 
 # The edits below are routed in one incremental round.
 set recovered {}
-set edited [expr {[llength $changes] || [info exists HOLD_RECOVERY_SETUP]}]
+set edited [expr {[llength $changes] || [info exists HOLD_RECOVERY_MARGIN] || [info exists CTS_RETUNED_SINKS]}]
 if {$edited} {
   global_route -start_incremental
 }
@@ -109,20 +135,206 @@ foreach {clock count chain} $changes {
   }
 }
 
+# tile alignment
+# The tree stage fed the retuned sinks by estimated wires, which price long
+# clock wires high, so once routed the tiles at the end of long feeds came
+# up to 110 ps early. An early sink gets buffers of ECO_SINK_DELAY_BUFFER
+# in series behind its own buffer, whose short wires the estimates price
+# well. A late one sheds such buffers, or else climbs its tree a level at a
+# time, which reroutes a trunk that the estimates price 20 to 40 ps high.
+# The sizes of its buffer and of the last one added then trim it. A second
+# round on the wires as routed makes local changes only. Only sinks more
+# than ECO_SINK_TOLERANCE from their aim change.
+proc sink_miss {sink} {
+  lassign $sink buffer iterm pin lead target
+  expr {[get_property $pin arrival_max_rise] + [sink_lead $iterm $pin $lead] - $target}
+}
+
+# A buffer between a sink's buffer and its loads.
+proc add_sink_delay {buffer master} {
+  set loads [[$buffer findITerm Y] getNet]
+  set name [$buffer getName]_delay_[incr ::sink_delays]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] disconnect
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $loads
+  lassign [$buffer getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The delay buffer right behind a sink's buffer, or behind a net, if there
+# is one.
+proc next_sink_delay {buffer} {
+  next_sink_delay_of_net [[$buffer findITerm Y] getNet]
+}
+
+proc next_sink_delay_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match *_delay_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# That buffer comes out, and its loads go back to the sink's buffer.
+proc remove_sink_delay {buffer delay} {
+  set net [[$buffer findITerm Y] getNet]
+  set loads [[$delay findITerm Y] getNet]
+  [$delay findITerm Y] disconnect
+  [$buffer findITerm Y] disconnect
+  [$buffer findITerm Y] connect $loads
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+}
+
+# The size of a buffer that brings a sink nearest its aim.
+proc trim_master {inst sink} {
+  set best [list [$inst getMaster] [expr {abs([sink_miss $sink])}]]
+  foreach name $::tree_masters {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set error [expr {abs([sink_miss $sink])}]
+    if {$error < [lindex $best 1]} {
+      set best [list [$inst getMaster] $error]
+    }
+  }
+  $inst swapMaster [lindex $best 0]
+}
+
+proc retuned_sinks {} {
+  set sinks {}
+  foreach inst [$::block getInsts] {
+    if {![string match late_sink_* [$inst getName]] || [string match *_delay_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    while {[set delay [next_sink_delay_of_net $net]] ne ""} {
+      set net [[$delay findITerm Y] getNet]
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      foreach {pattern lead} $::CTS_RETUNED_SINKS {
+        if {[string match $pattern $name]} {
+          set pin [get_pins $name]
+          set target [mean_register_arrival [lindex [get_property $pin clocks] 0]]
+          lappend sinks [list $inst $iterm $pin $lead $target]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Early sinks go first, since they change only their own short nets. The
+# wires of the nets that change come out at the end, so that every trial
+# reads the routed trunks. Returns the tiles that changed.
+proc align_tiles {climb} {
+  set sinks [retuned_sinks]
+  set unrouted {}
+  set done {}
+  set moved {}
+  foreach pass {early late} {
+    foreach sink $sinks {
+      lassign $sink buffer iterm
+      set tile [[$iterm getInst] getName]
+      if {$tile in $done} continue
+      set miss [sink_miss $sink]
+      if {$pass eq "early" && $miss > 0} continue
+      lappend done $tile
+      if {abs($miss) <= $::ECO_SINK_TOLERANCE} {
+        puts [format "tile alignment: %s %+.1f ps from its aim, stays" $tile $miss]
+        continue
+      }
+      set loads [[$buffer findITerm Y] getNet]
+      lappend unrouted $loads
+      set shed 0
+      while {[sink_miss $sink] > $::ECO_SINK_TOLERANCE && [set delay [next_sink_delay $buffer]] ne ""} {
+        lappend unrouted [[$delay findITerm Y] getNet]
+        remove_sink_delay $buffer $delay
+        incr shed
+      }
+      trim_master $buffer $sink
+      set feed [[$buffer findITerm A] getNet]
+      set path [tree_path $feed]
+      set level 0
+      while {$climb && [sink_miss $sink] > $::ECO_SINK_TOLERANCE && $level < [llength $path] - 1} {
+        incr level
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $path $level]
+        trim_master $buffer $sink
+      }
+      if {$level} {
+        lappend unrouted $feed [lindex $path $level]
+      }
+      set added {}
+      while {[sink_miss $sink] < -$::ECO_SINK_TOLERANCE} {
+        set before [expr {abs([sink_miss $sink])}]
+        set delay [add_sink_delay $buffer $::ECO_SINK_DELAY_BUFFER]
+        trim_master $delay $sink
+        if {abs([sink_miss $sink]) >= $before} {
+          remove_sink_delay $buffer $delay
+          break
+        }
+        lappend added $delay
+      }
+      trim_master $buffer $sink
+      if {[llength $added]} {
+        trim_master [lindex $added end] $sink
+      } elseif {[set delay [next_sink_delay $buffer]] ne ""} {
+        trim_master $delay $sink
+      }
+      puts [format "tile alignment: %s %+.1f ps from its aim, %d levels up, %d buffers out, %d in, %s, %+.1f ps" \
+        $tile $miss $level $shed [llength $added] [[$buffer getMaster] getName] [sink_miss $sink]]
+      lappend moved $tile
+    }
+  }
+  foreach net $unrouted {
+    if {![catch {$net getWire} wire] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $moved
+}
+
+proc report_tiles {when} {
+  foreach sink [retuned_sinks] {
+    lassign $sink buffer iterm
+    puts [format "tile alignment: %s %+.1f ps from its aim %s" [[$iterm getInst] getName] [sink_miss $sink] $when]
+  }
+}
+
+set moved {}
+set sink_delays 0
+if {[info exists CTS_RETUNED_SINKS]} {
+  source flow/clock_sinks.tcl
+  set moved [align_tiles 1]
+}
+
 # hold recovery
 # Hold repair at the tree stage works on estimated wires and clocks, and
-# once routed some of its buffers guard nothing but cost setup, as on the
-# paths from the tiles' results into the chain. A hold buffer on a path
-# with less than HOLD_RECOVERY_SETUP of setup slack comes out where the
-# hold slack through it, less its own delay, keeps HOLD_RECOVERY_MARGIN.
-# Buffers go from the tightest setup first, and the slacks are read again
-# after each, on the wires as they were extracted.
-if {[info exists HOLD_RECOVERY_SETUP]} {
+# once routed some of its buffers guard nothing. They cost setup, and on
+# the paths from the tiles' results into the chain they also spend the
+# result row's share, which the path's own slack doesn't show. A hold
+# buffer comes out where the hold slack through it, less its own delay,
+# keeps HOLD_RECOVERY_MARGIN. With HOLD_RECOVERY_SETUP set, only buffers
+# under that much setup slack are tried. Buffers go from the tightest setup
+# first, and the slacks are read again after each, on the wires as they
+# were extracted.
+# Every clock change above is in before the buffers are judged, and a
+# second pass follows the routing of the first, since moving a clock by
+# tens of ps changes which buffers guard anything.
+proc recover_hold {} {
   set candidates {}
-  foreach inst [$block getInsts] {
+  set taken {}
+  foreach inst [$::block getInsts] {
     if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
     set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-    if {$slack ne "" && $slack < $HOLD_RECOVERY_SETUP} {
+    if {$slack eq ""} continue
+    if {![info exists ::HOLD_RECOVERY_SETUP] || $slack < $::HOLD_RECOVERY_SETUP} {
       lappend candidates [list [$inst getName] $slack]
     }
   }
@@ -131,13 +343,17 @@ if {[info exists HOLD_RECOVERY_SETUP]} {
     set output [get_pins $name/Y]
     set hold [get_property $output slack_min]
     set delay [expr {[get_property $output arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
-    if {$hold eq "" || $hold - $delay < $HOLD_RECOVERY_MARGIN} continue
+    if {$hold eq "" || $hold - $delay < $::HOLD_RECOVERY_MARGIN} continue
     if {[remove_buffer_by_name $name]} {
-      lappend recovered $name
+      lappend taken $name
     }
   }
-  puts [format "hold recovery: %d of %d hold buffers under %s ps of setup slack taken out" \
-    [llength $recovered] [llength $candidates] $HOLD_RECOVERY_SETUP]
+  puts [format "hold recovery: %d of %d hold buffers taken out" [llength $taken] [llength $candidates]]
+  return $taken
+}
+
+if {[info exists HOLD_RECOVERY_MARGIN]} {
+  set recovered [recover_hold]
 }
 
 if {$edited} {
@@ -149,35 +365,46 @@ if {$edited} {
   extract_wires $build/7_eco_align.spef
   if {[info exists CTS_FOLLOW]} {
     foreach {clock leader} $CTS_FOLLOW {
-      puts [format "clock alignment: %s %.1f ps after %s once routed" $clock \
-        [expr {[mean_register_arrival $clock] - [mean_register_arrival $leader]}] $leader]
+      set follower [corner_means $clock]
+      set leading [corner_means $leader]
+      puts [format "clock alignment: %s after %s by %s once routed" $clock $leader \
+        [join [lmap {corner time} $follower {format "%s %+.1f" $corner [expr {$time - [dict get $leading $corner]}]}] ", "]]
     }
+  }
+  global_route -start_incremental
+  set again {}
+  if {[info exists CTS_RETUNED_SINKS]} {
+    report_tiles "once routed"
+    set again [align_tiles 0]
+  }
+  set again_recovered {}
+  if {[info exists HOLD_RECOVERY_MARGIN]} {
+    set again_recovered [recover_hold]
+    set recovered [concat $recovered $again_recovered]
+  }
+  if {[llength $again] || [llength $again_recovered]} {
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc $build/reports/eco_align_drc.rpt
+    extract_wires $build/7_eco_align.spef
+    if {[info exists CTS_RETUNED_SINKS]} {
+      report_tiles "after the second round"
+    }
+    set moved [lsort -unique [concat $moved $again]]
+  } else {
+    global_route -end_incremental
   }
   set aligned 1
 }
 
-# repair
-set setup_now [worst_slack -max -corner SS]
-set hold_now [worst_slack -min -corner FF]
-set changed 0
-if {$setup_now < $ECO_SETUP_MARGIN || $hold_now < $ECO_HOLD_MARGIN} {
-  global_route -start_incremental
-  hook before_repair
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-  mend_port_buffers $PORT_BUFFER
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $build/reports/eco_drc.rpt
-  set changed 1
-} else {
-  detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
-}
+# The repair of what still misses runs in the finish stage, in a session
+# that reads the constraints once these clocks stand.
+detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
 
 save_stage 7_eco
-if {$changed || $aligned} {
+if {$aligned} {
   extract_wires $build/7_eco.spef
 }
-stage_figures 7_eco [list aligned $aligned recovered [llength $recovered] repaired $changed drc [marker_count $build/reports/eco_drc.rpt]]
+stage_figures 7_eco [list aligned $aligned moved [llength $moved] recovered [llength $recovered] drc [marker_count $build/reports/eco_drc.rpt]]

@@ -3,6 +3,32 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 open_stage_corners 7_eco
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+lassign $DETAIL_ROUTE_LAYERS bottom top
+
+# repair
+# The port budgets count from the mean clock arrival, which a session fixes
+# when it reads the constraints. The ECO stage moves the clocks, and a
+# repair in its own session chased hold on the old arrival (hold buffers of
+# 180 ps too many, and 300 ps of setup lost), so what still misses is
+# repaired here.
+extract_wires $build/8_repair.spef
+set repaired 0
+if {[worst_slack -max -corner SS] < $ECO_SETUP_MARGIN || [worst_slack -min -corner FF] < $ECO_HOLD_MARGIN} {
+  global_route -start_incremental
+  hook before_repair
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  mend_port_buffers $PORT_BUFFER
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $build/reports/repair_drc.rpt
+  set repaired 1
+} else {
+  detailed_route -check_only -output_drc $build/reports/repair_drc.rpt
+}
 
 # fill
 filler_placement $FILL_CELLS
@@ -49,7 +75,8 @@ if {[info exists REPORT_SCRIPT]} {
   set reports $build/reports
   source $REPORT_SCRIPT
   if {[info exists ::rows_over]} {
-    lappend figures rows_over $::rows_over
+    lappend figures {*}$::row_figures rows_over $::rows_over
   }
 }
+lappend figures repaired $repaired drc [marker_count $build/reports/repair_drc.rpt]
 stage_figures 8_finish $figures

@@ -220,6 +220,22 @@ if {[info exists CLOCK_GATE_REGION]} {
   puts [format "clock gates: %d in %.2f x %.2f um over %s" $gates [expr {$right - $left}] $region_height $CLOCK_GATE_PIN]
 }
 
+# The RTL instantiates one kind of clock gate for every level; the layout may
+# take another of the same pins.
+if {[info exists CLOCK_GATE_CELL]} {
+  set master [[ord::get_db] findMaster $CLOCK_GATE_CELL]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+      if {![$inst swapMaster $master]} {
+        error "clock gates: [$inst getName] cannot take $CLOCK_GATE_CELL"
+      }
+      incr swapped
+    }
+  }
+  puts "clock gates: $swapped now $CLOCK_GATE_CELL"
+}
+
 # The enables of the clock gates that a net reaches through buffers and
 # inverters, each with its polarity against the net (1 for inverted).
 proc gate_enables {net inverted} {

@@ -9,94 +9,13 @@
 # Retuned pins take with them the paired sinks that hang on their nets.
 
 set block [ord::get_db_block]
-set tree_masters $CTS_BUFFERS
-
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tree_masters} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The nets from a net up to the top of its tree, the top last.
-proc tree_path {net} {
-  set path [list $net]
-  while {[set driver [tree_driver $net]] ne ""} {
-    set net [[$driver findITerm A] getNet]
-    lappend path $net
-  }
-  return $path
-}
-
-# The insertion delay of a block's clock pin at a slew, in ps, from the
-# rise table of the max_clock_tree_path arc in the first library of LIBS
-# that holds the block.
-proc view_insertion {master pin slew} {
-  if {[info exists ::view_tables($master/$pin)]} {
-    lassign $::view_tables($master/$pin) slews delays
-    return [interpolate $slews $delays $slew]
-  }
-  foreach lib $::env(LIBS) {
-    if {[string match *.gz $lib]} continue
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set cell [string first "cell (\"$master\")" $text]
-    if {$cell < 0} continue
-    set start [string first "pin(\"$pin\")" $text $cell]
-    set arc [string first "timing_type : max_clock_tree_path" $text $start]
-    set next [string first "pin(" $text [expr {$start + 1}]]
-    if {$start < 0 || $arc < 0 || ($next >= 0 && $next < $arc)} {
-      error "late sinks: no max_clock_tree_path of $master/$pin in $lib"
-    }
-    if {![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-      error "late sinks: no rise table of $master/$pin in $lib"
-    }
-    set pattern [string cat {lu_table_template\(} $template {\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
-    if {![regexp $pattern $text -> index]} {
-      error "late sinks: no template $template in $lib"
-    }
-    set ::view_tables($master/$pin) [list [split $index ,] [split $values ,]]
-    return [view_insertion $master $pin $slew]
-  }
-  error "late sinks: no view of $master among the libraries"
-}
-
-proc interpolate {slews delays slew} {
-  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
-  lassign [lrange $slews [expr {$i - 1}] $i] low high
-  lassign [lrange $delays [expr {$i - 1}] $i] early late
-  return [expr {$early + ($late - $early) * ($slew - $low) / ($high - $low)}]
-}
-
-# The view's arc carries no derate, so the lead takes the late one of the
-# constraints, which the block's own registers see.
-proc sink_lead {iterm pin lead} {
-  if {$lead ne "view"} {
-    return $lead
-  }
-  return [expr {$::CTS_VIEW_DERATE * [view_insertion [[[$iterm getInst] getMaster] getName] \
-    [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]}]
-}
+source flow/clock_sinks.tcl
 
 # retuned sinks
 # Macro clock pins that the tree took in come off it again and join the
 # late sinks. Each keeps the branch that the builder made for it, whose
 # nets lie near the pin, and takes its feed from one of them; the buffers
 # below that feed, which then drive nothing, are removed.
-proc prune_tree {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [tree_driver $net]
-    if {$driver eq "" || [llength [$net getITerms]] > 1} break
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 if {[info exists CTS_RETUNED_SINKS]} {
   set retuned {}
   foreach inst [$block getInsts] {

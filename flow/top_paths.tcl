@@ -52,14 +52,14 @@ for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
   if {[info exists ::clock_tree_built]} {
     set read_start [get_property [get_pins [format $TILE_MEMORY_INSTANCE $tile]/clk] arrival_max_rise]
   }
-  set figures [list \
+  set tile_figures [list \
     stall [worst_arrival [get_pins $name/stall] $launch] \
     broadcast [worst_arrival [get_pins "$name/bcast_data* $name/bcast_ctrl*"] $launch] \
     result [worst_share [get_pins $name/result_*]] \
     read [worst_arrival [get_pins $name/mem_rdata*] $read_start] \
     command [worst_share [get_pins "$name/mem_en $name/mem_we $name/mem_addr* $name/mem_wdata*"]]]
   set line [format "%-10s" $name]
-  foreach {row figure} $figures {
+  foreach {row figure} $tile_figures {
     append line [format " %9.1f" $figure]
     if {![dict exists $worst $row] || $figure > [lindex [dict get $worst $row] 0]} {
       dict set worst $row [list $figure $name]
@@ -89,9 +89,11 @@ foreach line $lines {
 }
 puts $file ""
 set ::rows_over 0
+set ::row_figures {}
 dict for {row entry} $rows {
   lassign $entry limit meaning
   lassign [dict get $worst $row] figure name
+  lappend ::row_figures $row [format %.1f $figure]
   if {$figure > $limit} {
     incr ::rows_over
   }

@@ -111,9 +111,75 @@ The last trial is the flow of the commit that holds this record, run in a
 scratch build folder; its route stage read -24.1 ps of setup and -3.0 ps of
 hold, and its ECO stage reached 0 router violations.
 
-Not done
---------
+Second round
+------------
 
-The scan chains are still stitched by location and the tile's tree was not
-made shallower, so the hold cells at scan inputs and the clock latency are
-as before. ``make signoff`` was added but not run.
+The trials above left the result row over its share, the tiles' alignment
+unmeasured and the chains stitched by location. The runs below were made
+with ``make THREADS=8 top-finish`` in the project's build folder and in a
+scratch one; the layout does not depend on the thread count (the route
+stage of a run at 4 threads and one at 8 gave the same database, byte for
+byte). The figures of the layout that this commit builds are those of the
+release run (``runs/release.rst``).
+
+Hold cells and latency. The chains are stitched again by clock leaf after
+the tree, and the tile's clock gates are ICGx5 LVT (``hold_latency.rst``).
+At the top, hops between clock leaves fell from 9,400 to 935, at the tile
+from 1,238 to 120. With that in, the top's route stage held 1,740 hold
+buffers before the ECO stage, against 2,527 and 2,920 in the two runs
+before the change of the constraints below.
+
+Tiles against the top's registers. With the chains and gates changed, the
+retuning at the tree stage put the far tiles 80 to 190 ps early once
+routed, because the estimates price the long feeds from the upper trunks
+high. The ECO stage now aligns each tile's clock pin on extracted wires: an
+early tile gets delay buffers behind its own buffer, whose short wires the
+estimates price well; a late one climbs its tree; sizes trim both; and a
+second round on the wires as routed makes only local changes. Moving the
+feeds of early tiles instead was tried first, and the trunks that they
+joined, once estimated, moved every other tile by 20 to 40 ps. In the last
+run::
+
+    tile alignment: u_tile_8 -190.6 ps from its aim, 0 levels up, 0 buffers out, 6 in, ...
+    tile alignment: u_tile_4 -8.5 ps from its aim after the second round
+
+and the twelve tiles ended between -8.5 and +3.2 ps from their aim, by the
+views. In flat timing of an earlier run of the same stage, the tiles'
+register means lay 441.1 to 459.4 ps against 452.1 ps for the top's at
+SS, where before they lay 364.8 to 462.3 ps.
+
+The result row. Spare hold buffers are now taken out wherever hold allows,
+not only under 50 ps of setup slack, but the far tiles' result paths still
+read up to 473 ps, in chains of small repeaters that repair left alone
+because the paths met the clock. The top's constraints now bind the top's
+part by a maximum delay of 400 ps, setup included, from the hardened tiles'
+result pins. Repair then met it: the row read 393.6 to 395.6 ps in the runs
+since, and ``flow_aeq_top_rows_over`` left ``signoff/pending``.
+
+The ports' reference register. The flow's sessions hold the slow and the
+fast corner together, and in such a session ``at_mean_arrival`` picks the
+register whose arrival is nearest the mean at both. On one run that
+register lay 28 ps off the slow corner's mean: the flow read +12.5 ps on
+the path to ``scan_out[20]``, a session of the slow corner alone -15.2 ps.
+In a session of two corners the constraints now take, for ``clk``, the
+register nearest the slow corner's mean, which matched the session of one
+corner on the same layout (-15.2 ps on both). Taken for ``axi_clk`` as
+well, the next two runs put chains of hold buffers on the AXI crossings
+(up to 324 ps of setup lost, in the finish stage's repair too), so
+``axi_clk`` keeps the helper's own choice; the cause was not pinned down,
+and the release run is the first of that combination.
+
+``axi_clk`` across the corners. Its follower chain is all cells and the
+tree of ``clk`` largely wire, so the two scale apart: aligned at SS (+2.8
+ps), ``axi_clk`` came 36.7 ps early at FF, and hold repair on the
+crossings added chains of hold buffers that cost up to 309 ps of setup.
+The ECO stage now takes the buffer count whose larger offset of the two
+corners is least; the last run read +29.8 ps at SS and -21.0 ps at FF.
+No count brings both within 20 ps while the chain is all cells.
+
+Repair after the ECO. The ECO stage read the constraints again after
+moving the clocks, but its repair still added hold buffers on the AXI
+crossings that a fresh session of the same layout found 178 ps more than
+needed; what the session timed differently was not pinned down. The repair now runs in the finish stage,
+which reads the constraints once the clocks stand.
+
