@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a case
 that broke the plan as first written, the fix that the plan now carries, and
 the test or run that shows the fix. No requirement was eased. A second round
-(rows R2-1 to R2-3) came later and used the same method.
+(rows R2-1 to R2-3) came later and used the same method. A third round
+(rows R3-1 to R3-7) came from the closure of the signed-off layout, where
+flat timing, the views and the constraints were read against each other.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,62 @@ the test or run that shows the fix. No requirement was eased. A second round
        runs beyond it.
      - Every bench run: bursts of two or three symbols with one estimate
        set, ending with no further estimates.
+   * - R3-1
+     - high
+     - The top's tree balanced the tiles on their views, which give less
+       clock insertion than the tile's netlist with its SPEF, and on
+       estimated wires, which price long clock wires high; flat timing put
+       the tiles' registers 5 to 35 ps after the top's, and after a retune
+       on estimates up to 190 ps before them.
+     - Each tile's clock pin has a buffer of its own on the tree; the ECO
+       stage brings it to the top's register mean on extracted wires, by
+       delay buffers behind it or a higher feed, in two rounds.
+     - ``make view-check`` (runs/view_correlation.rst); the ECO stage's
+       tile alignment lines and ``make flat-timing`` (runs/closure.rst).
+   * - R3-2
+     - high
+     - ``make flat-timing`` failed only on its own rows, so the whole flat
+       design could miss setup (-10.7 ps into the chain) while every row
+       passed.
+     - Flat timing runs setup and hold at SS and FF in ``func`` and
+       ``shift`` and fails on any negative slack of the whole design.
+     - ``make flat-timing`` (runs/flat_timing.rst).
+   * - R3-3
+     - medium
+     - The result row used 455 ps of its 330 ps top share and met only
+       because the tiles' results left early; a later tile change could
+       spend the top's share unseen.
+     - The split is 400 ps top and 138 ps tile in both constraints, and the
+       top's part is bound by a maximum delay from the tiles' result pins.
+     - The finish stage's rows and the flow gate (runs/closure.rst).
+   * - R3-4
+     - medium
+     - ``axi_clk`` was aligned to ``clk`` on estimated wires and came 60 to
+       85 ps late once routed; aligned at SS alone it came 37 ps early at
+       FF, and hold repair on the crossings cost 300 ps of setup.
+     - The ECO stage aligns the follower chain on extracted wires, taking
+       the count whose larger offset of the two corners is least.
+     - The ECO stage's clock alignment lines; ``make targets``.
+   * - R3-5
+     - medium
+     - Scan chains stitched by location crossed between clock leaves, and
+       hold repair put about half of the hold cells on scan hops.
+     - Chains are stitched again by clock leaf after the tree; the tile's
+       clock gates are ICGx5 LVT.
+     - ``make scan-sim-tile scan-sim-top`` (runs/hold_latency.rst).
+   * - R3-6
+     - medium
+     - The flow's sessions hold both corners, and the register that
+       ``at_mean_arrival`` picked there lay 28 ps off the slow corner's
+       mean, so the flow met port paths that sign-off, one corner at a
+       time, found 15 ps short.
+     - In a session of two corners the constraints take the register
+       nearest the slow corner's mean.
+     - The top's whole sign-off run (runs/closure.rst).
+   * - R3-7
+     - low
+     - The bench's stand-ins repeated the last case for the next burst, and
+       the back-to-back run stepped round that in the test.
+     - Each burst takes its own case in the stream sources and the
+       upstream link model.
+     - Bench run ``bursts``; three bad inputs each fail it.
