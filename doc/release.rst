@@ -6,10 +6,13 @@ on ASAP7 at 678 ps (1.475 GHz). One macro is one node of a daisy chain of
 up to eight, with 16 antennas a node, 12 users and three Neumann orders
 (``doc/spec.rst``).
 
-The release layout has not been built yet. The figures below are those of
-the latest recorded runs, on the layout of commit ``efa3aa8``, which is the
-one that passed both levels' whole sign-off runs, and each names its run.
-The release run replaces them.
+These notes are a draft: 1.0 has not been released. The first release run
+(``make signoff`` from a fresh clone of commit ``0472d8b``,
+``runs/release.rst``) gave ``SIGNOFF PASS aeq_tile`` but ``SIGNOFF FAIL
+aeq_top``, on setup (-39.6 ps at SS) and on the slew at two clock-buffer
+inputs. The figures below are those of the layout of commit ``efa3aa8``,
+the last that passed both levels' whole sign-off runs, and each names its
+run; ``runs/release.rst`` gives the release run's own.
 
 Contents
 --------

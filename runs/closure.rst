@@ -1,5 +1,5 @@
 Closure of the tile edge and the two clocks
-==========================================
+===========================================
 
 This record covers the changes to the top's clock tree and ECO stages and
 to the tile-edge budgets made after the signed-off layout of ``efa3aa8``.
@@ -50,7 +50,7 @@ expected to stay some 10 to 20 ps late in flat timing. That was not
 measured.
 
 ``axi_clk`` late once routed
----------------------------
+----------------------------
 
 ``axi_clk`` follows ``clk`` through a chain of buffers at its root, set at
 the tree stage on estimated wires. Those estimates price the long trunks of

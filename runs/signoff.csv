@@ -1,29 +1,29 @@
 name,figure,value
 aeq_tile,bench_subcarrier_cycles,32
-aeq_tile,cell_area_um2,1861.31
+aeq_tile,cell_area_um2,1842.34
 aeq_tile,core_area_um2,2547.42
 aeq_tile,die_area_um2,2658.23
 aeq_tile,excepted_endpoints,336
 aeq_tile,exceptions,4
-aeq_tile,hold_slack_ns,0.003283
+aeq_tile,hold_slack_ns,0.007742
 aeq_tile,max_delays_ns,5.678
 aeq_tile,period_ns,0.678
-aeq_tile,power_mw,9.55383
-aeq_tile,setup_slack_ns,0.030444
-aeq_tile,synth_cells,9970
+aeq_tile,power_mw,9.57811
+aeq_tile,setup_slack_ns,0.02836
+aeq_tile,synth_cells,9933
 aeq_tile,timed_endpoints,8854
-aeq_tile,wire_length_um,51048.5
+aeq_tile,wire_length_um,51742.1
 aeq_top,bench_subcarrier_cycles,32
-aeq_top,cell_area_um2,18910.2
+aeq_top,cell_area_um2,18720.9
 aeq_top,core_area_um2,96081.5
 aeq_top,die_area_um2,97442.9
 aeq_top,excepted_endpoints,16
 aeq_top,exceptions,4
-aeq_top,hold_slack_ns,0.008311
+aeq_top,hold_slack_ns,0.007731
 aeq_top,max_delays_ns,0.3
 aeq_top,period_ns,0.678
-aeq_top,power_mw,309.926
-aeq_top,setup_slack_ns,0.006441
-aeq_top,synth_cells,90162
-aeq_top,timed_endpoints,103060
-aeq_top,wire_length_um,1.00329e+06
+aeq_top,power_mw,311.478
+aeq_top,setup_slack_ns,-0.039615
+aeq_top,synth_cells,90700
+aeq_top,timed_endpoints,103056
+aeq_top,wire_length_um,971127
