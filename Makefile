@@ -142,13 +142,13 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/route.key
 	$$(call run_layout,flow/route.tcl,$$(@D)/6_route.log)
 
 $$($(1)_DIR)/eco.key: $$($(1)_DIR)/6_route.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/6_route.def flow/eco.tcl flow/clock_sinks.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/6_route.def flow/eco.tcl flow/hold_ends.tcl flow/clock_sinks.tcl flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.key
 	$$(call run_layout,flow/eco.tcl,$$(@D)/7_eco.log)
 
 $$($(1)_DIR)/finish.key: $$($(1)_DIR)/7_eco.odb FORCE
-	$$(call update_key,$$($(1)_DIR)/7_eco.def $$($(1)_MACRO_GDS) flow/finish.tcl flow/merge_gds.py $$($(1)_REPORTS) flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
+	$$(call update_key,$$($(1)_DIR)/7_eco.def $$($(1)_MACRO_GDS) flow/finish.tcl flow/hold_ends.tcl flow/merge_gds.py $$($(1)_REPORTS) flow/$(1).tcl $(LAYOUT_SCRIPTS) constraints/$(1).sdc,$$($(1)_SETTINGS) $$($(1)_FAST_LIBS))
 
 $$($(1)_DIR)/8_finish.odb: $$($(1)_DIR)/finish.key
 	$$(call run_layout,flow/finish.tcl,$$(@D)/8_finish.log)

@@ -199,11 +199,29 @@ set GRT_ADJUSTMENTS {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0 M7 0}
 set DETAIL_ROUTE_LAYERS {M2 M7}
 
 # ECO on the routed top, in ps
-set ECO_SETUP_MARGIN 0
-set ECO_HOLD_MARGIN 0
+# The finish stage repairs to 5 ps of setup and hold: with none, its last
+# routing left hold at -4.8 ps at FF on the symbol inputs and the result
+# bound at -6.7 ps in a trial on the first release layout.
+set ECO_SETUP_MARGIN 5
+set ECO_HOLD_MARGIN 5
+# Up to three more rounds pad hold and repair setup on the routed repair,
+# while setup stays under 4 ps or hold under 2 ps.
+set ECO_FINAL_ROUNDS 3
+set ECO_FINAL_SETUP 4
+set ECO_FINAL_HOLD 2
 set HOLD_RECOVERY_MARGIN 10
 set ECO_SINK_TOLERANCE 5
 set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_L
+# An early tile's buffer over ECO_FEED_SPLIT um from its feed's driver gets
+# a repeater of ECO_FEED_BUFFER halfway along it.
+set ECO_FEED_SPLIT 150
+set ECO_FEED_BUFFER BUFx12f_ASAP7_75t_L
+# Hold buffers on paths that miss setup in the finish stage come out, and
+# the ends that then miss hold get up to HOLD_END_LIMIT of these at their
+# own data pins (flow/hold_ends.tcl), each the slowest of these cells that
+# setup allows.
+set HOLD_END_CELL {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set HOLD_END_LIMIT 6
 
 # finish
 # The memories have no layout of their own, so their cells stay empty in the

@@ -14,28 +14,7 @@ set setup_before [worst_slack -max -corner SS]
 set hold_before [worst_slack -min -corner FF]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF before" $setup_before $hold_before]
 
-# Takes a buffer out: its loads go to its input net, whose wire is routed
-# anew.
-proc remove_buffer_by_name {name} {
-  set inst [$::block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {[llength [$output getBTerms]]} {
-    return 0
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  if {[$input getWire] ne "NULL"} {
-    odb::dbWire_destroy [$input getWire]
-  }
-  return 1
-}
+source flow/hold_ends.tcl
 
 # The buffers of a follower chain, from its clock port down.
 proc follower_chain {clock} {
@@ -76,14 +55,17 @@ proc corner_means {clock} {
   return $means
 }
 
-set aligned 0
-set changes {}
-if {[info exists CTS_FOLLOW]} {
-  foreach {clock leader} $CTS_FOLLOW {
+# Returns the changes of follower chains: clock, count, chain.
+proc plan_followers {} {
+  set changes {}
+  if {![info exists ::CTS_FOLLOW]} {
+    return {}
+  }
+  foreach {clock leader} $::CTS_FOLLOW {
     set chain [follower_chain $clock]
     set follower [corner_means $clock]
     set leading [corner_means $leader]
-    set slow [lindex $timing_corners 0]
+    set slow [lindex $::timing_corners 0]
     set step 0.0
     foreach inst $chain {
       set step [expr {$step + [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
@@ -109,7 +91,31 @@ if {[info exists CTS_FOLLOW]} {
       lappend changes $clock $count $chain
     }
   }
+  return $changes
 }
+
+# Takes buffers off the start of a chain, or adds them at its port.
+proc apply_followers {changes} {
+  foreach {clock count chain} $changes {
+    if {$count > 0} {
+      foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        remove_buffer_by_name [$inst getName]
+      }
+    } else {
+      set port [lindex [get_property [get_clocks $clock] sources] 0]
+      set bterm [$::block findBTerm [get_full_name $port]]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      for {set added 0} {$added < -$count} {incr added} {
+        insert_buffer -buffer_cell $::CTS_FOLLOW_BUFFER -net [[$bterm getNet] getName] \
+          -buffer_name ${clock}_follow_buffer -net_name ${clock}_follow_net \
+          -location [list [microns [$box xMax]] [microns [$box yMin]]]
+      }
+    }
+  }
+}
+
+set aligned 0
+set changes [plan_followers]
 
 # The edits below are routed in one incremental round.
 set recovered {}
@@ -118,22 +124,7 @@ if {$edited} {
   global_route -start_incremental
 }
 
-foreach {clock count chain} $changes {
-  if {$count > 0} {
-    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-      remove_buffer_by_name [$inst getName]
-    }
-  } else {
-    set port [lindex [get_property [get_clocks $clock] sources] 0]
-    set bterm [$block findBTerm [get_full_name $port]]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    for {set added 0} {$added < -$count} {incr added} {
-      insert_buffer -buffer_cell $CTS_FOLLOW_BUFFER -net [[$bterm getNet] getName] \
-        -buffer_name ${clock}_follow_buffer -net_name ${clock}_follow_net \
-        -location [list [microns [$box xMax]] [microns [$box yMin]]]
-    }
-  }
-}
+apply_followers $changes
 
 # tile alignment
 # The tree stage fed the retuned sinks by estimated wires, which price long
@@ -191,6 +182,38 @@ proc remove_sink_delay {buffer delay} {
   [$buffer findITerm Y] connect $loads
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
+}
+
+# A sink's buffer far from the driver of its feed gets a repeater halfway
+# along the feed, at the buffer's own height, which lies in a channel. The
+# tree stage hung early tiles on the upper trunks, and in the first release
+# layout wires of 250 to 320 um from there gave the buffers' inputs up to
+# 0.365 ns of slew at SS, over the limit of 0.32. An early sink needs the
+# repeater's delay anyway. Returns the nets to route again.
+proc split_feed {buffer distance} {
+  set feed [[$buffer findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return {}
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu $distance]} {
+    return {}
+  }
+  set name feed_of_[$buffer getName]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::ECO_FEED_BUFFER] $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $feed
+  $inst setLocation [expr {($x + $driver_x) / 2}] $y
+  $inst setPlacementStatus PLACED
+  puts [format "tile alignment: %s gets a repeater on its feed %s of %.0f um" [$buffer getName] \
+    [$feed getName] [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
+  return [list $feed $net]
 }
 
 # The size of a buffer that brings a sink nearest its aim.
@@ -251,6 +274,11 @@ proc align_tiles {climb} {
       }
       set loads [[$buffer findITerm Y] getNet]
       lappend unrouted $loads
+      set split {}
+      if {$climb && $miss < 0 && [info exists ::ECO_FEED_SPLIT]} {
+        set split [split_feed $buffer $::ECO_FEED_SPLIT]
+        lappend unrouted {*}$split
+      }
       set shed 0
       while {[sink_miss $sink] > $::ECO_SINK_TOLERANCE && [set delay [next_sink_delay $buffer]] ne ""} {
         lappend unrouted [[$delay findITerm Y] getNet]
@@ -261,7 +289,8 @@ proc align_tiles {climb} {
       set feed [[$buffer findITerm A] getNet]
       set path [tree_path $feed]
       set level 0
-      while {$climb && [sink_miss $sink] > $::ECO_SINK_TOLERANCE && $level < [llength $path] - 1} {
+      # A sink whose feed was just split does not climb past its repeater.
+      while {$climb && ![llength $split] && [sink_miss $sink] > $::ECO_SINK_TOLERANCE && $level < [llength $path] - 1} {
         incr level
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [lindex $path $level]
@@ -372,6 +401,10 @@ if {$edited} {
     }
   }
   global_route -start_incremental
+  # The tiles' new feeds move the leader's registers too, so the followers
+  # are aligned again on the routed wires.
+  set changes_again [plan_followers]
+  apply_followers $changes_again
   set again {}
   if {[info exists CTS_RETUNED_SINKS]} {
     report_tiles "once routed"
@@ -382,7 +415,7 @@ if {$edited} {
     set again_recovered [recover_hold]
     set recovered [concat $recovered $again_recovered]
   }
-  if {[llength $again] || [llength $again_recovered]} {
+  if {[llength $again] || [llength $again_recovered] || [llength $changes_again]} {
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
@@ -391,6 +424,14 @@ if {$edited} {
     extract_wires $build/7_eco_align.spef
     if {[info exists CTS_RETUNED_SINKS]} {
       report_tiles "after the second round"
+    }
+    if {[info exists CTS_FOLLOW]} {
+      foreach {clock leader} $CTS_FOLLOW {
+        set follower [corner_means $clock]
+        set leading [corner_means $leader]
+        puts [format "clock alignment: %s after %s by %s after the second round" $clock $leader \
+          [join [lmap {corner time} $follower {format "%s %+.1f" $corner [expr {$time - [dict get $leading $corner]}]}] ", "]]
+      }
     }
     set moved [lsort -unique [concat $moved $again]]
   } else {

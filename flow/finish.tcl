@@ -1,6 +1,7 @@
 # Finish: fill, supply connections, the final database, netlist and GDS
 
 source flow/load.tcl
+source flow/hold_ends.tcl
 set ::clock_tree_built 1
 open_stage_corners 7_eco
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -17,6 +18,16 @@ set repaired 0
 if {[worst_slack -max -corner SS] < $ECO_SETUP_MARGIN || [worst_slack -min -corner FF] < $ECO_HOLD_MARGIN} {
   global_route -start_incremental
   hook before_repair
+  if {[info exists HOLD_END_CELL]} {
+    # Hold buffers come off the late paths, the ends that then miss hold
+    # are padded at their own pins, and repair follows.
+    set stripped 0
+    foreach name [late_path_hold_buffers $ECO_SETUP_MARGIN SS] {
+      incr stripped [remove_buffer_by_name $name]
+    }
+    puts "hold ends: $stripped hold buffers taken off late paths"
+    pad_hold_ends $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN FF $HOLD_END_CELL $HOLD_END_LIMIT
+  }
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   mend_port_buffers $PORT_BUFFER
@@ -28,6 +39,35 @@ if {[worst_slack -max -corner SS] < $ECO_SETUP_MARGIN || [worst_slack -min -corn
   set repaired 1
 } else {
   detailed_route -check_only -output_drc $build/reports/repair_drc.rpt
+}
+
+# The routing of the repair moves the slacks by a few ps: in a trial on the
+# first release layout, ends that the repair had left at 5 ps of hold came
+# out at -2.1 ps at FF, and sign-off read setup 3.4 ps below the flow. Up to
+# ECO_FINAL_ROUNDS more rounds on extracted wires, while setup stays under
+# ECO_FINAL_SETUP or hold under ECO_FINAL_HOLD, pad the ends that miss hold
+# at their pins, repair setup, and route.
+if {$repaired && [info exists ECO_FINAL_ROUNDS]} {
+  for {set round 1} {$round <= $ECO_FINAL_ROUNDS} {incr round} {
+    extract_wires $build/8_repair.spef
+    set setup [worst_slack -max -corner SS]
+    set hold [worst_slack -min -corner FF]
+    puts [format "final round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round $setup $hold]
+    if {$setup >= $ECO_FINAL_SETUP && $hold >= $ECO_FINAL_HOLD} break
+    global_route -start_incremental
+    if {$hold < $ECO_FINAL_HOLD && [info exists HOLD_END_CELL]} {
+      pad_hold_ends $ECO_HOLD_MARGIN $ECO_FINAL_SETUP FF $HOLD_END_CELL $HOLD_END_LIMIT
+    }
+    if {[worst_slack -max -corner SS] < $ECO_FINAL_SETUP} {
+      repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc $build/reports/repair_drc.rpt
+    incr repaired
+  }
 }
 
 # fill
