@@ -106,16 +106,25 @@ set core [mean_reference clk]
 # that cost over 300 ps of setup; the cause was not pinned down.
 set axi [at_mean_arrival axi_clk]
 
+# The layout flow's extraction puts the clock at the top's registers a few
+# ps earlier than sign-off's does, unevenly, so that its reading of the port
+# paths, which count from one register, is off by that much. A flow stage
+# may set ::port_reference_offset (ps) to count the ports from that much
+# later; sign-off and the project's own checks leave it unset.
 proc budget {clock_options delay patterns} {
+  set offset 0
+  if {[info exists ::port_reference_offset]} {
+    set offset $::port_reference_offset
+  }
   set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if {[llength $inputs]} {
-    set_input_delay {*}$clock_options -max $delay $inputs
-    set_input_delay {*}$clock_options -min 0 $inputs
+    set_input_delay {*}$clock_options -max [expr {$delay + $offset}] $inputs
+    set_input_delay {*}$clock_options -min $offset $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$clock_options -max $delay $outputs
-    set_output_delay {*}$clock_options -min 0 $outputs
+    set_output_delay {*}$clock_options -max [expr {$delay - $offset}] $outputs
+    set_output_delay {*}$clock_options -min [expr {-$offset}] $outputs
   }
 }
 

@@ -209,6 +209,11 @@ set ECO_HOLD_MARGIN 5
 set ECO_FINAL_ROUNDS 3
 set ECO_FINAL_SETUP 4
 set ECO_FINAL_HOLD 2
+# On the layout of 7d410f4 sign-off's clock reached the top's registers at
+# 529.7 ps on average at SS, against 522.3 ps by the flow's extraction, and
+# read setup 7.5 ps lower and hold 6.5 ps higher than the flow on the paths
+# from symbol_ready. The finish stage counts the ports 7 ps later.
+set FINISH_PORT_OFFSET 7
 set HOLD_RECOVERY_MARGIN 10
 set ECO_SINK_TOLERANCE 5
 set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_L

@@ -3,6 +3,11 @@
 source flow/load.tcl
 source flow/hold_ends.tcl
 set ::clock_tree_built 1
+# The ports count from FINISH_PORT_OFFSET ps after their reference register
+# in this stage (constraints/aeq_top.sdc).
+if {[info exists FINISH_PORT_OFFSET]} {
+  set ::port_reference_offset $FINISH_PORT_OFFSET
+}
 open_stage_corners 7_eco
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 lassign $DETAIL_ROUTE_LAYERS bottom top
