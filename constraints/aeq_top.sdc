@@ -106,25 +106,30 @@ set core [mean_reference clk]
 # that cost over 300 ps of setup; the cause was not pinned down.
 set axi [at_mean_arrival axi_clk]
 
-# The layout flow's extraction puts the clock at the top's registers a few
-# ps earlier than sign-off's does, unevenly, so that its reading of the port
-# paths, which count from one register, is off by that much. A flow stage
-# may set ::port_reference_offset (ps) to count the ports from that much
-# later; sign-off and the project's own checks leave it unset.
+# Margins of the layout flow. The ports count from one register's clock
+# pin, and each check that reads them differs from the others in a way of
+# its own: sign-off's extraction puts that register's clock some 7 ps later
+# than the flow's, and flat timing takes it in a tile, whose clock path
+# shares only the root's first two levels with the top's registers, so an
+# output path there gets some 14 ps of clock pessimism removal where the
+# flow's gets up to 60. A flow stage may set ::port_margins, a dict of ps by
+# check (input_setup, input_hold, output_setup, output_hold), to time each
+# class of port path that much harder than the constraints ask. Sign-off and
+# the project's own checks leave it unset.
 proc budget {clock_options delay patterns} {
-  set offset 0
-  if {[info exists ::port_reference_offset]} {
-    set offset $::port_reference_offset
+  set margin [dict create input_setup 0 input_hold 0 output_setup 0 output_hold 0]
+  if {[info exists ::port_margins]} {
+    set margin [dict merge $margin $::port_margins]
   }
   set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if {[llength $inputs]} {
-    set_input_delay {*}$clock_options -max [expr {$delay + $offset}] $inputs
-    set_input_delay {*}$clock_options -min $offset $inputs
+    set_input_delay {*}$clock_options -max [expr {$delay + [dict get $margin input_setup]}] $inputs
+    set_input_delay {*}$clock_options -min [expr {-[dict get $margin input_hold]}] $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$clock_options -max [expr {$delay - $offset}] $outputs
-    set_output_delay {*}$clock_options -min [expr {-$offset}] $outputs
+    set_output_delay {*}$clock_options -max [expr {$delay + [dict get $margin output_setup]}] $outputs
+    set_output_delay {*}$clock_options -min [expr {-[dict get $margin output_hold]}] $outputs
   }
 }
 

@@ -211,9 +211,12 @@ set ECO_FINAL_SETUP 4
 set ECO_FINAL_HOLD 2
 # On the layout of 7d410f4 sign-off's clock reached the top's registers at
 # 529.7 ps on average at SS, against 522.3 ps by the flow's extraction, and
-# read setup 7.5 ps lower and hold 6.5 ps higher than the flow on the paths
-# from symbol_ready. The finish stage counts the ports 7 ps later.
-set FINISH_PORT_OFFSET 7
+# read setup 7.5 ps lower than the flow on the paths from symbol_ready. On
+# the next layout flat timing read the output estimate_ready 37.6 ps lower
+# than the flow (-25.9 against +11.7 ps), because its ports' reference, a
+# tile register, shares only the root's first two levels with the top's
+# registers (14.0 ps of clock pessimism removed against 59.7 ps).
+set FINISH_PORT_MARGINS {input_setup 7 input_hold 0 output_setup 30 output_hold 7}
 set HOLD_RECOVERY_MARGIN 10
 set ECO_SINK_TOLERANCE 5
 set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_L

@@ -3,10 +3,10 @@
 source flow/load.tcl
 source flow/hold_ends.tcl
 set ::clock_tree_built 1
-# The ports count from FINISH_PORT_OFFSET ps after their reference register
-# in this stage (constraints/aeq_top.sdc).
-if {[info exists FINISH_PORT_OFFSET]} {
-  set ::port_reference_offset $FINISH_PORT_OFFSET
+# The port paths are timed with FINISH_PORT_MARGINS in this stage
+# (constraints/aeq_top.sdc).
+if {[info exists FINISH_PORT_MARGINS]} {
+  set ::port_margins $FINISH_PORT_MARGINS
 }
 open_stage_corners 7_eco
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

@@ -93,6 +93,69 @@ proc slow_drivers {pin setup_margin corner} {
   return 0
 }
 
+# Where a buffer at the data pin would cost setup, the shortest path often
+# reaches the pin's gate through another input than the longest one does:
+# in the first run of the finish stage with the ports counted later, the
+# short path from symbol_ready entered the symbol buffer's output gates
+# through one input and its long paths through another. A buffer in front of
+# an input of a gate on the shortest path delays only the paths through
+# that input. The gates are tried from the pin back, up to four, with the
+# slowest of the cells that keeps every path through that input at the
+# setup margin. Returns 1 if the pin then meets hold.
+proc pad_short_branch {pin hold_margin setup_margin corner cells} {
+  set block [ord::get_db_block]
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
+  if {$path eq ""} {
+    return 0
+  }
+  set inputs {}
+  foreach point [get_property $path points] {
+    set other [get_property $point pin]
+    if {[get_property $other is_port] || [get_property $other direction] ne "input"
+        || [get_full_name $other] eq [get_full_name $pin]} {
+      continue
+    }
+    set inputs [linsert $inputs 0 [get_full_name $other]]
+  }
+  foreach name [lrange $inputs 0 3] {
+    set input [get_pins $name]
+    if {[get_property [get_cells -of_objects $input] is_sequential]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $input]]]
+    lassign [$inst getLocation] x y
+    set count 0
+    while {[get_property $pin slack_min] < $hold_margin && [incr count] <= 4} {
+      set before [get_property $pin slack_min]
+      set buffer [insert_buffer -load_pins [list $input] -buffer_cell [lindex $cells 0] \
+        -buffer_name hold_branch -net_name hold_branch_net -location [list [microns $x] [microns $y]]]
+      if {[catch {get_full_name $buffer} buffer_name]} {
+        set buffer_name [$buffer getName]
+      }
+      set kept 0
+      foreach cell $cells {
+        [$block findInst $buffer_name] swapMaster [[ord::get_db] findMaster $cell]
+        if {[get_property $input slack_max] >= $setup_margin
+            && [get_property $pin slack_max] >= $setup_margin
+            && [get_property $pin slack_min] > $before} {
+          set kept 1
+          break
+        }
+      }
+      if {!$kept} {
+        remove_buffer_by_name $buffer_name
+        break
+      }
+      puts [format "hold ends: %s before %s, hold %.1f ps at %s" [[[$block findInst $buffer_name] getMaster] getName] \
+        $name [get_property $pin slack_min] [get_full_name $pin]]
+    }
+    if {[get_property $pin slack_min] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pads each register data pin under the hold margin at the fast corner with
 # buffers right at the pin, one at a time while its setup slack stays at the
 # setup margin or above. Each buffer takes the first of the cells, from the
@@ -133,7 +196,8 @@ proc pad_hold_ends {hold_margin setup_margin corner cells limit} {
       }
       if {!$kept} {
         remove_buffer_by_name $buffer_name
-        if {![slow_drivers $pin $setup_margin $corner]} {
+        if {![pad_short_branch $pin $hold_margin $setup_margin $corner $cells]
+            && ![slow_drivers $pin $setup_margin $corner]} {
           incr skipped
         }
         break
