@@ -221,7 +221,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_description_rule,$(level))))
 
 handoff: tile-abstract top-abstract $(foreach level,$(LEVELS),$(call scan_description,$(level)))
 	@for level in $(LEVELS); do \
-	  for file in $(BUILD)/$$level/8_finish.gds $(BUILD)/$$level/abstract/$$level.lef \
+	  for file in $(BUILD)/$$level/8_finish.gds $(BUILD)/$$level/1_synth.v $(BUILD)/$$level/abstract/$$level.lef \
 	      $(BUILD)/$$level/abstract/$$level.v $(BUILD)/$$level/abstract/$${level}_scan.txt constraints/$$level.sdc \
 	      $(foreach corner,$(CORNERS),$(BUILD)/$$level/abstract/$${level}_$(corner).lib $(BUILD)/$$level/abstract/$${level}_$(corner).spef); do \
 	    test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; echo "hand-off: $$file"; done; done
