@@ -7,7 +7,8 @@ that broke the plan as first written, the fix that the plan now carries, and
 the test or run that shows the fix. No requirement was eased. A second round
 (rows R2-1 to R2-3) came later and used the same method. A third round
 (rows R3-1 to R3-7) came from the closure of the signed-off layout, where
-flat timing, the views and the constraints were read against each other.
+flat timing, the views and the constraints were read against each other,
+and a fourth (rows R4-1 to R4-3) from the first release run's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +231,40 @@ flat timing, the views and the constraints were read against each other.
      - Each burst takes its own case in the stream sources and the
        upstream link model.
      - Bench run ``bursts``; three bad inputs each fail it.
+   * - R4-1
+     - high
+     - The finish stage's hold repair put buffers on the stems that the
+       inputs ``symbol_ready`` and ``sample_valid`` share between short and
+       long paths; port paths get no clock pessimism removal, so the long
+       ones lost 50 to 95 ps, and the top missed setup by 39.6 ps at SS
+       (first release run, ``0472d8b``).
+     - Hold buffers come off every path under the setup margin, an end that
+       then misses hold is padded at its own data pin, and up to three
+       rounds on extracted wires pad and repair again after routing.
+     - The finish stage's report and the top's whole sign-off run
+       (runs/closure.rst, Third round; runs/release.rst).
+   * - R4-2
+     - medium
+     - Early tiles' clock buffers hung from the root's first levels over
+       wires of 250 to 408 um; the slew at their inputs read up to 365 ps
+       against 320 in the top's sign-off (first release run).
+     - A buffer more than 150 um from its feed's driver gets a repeater
+       halfway in the ECO stage.
+     - The sign-off's electrical check of the top (runs/closure.rst, Third
+       round; runs/release.rst).
+   * - R4-3
+     - medium
+     - The ports count from one register's clock, and each reading differs:
+       sign-off's extraction puts it about 7 ps later than the flow's, so a
+       layout that the flow met by +3.9 ps on the paths from
+       ``symbol_ready`` read -3.6 ps at sign-off (``7d410f4``); flat timing
+       counts from a tile register whose clock shares only two levels with
+       the top's, so an output path there gets 45.7 ps less clock
+       pessimism removal than in the flow (-25.9 ps against +11.7 ps).
+     - The finish stage times each class of port check with a margin of
+       its own (7 ps on input setup and output hold, 30 ps on output setup),
+       which the constraints take only when a flow stage sets it, and pads
+       hold in front of the gate input of a short branch where a buffer at
+       the data pin would cost setup.
+     - The top's whole sign-off run and ``make flat-timing`` of the release
+       run (runs/closure.rst, Third round; runs/release.rst).

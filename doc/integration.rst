@@ -8,28 +8,22 @@ the macros by their reduce and return links, usually through a link hub on
 the chip. These notes give what the chip team needs beyond the views, and
 what the views leave out.
 
-The figures are those of the layout of commit ``efa3aa8``, the one that
-passed sign-off, and each names the run that measured it. The runs are:
+The figures are those of release 1.0, the layout that commit ``17dd464``
+builds, from its release run (``make signoff`` from a fresh clone,
+``runs/release.rst``, third run), and each names the step of that run that
+measured it:
 
 =====================  ==========================================================
 run                    what it is
 =====================  ==========================================================
-top sign-off           the sixth whole sign-off run of ``aeq_top``
-                       (``runs/aeq_top_signoff.rst``)
-tile sign-off          the whole sign-off run of ``aeq_tile`` on the tile's
-                       final GDS of the same layout (its report,
-                       ``build/signoff/aeq_tile/report.json``, has no record
-                       in ``runs/``)
-hand-off views         the LEF and Liberty views that ``make handoff`` wrote
-                       from that layout
-flat timing            ``make flat-timing`` on that layout
-                       (``runs/flat_timing.rst``)
-view correlation       ``make view-check`` on those views
-                       (``runs/view_correlation.rst``)
+top sign-off           the whole sign-off run of ``aeq_top`` in the release run
+tile sign-off          the whole sign-off run of ``aeq_tile`` in the release run
+hand-off views         the LEF and Liberty views that ``make handoff`` wrote in
+                       the release run
+flat timing            its ``flat-timing`` step (``runs/flat_timing.rst``)
+view correlation       its ``view-check`` step (``runs/view_correlation.rst``)
 =====================  ==========================================================
 
-The flow has changed since ``efa3aa8`` (``runs/closure.rst``), and the
-layout that this checkout builds has not been measured by these runs.
 Figures marked as estimates rest on the memories' typical-only models or on
 a block's timing view.
 
@@ -164,14 +158,14 @@ macro.
 ======  ================  =================================  =======  ==============
 rail    tile, 1% allowed  top, 2% allowed                    sum, 3%  run
 ======  ================  =================================  =======  ==============
-VDD     0.52% (3.65 mV)   1.17% (8.19 mV at ``u_tile_2``)    1.69%    tile sign-off,
+VDD     0.45% (3.14 mV)   1.17% (8.21 mV at ``u_tile_2``)    1.62%    tile sign-off,
                                                                       top sign-off
-VSS     0.33% (2.34 mV)   1.14% (7.99 mV at ``u_tile_1``)    1.48%    tile sign-off,
+VSS     0.35% (2.45 mV)   1.14% (8.01 mV at ``u_tile_1``)    1.49%    tile sign-off,
                                                                       top sign-off
 ======  ================  =================================  =======  ==============
 
 Both analyses are static, at TT and 0.7 V, with the power of the workload
-run (309.9 mW for the macro, 9.55 mW for a tile). Each memory counts about
+run (311.4 mW for the macro, 9.58 mW for a tile). Each memory counts about
 8.1 mW in them: what its Liberty gives at the workload's activity (about
 4.1 mW) with the specification's 4 mW added. The drop and the power are
 estimates, because they rest on that assumed memory power.
@@ -211,31 +205,32 @@ insertion delay, as the top's own tree does with its tiles.
 ====================================================  ===========  ===========  ===========  ===============
 figure (ps)                                           SS           TT           FF           run
 ====================================================  ===========  ===========  ===========  ===============
-``clk``, earliest and latest register, at a 20 ps     298.1,       226.5,       185.0,       hand-off views
-edge on the pin (estimate)                            472.9        353.4        284.9
-``axi_clk``, earliest and latest register, likewise   498.8,       370.7,       294.0,       hand-off views
-(estimate)                                            510.6        378.5        299.5
-``clk``, mean arrival at the 854 port registers       436.0        329.4        268.9        top sign-off
-``axi_clk``, mean arrival at the 76 port registers    503.3        372.0        293.8        top sign-off
+``clk``, earliest and latest register, at a 20 ps     396.7,       302.4,       247.5,       hand-off views
+edge on the pin (estimate)                            557.9        423.4        349.4
+``axi_clk``, earliest and latest register, likewise   536.0,       397.4,       314.4,       hand-off views
+(estimate)                                            548.5        405.9        320.5
+``clk``, mean arrival at the 858 port registers       529.6        404.2        335.4        top sign-off
+``axi_clk``, mean arrival at the 77 port registers    540.8        399.1        314.6        top sign-off
 ====================================================  ===========  ===========  ===========  ===============
 
 The view's arcs are estimates because the latest ``clk`` registers lie in
 the tiles, which the top's views see through the tile's own view. The arcs
 also carry no derate. A timer adds them to the pin's arrival as they stand,
 while the macro's registers, timed flat, take the constraints' 5% late and
-early derates. At SS the top's view therefore gives ``clk`` 12.8 ps less
-latency at setup and 15.4 ps more at hold than its netlist, and ``axi_clk``
-25.3 ps and 24.9 ps (view correlation). A chip that times the macro by its
+early derates. At SS the top's view therefore gives ``clk`` 27.4 ps less
+latency at setup and 20.2 ps more at hold than its netlist, and ``axi_clk``
+27.2 ps and 26.8 ps (view correlation). A chip that times the macro by its
 views should keep that much margin on paths to and from the macro's ports,
 or time it flat from its netlist and SPEF. The data arcs agree with the
-netlist within 2.8 ps at every corner, but for the hold of
-``estimate_valid`` at SS, 5.5 ps (view correlation).
+netlist within 4.1 ps at every corner, the largest at the setup of
+``scan_in`` (view correlation).
 
-Inside the macro, ``axi_clk`` reaches its registers 61 to 88 ps after the
-top's ``clk`` registers at SS (flat timing). The paths between the two
-clocks are timed with that offset and meet, and the chip need not allow
-for it. The chip balances its own ``clk`` and ``axi_clk`` trees to the macro
-separately, each against its own mean arrival in the table above.
+Inside the macro, ``axi_clk``'s registers lie +15.7 ps from the mean of the
+top's ``clk`` registers at SS and -18.2 ps at FF (flat timing). The paths
+between the two clocks are timed with that offset and meet, and the chip
+need not allow for it. The chip balances its own ``clk`` and ``axi_clk``
+trees to the macro separately, each against its own mean arrival in the
+table above.
 
 In shift mode the divider is bypassed, and both pins take 5 ns clocks of
 their own.
@@ -267,10 +262,10 @@ must therefore be reset together.
 
 Inside, each reset pin reaches only the clear inputs of its synchronizer,
 and the constraints bound that wire to 300 ps instead of a clocked check
-(met with 160.6 ps to spare at SS, top sign-off). At the chip the two pins
+(met with 116.7 ps to spare at SS, top sign-off). At the chip the two pins
 should be treated as asynchronous. The top's view keeps only a plain
 clocked setup arc on them, which gives the clock latency back. Its setup
-at the reset pins reads -465.0 ps at SS against +7.0 ps for the netlist
+at the reset pins reads -458.3 ps at SS against +49.1 ps for the netlist
 (view correlation). A chip that bounds its resets in the same way must
 not rely on the view there.
 
@@ -375,8 +370,9 @@ Views
 -----
 
 ``make handoff`` builds the macro's views beside its GDS: the abstract LEF,
-Liberty timing models at SS, TT and FF, the netlist, and SPEF at each
-corner, in ``build/aeq_top/abstract/``, the GDS in
+Liberty timing models at SS, TT and FF, the final netlist with scan, SPEF
+at each corner and the scan description, in ``build/aeq_top/abstract/``,
+the synthesized netlist in ``build/aeq_top/1_synth.v``, the GDS in
 ``build/aeq_top/8_finish.gds``, and the constraints in
 ``constraints/aeq_top.sdc`` (``SIGNOFF_MODE`` selects ``func`` or
 ``shift``). The tile's views are built beside them, in

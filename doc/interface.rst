@@ -17,7 +17,7 @@ port                       dir  width    clock      meaning
 ``rst_n``                  in   1        async      core reset, active low
 ``axi_rst_n``              in   1        async      AXI reset, active low
 ``scan_en``                in   1                   scan enable, low in functional mode
-``scan_in``                in   30                 chain inputs (0 to 23: tiles, 24 to 28:
+``scan_in``                in   30                  chain inputs (0 to 23: tiles, 24 to 28:
                                                     top core registers, 29: AXI registers)
 ``scan_out``               out  30                  chain outputs
 ``sample_valid``           in   1        clk        sample beat valid

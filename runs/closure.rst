@@ -183,3 +183,112 @@ crossings that a fresh session of the same layout found 178 ps more than
 needed; what the session timed differently was not pinned down. The repair now runs in the finish stage,
 which reads the constraints once the clocks stand.
 
+
+Third round
+-----------
+
+The first release run (``runs/release.rst``, commit ``0472d8b``) failed the
+top's sign-off on setup (-39.6 ps at SS, 136 endpoints) and on the slew at
+the inputs of two tiles' clock buffers. The runs below were made with
+``make THREADS=4 top-finish`` in the project's build folder, or a copy of
+it, on the flow as it stood at each step, and read with ``signoff run signoff/aeq_top.toml
+--only slack,electrical`` into a folder of their own and with ``make
+flat-timing``; the figures of the layout that this commit builds are those
+of the release run.
+
+Hold buffers on shared stems. The worst paths of the first release layout
+ran from ``symbol_ready`` and ``sample_valid`` through hold buffers that
+the finish stage's repair had put on the stems those inputs share with
+short paths: one pair behind ``sample_valid`` cost the sequencer's long
+paths about 50 ps at SS, and the paths from ``symbol_ready`` carried two
+pairs. Ports count from one register, without the common clock path
+pessimism removal that a register-to-register path gets, so 5% of OCV
+takes about 58 ps of setup at SS and 33 ps of hold at FF on them, and
+these stems need more hold delay than any register path. The finish stage
+now takes the hold buffers off every path under its setup margin and pads
+an end that then misses hold at its own data pin (``flow/hold_ends.tcl``),
+with the slowest of three buffer types that keeps the path's setup, or,
+where none does, slower threshold variants of the gates just ahead of the
+pin. Repair of setup and hold follows, and up to three more rounds on
+extracted wires pad and repair again while setup is under 4 ps or hold
+under 2 ps, since routing the repair moved slacks by a few ps (ends left
+at +5 ps of hold came out at -2.1 ps at FF in a trial on the first release
+layout).
+
+Slew at the tiles' clock buffers. The buffers that the ECO stage gives an
+early tile hung from the root's first levels over wires of 250 to 408 um,
+so the slew at their inputs read up to 365 ps against 320. A buffer more
+than 150 um from the driver of its feed now gets a ``BUFx12f`` repeater
+halfway, at its own height (``ECO_FEED_SPLIT``); such a tile does not climb
+the tree afterwards. The first-round estimate of a split tile reads its
+old parasitics, and the second round, on the routed wires, corrects it
+locally.
+
+``axi_clk`` on routed wires. The follower chain of ``axi_clk`` is now
+realigned in the second round on the routed wires as well, with the count
+whose larger offset of the two corners is least.
+
+The ports against sign-off. On the layout of commit ``7d410f4`` the finish
+stage read +3.9 ps of setup at SS and +3.5 ps of hold at FF, the result row
+393.2 of 400 ps, no row over its share and no router violation. Sign-off's
+slack and electrical checks on that layout passed the slew but read setup
+-3.6 ps at SS, from ``symbol_ready`` to ``u_update/u_symbols.symbol_data[85]``
+(4 endpoints, -14 ps in all), and hold +10.0 ps. Its extraction puts the
+clock at the top's registers later than the flow's: the register the
+ports count from arrives at 529.7 ps at SS in sign-off against a mean of
+522.3 ps in the flow, and on the paths from ``symbol_ready`` sign-off read
+setup 7.5 ps lower and hold 6.5 ps higher than the flow. Flat timing of
+that layout missed setup at SS in ``func`` by 4.1 ps on the same class of
+path (``symbol_ready`` to ``symbol_data[86]``, 6 endpoints) and met
+everything else.
+
+Commit ``6ca21bb`` made the finish stage count the ports 7 ps later, on
+both their maximum and minimum delays. Its release run
+(``runs/release.rst``, second run) met setup at sign-off (+5.2 ps at SS)
+and the slew, but missed hold at FF by 1.4 ps on ``symbol_ready`` into
+``symbol_data[72]`` (3 endpoints): the offset eased the inputs' hold by 7
+ps, where sign-off reads it only 3.4 ps easier than the flow. Flat timing
+read that hold at -4.9 ps.
+
+Flat timing counts the ports from the register nearest the mean over all
+registers, which lies in a tile (``u_tile_2`` or ``u_tile_8`` on these
+layouts). That register's clock leaves the top's tree after its first two
+levels, so an output path there gets 14.0 ps of clock pessimism removal,
+where in the flow, counting from a register of the top
+(``u_chain/forward_ptr[2]``), it got 59.7 ps. In a trial with the offset
+on input setup and output hold only, flat timing read the output
+``estimate_ready`` at -25.9 ps (from ``unit_reset_n``, whose path a hold
+repair had slowed by 26.7 ps), while the flow read +11.7 ps on the same
+layout.
+
+The constraints now take, from a flow stage only, a margin for each class
+of port check (``port_margins``; sign-off and the project's own checks set
+none), and the finish stage takes 7 ps on input setup and output hold, 30
+ps on output setup and none on input hold (``FINISH_PORT_MARGINS``). The
+symbol buffer's ends, where a hold buffer at the data pin cost too much
+setup, now get one in front of the gate input by which the shortest path
+enters (``pad_short_branch`` in ``flow/hold_ends.tcl``): ``symbol_ready``
+reaches those gates by one input on its short path and by another on its
+long ones. Two trials on the same ECO stage, read by the finish stage,
+sign-off's slack and electrical checks and ``make flat-timing``:
+
+======================  =====================  =====================  =====================
+output setup margin     finish stage           sign-off               flat timing
+                        (setup SS / hold FF)   (setup SS / hold FF)   (setup SS / hold FF)
+======================  =====================  =====================  =====================
+30 ps (taken)           +4.8 / +2.7 ps         +4.8 / +10.0 ps        +4.1 / +3.1 ps
+15 ps                   +4.5 / +5.6 ps         +5.2 / +7.6 ps         +1.4 / +5.6 ps
+======================  =====================  =====================  =====================
+
+Both passed everything that they were read by; electrical passed in both.
+The 30 ps margin, which the measured 45.7 ps of difference in pessimism
+removal accounts for, was taken; its layout is the one that commit
+``17dd464`` builds, and the release run's figures are in
+``runs/release.rst``. In the trial taken, flat timing put the tiles'
+register means -3.3 to +26.5 ps from the top's at SS: ``u_tile_1`` stays
+late, because its feed was split in the ECO stage's first round, whose
+estimate then read its old wires, and the second round does not climb
+(``tile alignment: u_tile_1 +23.6 ps from its aim after the second
+round``). ``axi_clk``'s registers lay +15.7 ps from ``clk``'s at SS and
+-18.2 ps at FF; the skew across the hierarchy was 44.5 ps at SS and 33.3
+ps at FF.

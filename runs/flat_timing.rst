@@ -39,56 +39,39 @@ The names are ``flat_timing_CORNER_MODE_CHECK`` for the whole design and
 The run
 -------
 
-The figures below are from ``make flat-timing FLAT_DIR=build/flat_wt
-THREADS=4``, run on 24 December 2026 at 11:00 UTC. It took 39.5 s in all
-(6 s for the extraction and 8 to 9 s for each session) and 1.9 GB at
-most. It read the top's
-``8_finish.odb`` and ``8_finish.v`` of 07:30 UTC and the tile's
-``aeq_tile.v``, ``aeq_tile_SS.spef`` and ``aeq_tile_FF.spef`` of 06:19
-UTC, the layout recorded in ``aeq_top_route.rst``. The target failed on
-the whole design's setup at SS (see below) and on nothing else.
+This is also the flat broadcast and stall report of the release layout.
+The figures below are from the ``flat-timing`` step of the release run
+(``runs/release.rst``: ``make signoff`` from a fresh clone of commit
+``17dd464``), which wrote its reports to ``build/flat_timing``. The target
+passed: no slack of the whole design and no row is negative in either mode
+at either corner. The same layout, built from the same commit's flow in
+the project's build folder before the release run, gave the same reports
+(``make flat-timing THREADS=4``). The earlier layouts' figures, which this
+report replaces, are in ``closure.rst``; those of ``efa3aa8``, on which the
+gate first failed, are in the failure check below.
 
 Whole design
 ------------
 
 The worst slack over every endpoint, in ps:
 
-=======  =====  ===========  ==================================================================
-corner   mode   setup        hold
-=======  =====  ===========  ==================================================================
-SS       func   **-10.7**    +21.2, tile 5, ``g_entry[2].value_q[19]`` to ``g_entry[8]`` SI
-FF       func   +140.6       +5.0, tile 1, ``g_entry[7].value_q[8]`` to ``g_entry[3]`` SI
-SS       shift  +157.9       +21.2, as in ``func``
-FF       shift  +224.3       +5.0, as in ``func``
-=======  =====  ===========  ==================================================================
+=======  =====  ==================================================  ==================================================
+corner   mode   setup                                               hold
+=======  =====  ==================================================  ==================================================
+SS       func   +4.1, ``reduce_in_valid`` to                        +22.4, ``symbol_ready`` to ``symbol_data[46]``
+                ``u_chain/reduce_in_beat_q[15]``
+FF       func   +141.0, ``symbol_ready`` to ``symbol_data[86]``     +3.1, ``symbol_ready`` to ``symbol_data[75]``
+SS       shift  +112.9, ``rst_n`` into its synchronizer             +22.4, as in ``func``
+FF       shift  +196.9, as at SS                                    +3.1, as in ``func``
+=======  =====  ==================================================  ==================================================
 
-The worst setup at FF in ``func`` is ``symbol_ready`` into the update's
-symbol buffer. In ``shift`` the worst setup is the bound of 300 ps on
-``rst_n`` into the first stage of its synchronizer, because the clocked
-paths have a 5 ns cycle there. The worst hold of every session is a scan path inside
-a tile, which the tile's own timing sees as well.
-
-At SS in ``func`` 31 endpoints miss, by -90.2 ps in all: 18 from
-``reduce_in_valid`` into the chain's ``reduce_in_beat_q``, 12 from
-``symbol_ready`` into the update's ``symbol_data``, and one from
-``return_in_valid``. The worst of them::
-
-    Startpoint: reduce_in_valid (input port clocked by clk)
-    Endpoint: u_chain/reduce_in_beat_q[50]$_DFFE_PP_
-                          479.2  479.2   clock network delay (propagated)
-                          270.0  749.2 v input external delay
-                         1057.1   data arrival time
-                          402.9 1080.9   clock network delay (propagated)
-                         1046.4   data required time
-                          -10.7   slack (VIOLATED)
-
-The input delay counts from the register nearest the mean clock arrival,
-at 479.2 ps. That mean takes in the tiles' registers, about 14 ps after the
-top's own mean, and the capturing register gets its clock 76 ps before
-it. The path also carries four buffers of the hold repair (146 ps). The
-top's own timing and sign-off, which see the tiles through their views,
-meet these paths. The miss is left to the layout, and the constraints
-were not changed for it.
+No endpoint misses. The ports' budgets count from the register nearest
+the mean clock arrival over all registers, which here lies in a tile; its
+clock leaves the top's tree after two levels, so port paths get less clock
+pessimism removal than in the top's own timing (``closure.rst``, Third
+round). In ``shift`` the worst setup is the bound of 300 ps on ``rst_n``
+into the first stage of its synchronizer, because the clocked paths have a
+5 ns cycle there.
 
 Rows
 ----
@@ -102,18 +85,18 @@ twelve tiles, in ps, with that tile.
 ================  =========================================  ==============  ==============  ==============  ==============
 row               path                                       setup at SS     setup at FF     hold at SS      hold at FF
 ================  =========================================  ==============  ==============  ==============  ==============
-``stall_gate``    stall register to the tile's clock-gate    +157.6 (2)      +352.1 (2)      +295.0 (5)      +179.2 (5)
+``stall_gate``    stall register to the tile's clock-gate    +161.9 (11)     +349.6 (6)      +290.8 (7)      +175.7 (7)
                   enables
-``stall_memory``  stall register through the multiplexer     +92.7 (2)       +271.8 (2)      +271.0 (5)      +144.9 (5)
+``stall_memory``  stall register through the multiplexer     +109.9 (11)     +281.6 (6)      +251.7 (7)      +136.3 (7)
                   to the tile memory
-``broadcast``     broadcast registers to the tile's input    +192.7 (11)     +357.0 (11)     +149.5 (5)      +84.2 (5)
+``broadcast``     broadcast registers to the tile's input    +170.3 (9)      +337.3 (9)      +174.7 (7)      +95.4 (7)
                   registers
-``result``        tile result registers to the chain's       +26.6 (6)       +302.1 (11)     +74.3 (0)       +31.7 (1)
+``result``        tile result registers to the chain's       +112.1 (10)     +327.3 (10)     +48.8 (0)       +23.7 (0)
                   registers
-``read``          tile memory clock to the read-data         +421.2 (7)      +428.1 (7)      +102.6 (2)      +129.3 (2)
+``read``          tile memory clock to the read-data         +340.9 (6)      +394.5 (6)      +151.9 (11)     +154.1 (11)
                   register
-``command``       tile command registers to the tile memory  +245.5 (2)      +406.2 (2)      +159.4 (7)      +65.1 (7)
-``reset``         reset copy to the tile's registers         +209.3 (3)      +422.5 (6)      +86.7 (5)       +41.1 (5)
+``command``       tile command registers to the tile memory  +297.7 (3)      +432.6 (3)      +146.4 (6)      +56.2 (6)
+``reset``         reset copy to the tile's registers         +162.0 (6)      +386.1 (6)      +100.9 (9)      +43.0 (9)
 ================  =========================================  ==============  ==============  ==============  ==============
 
 In the shift mode the rows are the scan chains that cross a tile's edge,
@@ -125,16 +108,14 @@ tile, so these paths are timed whole.
 ============  ==================================  ==============  ==============  ==============  ==============
 row           worst path                          setup at SS     setup at FF     hold at SS      hold at FF
 ============  ==================================  ==============  ==============  ==============  ==============
-``scan_in``   ``scan_in`` port to the tile's SI   +1984.6 (11)    +2205.0 (6)     +69.0 (4)       +29.8 (0)
-``scan_out``  tile's last flip-flop to            +1972.7 (6)     +2191.2 (7)     +132.3 (0)      +61.7 (0)
+``scan_in``   ``scan_in`` port to the tile's SI   +1929.4 (10)    +2174.4 (10)    +79.8 (0)       +23.2 (0)
+``scan_out``  tile's last flip-flop to            +1915.9 (7)     +2142.4 (7)     +158.8 (0)      +71.6 (4)
               ``scan_out``
-``reset``     reset copy to the tile's registers  +4531.3 (3)     +4744.5 (6)     +86.7 (5)       +41.1 (5)
+``reset``     reset copy to the tile's registers  +4484.0 (6)     +4708.1 (6)     +100.9 (9)      +43.0 (9)
 ============  ==================================  ==============  ==============  ==============  ==============
 
-The worst ``scan_in`` hold, at FF, is ``scan_in[1]`` to
-``u_tile_0/bcast_data_q[1]`` SI. The scan ports are budgeted 2500 ps of
-the 5 ns cycle from the mean clock arrival, so the setup figures mainly
-show that budget.
+The scan ports are budgeted 2500 ps of the 5 ns cycle from the mean clock
+arrival, so the setup figures mainly show that budget.
 
 Shares at the tile pins
 -----------------------
@@ -147,8 +128,8 @@ times, so the same ones apply at both corners.
 =============  =====  ====================  ====================  ========
 pin            share  SS                    FF                    verdict
 =============  =====  ====================  ====================  ========
-``stall``      250    190.9 ps (tile 7)     139.4 ps (tile 6)     within
-``bcast_*``    330    289.0 ps (tile 11)    207.4 ps (tile 11)    within
+``stall``      250    196.5 ps (tile 6)     143.3 ps (tile 6)     within
+``bcast_*``    330    261.7 ps (tile 11)    200.4 ps (tile 5)     within
 =============  =====  ====================  ====================  ========
 
 Clock skew
@@ -158,27 +139,24 @@ Clock arrival at the clock pins of the flip-flops, in ps, the same in both
 modes. The memories' clock pins are left out, because they are no sinks of
 the tree.
 
-================================  ===============  ===============
-registers                         SS               FF
-================================  ===============  ===============
-top, ``clk`` (23,913)             447.7 to 473.2   276.0 to 291.1
-tiles, ``clk`` (12 x 2,145)       471.6 to 502.8   278.7 to 300.6
-tile means, ``clk``               477.6 to 497.1   283.8 to 295.9
-spread of ``clk`` over 49,653     55.0             24.6
-top, ``axi_clk`` (95)             534.1 to 536.1   311.1 to 312.1
-================================  ===============  ===============
+================================  =====================  =====================
+registers                         SS                     FF
+================================  =====================  =====================
+top, ``clk`` (23,912)             546.9 to 591.4,        340.7 to 361.2,
+                                  mean 559.4             mean 351.8
+tiles, ``clk`` (12 x 2,145)       548.6 to 591.2         334.7 to 368.0
+tile means, ``clk``               556.1 to 585.9         338.8 to 363.0
+spread of ``clk`` over 49,652     44.5                   33.3
+top, ``axi_clk`` (95)             574.0 to 575.8,        333.0 to 334.1,
+                                  mean 575.1             mean 333.6
+================================  =====================  =====================
 
-Within a tile the registers lie within 12 ps of each other. The spread
-stays inside the 120 ps that the budget rows leave for skew across the
-hierarchy, but the tiles' registers come 5 to 35 ps after the top's at
-SS: the top's tree balanced the tiles' clock pins with the insertion
-delay of their views, and the tiles' own netlists and wires give more.
-Why the views fall short was not looked into. The registers of
-``axi_clk`` all stand in the top and lie within 2 ps of each other, 61 to
-88 ps after the top's ``clk`` registers at SS. In the functional mode
-``axi_clk`` is generated on its own pin, and the timer finds no way from
-``clk`` to it, so its latency counts from that pin. The crossings between
-the two clocks carry 70 ps of setup uncertainty for this, and meet.
+Within a tile the registers lie within 13 ps of each other. The tiles'
+means lie -3.3 to +26.5 ps from the top's mean at SS and -13.0 to +11.2 ps
+at FF; ``u_tile_1`` is the late one at both corners (``closure.rst``,
+Third round). ``axi_clk``'s registers lie +15.7 ps from the top's ``clk``
+mean at SS and -18.2 ps at FF (``make targets``). The spread stays inside
+the 120 ps that the budget rows leave for skew across the hierarchy.
 
 Failure check
 -------------
@@ -213,10 +191,11 @@ stopped with ``no mode 'test'``.
 Inputs worth knowing
 --------------------
 
-No LEF is read, so the top's fill and tap cells become empty boxes. Of the
-drivers, 283 have no parasitics, all unconnected outputs: in each tile 18
-carry outputs of full adders and one tie cell, and at the top 45 carry and
-10 sum outputs of full adders. The four ``bcast_user`` pins of a tile are
+No LEF is read, so the top's fill and tap cells become empty boxes. On
+``efa3aa8``, 283 drivers had no parasitics, all unconnected outputs: in
+each tile 18 carry outputs of full adders and one tie cell, and at the top
+45 carry and 10 sum outputs of full adders. On the release layout the
+sessions report 345 such drivers; which they are was not listed again. The four ``bcast_user`` pins of a tile are
 tied to one net at the top, so the four port nets of the tile's SPEF are
 summed onto it, which the router warns of. That net is static.
 

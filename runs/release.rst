@@ -1,7 +1,183 @@
-Release run
-===========
+Release runs
+============
 
-``make signoff THREADS=8 SIGNOFF_RECORD=1`` was run once, from a fresh
+``make signoff`` builds both levels from a clean checkout, runs each
+level's whole sign-off and then every own check (``README.rst``). It was
+run three times from a fresh clone with an empty build folder and an empty
+``HOME``; the third is release 1.0.
+
+Third run: release 1.0
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``17dd464`` with an empty build folder and an empty ``HOME``, on
+2026-12-25 from 01:54 UTC. It took 1 h 15 min 17 s of wall time (the top's
+finish stage peaked at 3.8 GB), and it signed the block off: both
+levels' whole sign-off runs gave SIGNOFF PASS and every own check passed.
+Its summary (``build/signoff/summary.txt``):
+
+::
+
+    make signoff at 17dd464, 2026-12-25 01:54 UTC, THREADS=8
+    signoff-build          PASS   1659 s
+    signoff-aeq_tile       PASS    357 s
+    signoff-aeq_top        PASS   2313 s
+    ci-gate                PASS      0 s
+    flat-timing            PASS     32 s
+    targets                PASS     32 s
+    view-check             PASS     20 s
+    scan-sim-tile          PASS      1 s
+    scan-sim-top           PASS      7 s
+    xcheck                 PASS      0 s
+    check-floorplan-tile   PASS      1 s
+    check-floorplan-top    PASS      0 s
+    equiv-tile             PASS      3 s
+    equiv-top              PASS     36 s
+    signoff-unit           PASS     55 s
+    total                  PASS   4517 s
+
+The sign-off figures were recorded in ``runs/signoff.csv`` by this run.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ================  ================
+figure                          aeq_tile          aeq_top
+==============================  ================  ================
+setup slack, SS                 +28.4 ps          +4.8 ps
+hold slack, FF                  +7.7 ps           +10.0 ps
+mean clock arrival at the       164.7 ps          529.6 ps
+port registers, SS
+clock skew                      9.1 ps            43.0 ps
+synthesized cells               9,933             90,700
+placed cells                    11,233            121,355
+cell area                       1,842.3 um2       18,675.5 um2
+die area                        2,658.2 um2       97,442.9 um2
+utilization                     72.9%             64.5%
+power (estimate at the top)     9.58 mW           311.4 mW
+static IR drop                  0.45%             1.17%
+router violations               0                 0
+==============================  ================  ================
+
+The top's figures rest on the tiles' views and the memories'
+typical-only models, and are estimates in that sense
+(``doc/integration.rst``).
+
+``--release`` runs
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` was run once on each level
+after the release run, one at a time, each into a folder of its own
+(``--out``) with 4 and 8 jobs:
+
+::
+
+    SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS aeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ran on the release run's build folder, from 03:13 to 03:54 UTC.
+The tile's ran, from 01:55 UTC while the release run was building, on the
+project's build folder, whose tile files were by then the same as the
+release run's by SHA-256 (GDS, netlist, DEF, SPEF and views; compared at
+02:07 UTC). Both gave the same figures as the whole runs of the release
+run (top +4.8 ps setup at SS, +10.0 ps hold at FF, 311.37 mW; tile
++28.4 ps and +7.7 ps).
+
+Flat timing
+~~~~~~~~~~~
+
+Every session met: setup +4.1 ps at SS and hold +3.1 ps at FF in
+``func``, the same hold and +112.9 ps of setup in ``shift``; the stall and
+broadcast reached the tiles' pins in 196.5 of 250 ps and 261.7 of 330 ps at
+SS; the skew across the hierarchy was 44.5 ps at SS and 33.3 ps at FF
+(``flat_timing.rst``, which is this run's report). ``make targets``
+passed: SLVT share 11.0% in the tile, 13.1% at the top and 12.0% over the
+block; ``axi_clk`` +15.7 ps from ``clk`` at SS and -18.2 ps at FF; the
+tiles' means -3.3 to +26.5 ps from the top's at SS, ``u_tile_1`` the late
+one.
+
+What the flow reported on the way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    tile alignment: u_tile_1 +23.6 ps from its aim after the second round
+    tile alignment: u_tile_11 -6.5 ps from its aim after the second round
+    clock alignment: axi_clk after clk by SS +20.1, FF -14.1 after the second round
+    hold ends: 348 hold buffers taken off late paths
+    hold ends: 204 buffers at 95 data pins under 5.0 ps of hold, 7 stopped by setup
+    final round 1: setup -2.0 ps at SS, hold -1.9 ps at FF
+    hold ends: 22 buffers at 28 data pins under 5.0 ps of hold, 0 stopped by setup
+    final round 2: setup 4.8 ps at SS, hold 2.7 ps at FF
+    8_finish: setup_wns_ps 0.0, ..., setup_worst_ps 4.8, hold_worst_ps 2.7, stall 200.1, broadcast 258.5, result 395.2, ..., rows_over 0, repaired 2, drc 0
+
+The other ten tiles ended within 3.5 ps of their aim by the views. The
+finish stage's figures include its port margins (``closure.rst``, Third
+round).
+
+The same commit's flow had built this layout in the project's build folder
+before the release run (the trial with the 30 ps margin in
+``closure.rst``); the two gave the same tile GDS, netlist, DEF, SPEF and
+views, the same top ``7_eco.odb``, ``8_finish.gds`` and ``8_finish.v``
+(by SHA-256), and the same four flat-timing reports.
+
+
+Second run
+----------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``6ca21bb`` (the finish stage counting the ports 7 ps later), with an empty
+build folder and an empty ``HOME``, on 2026-12-25 from 00:16 UTC, 1 h 18
+min 42 s in all. It did not sign the block off: the top's sign-off failed
+on hold at FF alone, and flat timing and the targets failed with it. Its
+summary:
+
+::
+
+    make signoff at 6ca21bb, 2026-12-25 00:16 UTC, THREADS=8
+    signoff-build          PASS   1799 s
+    signoff-aeq_tile       PASS    347 s
+    signoff-aeq_top        FAIL   2381 s
+    ci-gate                PASS      0 s
+    flat-timing            FAIL     31 s
+    targets                FAIL     30 s
+    view-check             PASS     21 s
+    scan-sim-tile          PASS      1 s
+    scan-sim-top           PASS      7 s
+    xcheck                 PASS      0 s
+    check-floorplan-tile   PASS      1 s
+    check-floorplan-top    PASS      0 s
+    equiv-tile             PASS      3 s
+    equiv-top              PASS     39 s
+    signoff-unit           PASS     62 s
+    total                  FAIL   4722 s
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    FAIL  slack        40 of 42 items passed, 477 s
+            fail hold/func/FF: -0.001392 ns (at least 0), symbol_ready to u_update/u_symbols.symbol_data[72]$_DFFE_PP_/D; 3 of 51107 endpoints miss, by 0.001683 ns in all
+    SIGNOFF FAIL aeq_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup now met at sign-off (+5.2 ps at SS) and the slew passed, but the
+offset that the finish stage put on the inputs' minimum delay eased their
+hold by 7 ps, where sign-off read them only 3.4 ps easier than the flow
+without it: the finish stage read +2.2 ps of hold at FF, sign-off -1.4 ps.
+Flat timing read +1.4 ps of setup at SS (``unit_reset_n`` to the output
+``return_in_credit``) and -4.9 ps of hold at FF on the same input paths
+(``symbol_ready`` to ``symbol_data[72]``, 5 endpoints, -11.8 ps in all),
+with the ports counted from a register in ``u_tile_2``. Its records
+stayed in its clone; ``runs/signoff.csv`` holds the third run's.
+
+First run
+---------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh
 clone of commit ``0472d8b`` with an empty build folder and an empty
 ``HOME``, on 2026-12-24 from 20:13 UTC. It took 1 h 18 min 42 s of wall
 time and at most 15.8 GB. It did not sign the block off: the tile passed
@@ -33,11 +209,11 @@ targets failed with it. Its summary (``build/signoff/summary.txt``):
 measured nothing. ``ci-gate`` read the commit's ``signoff/pending``,
 which was empty; the two items it failed on are listed there since.
 The sign-off figures were recorded in ``runs/signoff.csv`` by this run,
-for the failing top as well. The ``--release`` runs of the sign-off
+for the failing top as well, and replaced there by the third run's. The ``--release`` runs of the sign-off
 command were not made.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -77,7 +253,7 @@ The tile's registers now arrive 164.7 ps after its clock pin at SS,
 against 201 to 209 ps on the layout of ``efa3aa8``.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 The tiles' register means lie 616.6 to 628.4 ps at SS against 619.9 ps
 for the top's registers, so within -3.3 and +8.5 ps of them, and the skew
@@ -89,7 +265,7 @@ the same input path as the top's own sign-off, and meets hold at both
 corners (+17.2 ps at SS, +2.9 ps at FF in ``func``).
 
 What the flow reported on the way
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 

@@ -25,8 +25,12 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``aeq_top_route``, flat synthesis         aeq_top   GDS            +13.1     0         +8.3       0         0       19,050 (19.8%)
 ``aeq_top_route``                         aeq_top   GDS            +1.3      0         +8.4       0         0       18,910 (19.7%)
 ``closure``, trial of this flow           aeq_top   GDS            +20.2     0         +7.3       0         0       not measured
-``release``, sign-off of the top          aeq_top   GDS            -39.6     -2,689    +7.7       0         0       18,721 (19.5%)
-``release``, sign-off of the tile         aeq_tile  GDS            +28.4     0         +7.7       0         0       1,842 (72.3%)
+``release``, first run, top sign-off      aeq_top   GDS            -39.6     -2,689    +7.7       0         0       18,721 (19.5%)
+``release``, first run, tile sign-off     aeq_tile  GDS            +28.4     0         +7.7       0         0       1,842 (72.3%)
+``closure``, third round, margins trial   aeq_top   GDS            +4.8      0         +10.0      0         0       not measured
+``release``, second run, top sign-off     aeq_top   GDS            +5.2      0         -1.4       0         0       18,657 (19.4%)
+``release``, 1.0, top sign-off            aeq_top   GDS            +4.8      0         +10.0      0         0       18,676 (19.4%)
+``release``, 1.0, tile sign-off           aeq_tile  GDS            +28.4     0         +7.7       0         0       1,842 (72.3%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
@@ -38,8 +42,10 @@ rows' count with taps. The last row is the
 signed-off layout; its sign-off run read +6.4 ps of setup and +8.3 ps of
 hold. The ``closure`` row is a trial of the flow after it, with no
 sign-off run. The ``release`` rows are the whole sign-off runs of the
-release run (``release.rst``), with the sign-off's cell area over the core
-area. Records without a row of their own: ``aeq_top_signoff`` (the top's
+three release runs (``release.rst``), with the sign-off's cell area over
+the core area; the third, release 1.0, signed both levels off. The
+third-round trial row gives sign-off's slack check on the layout that the
+third release run then rebuilt byte for byte (``closure.rst``). Records without a row of their own: ``aeq_top_signoff`` (the top's
 whole sign-off runs), ``flat_timing``, ``view_correlation``,
 ``equivalence``, ``mutants``, ``scan_shift``, ``xcheck``, ``rtl_timing``
 and ``lanes``.

@@ -2,7 +2,7 @@ Timing views against their netlists
 ===================================
 
 The top sees each tile through the tile's Liberty view, and the hand-off
-sees the top through its own. We timed every view against the netlist and
+sees the top through its own. Every view was timed against the netlist and
 SPEF that it was written from, at SS, TT and FF, to find out how far the
 two agree and why flat timing puts the tiles' registers 5 to 35 ps after
 the top's at SS (``flat_timing.rst``).
@@ -60,92 +60,175 @@ report.
 Results
 -------
 
-Run on 2026-12-24 as ``make view-check THREADS=4
-VIEW_CHECK_DIR=build/views_wt`` in 36 s, on the views then in the build
-folder (the
-tile's of 06:19 and the top's of 07:30, both written from ``8_finish``)
-and the top's final layout of 07:30. Times are in ps.
+The figures below are the ``view-check`` step of the release run
+(``release.rst``, third run: ``make signoff`` from a fresh clone of commit
+``17dd464``), 20 s in all, on the views that its ``make handoff`` wrote.
+The step passed. The comparison's own output, in ps, view minus netlist:
 
-Tile:
+Tile (``build/view_check/aeq_tile_compare.log``):
 
-================  ======  ============================  ============================  =======
-class             corner  setup: view, netlist, diff    hold: view, netlist, diff     verdict
-================  ======  ============================  ============================  =======
-``clk``           SS      204.80, 214.64, -9.8          180.44, 171.14, +9.3          over
-``clk``           TT      148.78, 155.83, -7.1          130.60, 123.77, +6.8          over
-``clk``           FF      117.12, 122.56, -5.4          102.22, 96.80, +5.4           over
-``clk to mem_*``  SS      204.80, 209.03, -4.2          180.44, 173.53, +6.9          over
-``clk to mem_*``  TT      148.78, 152.83, -4.1          130.60, 127.07, +3.5          within
-``clk to mem_*``  FF      117.12, 120.99, -3.9          102.22, 100.78, +1.4          within
-``stall``         SS      87.40, 87.48, -0.1            -17.01, -17.27, +0.3          within
-``stall``         TT      59.06, 59.15, -0.1            -9.81, -10.08, +0.3           within
-``stall``         FF      42.66, 42.76, -0.1            -7.43, -7.71, +0.3            within
-``bcast_user``    SS      321.95, 496.17, -174.2        untimed                       over
-``bcast_user``    TT      200.18, 326.43, -126.2        untimed                       over
-``bcast_user``    FF      164.66, 263.72, -99.1         untimed                       over
-``bcast_*``       SS      -53.71, -53.48, -0.2          124.83, 124.46, +0.4          within
-``bcast_*``       TT      -46.99, -46.75, -0.2          87.74, 87.37, +0.4            within
-``bcast_*``       FF      -38.27, -38.01, -0.3          70.14, 69.75, +0.4            within
-``rst_n``         SS      79.89, 80.02, -0.1            117.87, 117.57, +0.3          within
-``rst_n``         TT      40.29, 40.42, -0.1            90.71, 90.43, +0.3            within
-``rst_n``         FF      24.44, 24.61, -0.2            74.90, 74.60, +0.3            within
-``result_*``      SS      325.63, 324.52, +1.1          311.61, 311.01, +0.6          within
-``result_*``      TT      255.86, 254.86, +1.0          198.83, 198.17, +0.7          within
-``result_*``      FF      196.91, 195.97, +0.9          154.12, 153.47, +0.7          within
-``mem_*``         SS      402.22, 400.61, +1.6          307.25, 306.23, +1.0          within
-``mem_*``         TT      285.54, 284.12, +1.4          221.88, 220.87, +1.0          within
-``mem_*``         FF      219.32, 217.90, +1.4          172.65, 171.59, +1.1          within
-``scan_*``        SS      326.60, 325.43, +1.2          279.53, 278.91, +0.6          within
-``scan_*``        TT      232.98, 232.06, +0.9          200.26, 199.70, +0.6          within
-``scan_*``        FF      179.67, 178.68, +1.0          154.93, 154.30, +0.6          within
-================  ======  ============================  ============================  =======
+::
 
-Top:
+    View against netlist of aeq_tile, in ps: view minus netlist, within 5 ps or 2%
+    class             side       view   netlist     diff       % verdict  worst pin
+    clk            SS setup    176.62    184.99     -8.4    -4.5 over     clk
+    clk            SS hold     156.49    148.33     +8.2    +5.5 over     clk
+    clk            TT setup    129.18    135.15     -6.0    -4.4 over     clk
+    clk            TT hold     114.12    108.06     +6.1    +5.6 over     clk
+    clk            FF setup    102.64    107.26     -4.6    -4.3 within   clk
+    clk            FF hold      89.02     84.18     +4.8    +5.7 within   clk
+    clk to mem_*   SS setup    176.62    184.50     -7.9    -4.3 over     command registers
+    clk to mem_*   SS hold     156.49    151.80     +4.7    +3.1 within   command registers
+    clk to mem_*   TT setup    129.18    133.65     -4.5    -3.3 within   command registers
+    clk to mem_*   TT hold     114.12    110.50     +3.6    +3.3 within   command registers
+    clk to mem_*   FF setup    102.64    104.82     -2.2    -2.1 within   command registers
+    clk to mem_*   FF hold      89.02     87.25     +1.8    +2.0 within   command registers
+    stall          SS setup     98.34     98.49     -0.1    -0.2 within   stall
+    stall          SS hold     -28.20    -28.54     +0.3    +1.2 within   stall
+    stall          TT setup     66.96     67.13     -0.2    -0.3 within   stall
+    stall          TT hold     -21.18    -21.55     +0.4    +1.7 within   stall
+    stall          FF setup     50.93     51.14     -0.2    -0.4 within   stall
+    stall          FF hold     -14.17    -14.56     +0.4    +2.7 within   stall
+    bcast_user     SS setup    345.65    499.57   -153.9   -30.8 over     bcast_user[0]
+    bcast_user     SS hold          -         -        -       - untimed  4 pins
+    bcast_user     TT setup    230.45    342.53   -112.1   -32.7 over     bcast_user[0]
+    bcast_user     TT hold          -         -        -       - untimed  4 pins
+    bcast_user     FF setup    167.38    255.78    -88.4   -34.6 over     bcast_user[0]
+    bcast_user     FF hold          -         -        -       - untimed  4 pins
+    bcast_*        SS setup     13.87     14.15     -0.3    -2.0 within   bcast_ctrl[15]
+    bcast_*        SS hold      54.72     54.28     +0.4    +0.8 within   bcast_data[30]
+    bcast_*        TT setup     -4.19     -3.88     -0.3    -8.0 within   bcast_data[38]
+    bcast_*        TT hold      44.21     43.76     +0.5    +1.0 within   bcast_ctrl[15]
+    bcast_*        FF setup     -2.68     -2.32     -0.4   -15.5 within   bcast_ctrl[9]
+    bcast_*        FF hold      39.02     38.53     +0.5    +1.3 within   bcast_ctrl[9]
+    rst_n          SS setup    118.38    118.58     -0.2    -0.2 within   rst_n
+    rst_n          SS hold      90.34     89.97     +0.4    +0.4 within   rst_n
+    rst_n          TT setup     73.29     73.51     -0.2    -0.3 within   rst_n
+    rst_n          TT hold      70.73     70.35     +0.4    +0.5 within   rst_n
+    rst_n          FF setup     53.43     53.70     -0.3    -0.5 within   rst_n
+    rst_n          FF hold      59.48     59.07     +0.4    +0.7 within   rst_n
+    result_*       SS setup    282.71    280.19     +2.5    +0.9 within   result_data[31]
+    result_*       SS hold     241.33    239.36     +2.0    +0.8 within   result_data[31]
+    result_*       TT setup    203.40    200.91     +2.5    +1.2 within   result_data[31]
+    result_*       TT hold     175.55    173.57     +2.0    +1.1 within   result_data[31]
+    result_*       FF setup    158.84    156.43     +2.4    +1.5 within   result_data[31]
+    result_*       FF hold     137.36    135.34     +2.0    +1.5 within   result_data[31]
+    mem_*          SS setup    354.50    352.99     +1.5    +0.4 within   mem_en
+    mem_*          SS hold     291.33    290.42     +0.9    +0.3 within   mem_en
+    mem_*          TT setup    254.57    253.19     +1.4    +0.5 within   mem_en
+    mem_*          TT hold     210.77    209.84     +0.9    +0.4 within   mem_en
+    mem_*          FF setup    197.19    195.80     +1.4    +0.7 within   mem_en
+    mem_*          FF hold     163.66    162.63     +1.0    +0.6 within   mem_en
+    scan_*         SS setup    324.44    323.58     +0.9    +0.3 within   scan_out[1]
+    scan_*         SS hold     269.60    269.05     +0.6    +0.2 within   scan_out[0]
+    scan_*         TT setup    221.89    221.00     +0.9    +0.4 within   scan_out[0]
+    scan_*         TT hold     190.67    190.10     +0.6    +0.3 within   scan_out[0]
+    scan_*         FF setup    169.51    168.69     +0.8    +0.5 within   scan_out[0]
+    scan_*         FF hold     146.21    145.61     +0.6    +0.4 within   scan_out[0]
+    clock latency (early..late, derated; raw without derates):
+    clk      SS slew  49.5  view  156.5..176.6  table  156.5..176.6   netlist  148.3..185.0  mean  179.6 raw  156.1..176.2  registers 2145
+    command  SS 74 outputs: late mean 179.1 max 184.5, early min 151.8, against the view's 156.5..176.6
+    clk      TT slew  33.9  view  114.1..129.2  table  114.1..129.2   netlist  108.1..135.2  mean  130.1 raw  113.8..128.7  registers 2145
+    command  TT 74 outputs: late mean 129.9 max 133.7, early min 110.5, against the view's 114.1..129.2
+    clk      FF slew  25.6  view   89.0..102.6  table   89.0..102.6   netlist   84.2..107.3  mean  102.3 raw   88.6..102.2  registers 2145
+    command  FF 74 outputs: late mean 102.2 max 104.8, early min 87.2, against the view's 89.0..102.6
+    8 of 54 rows over
 
-================  ======  ============================  ============================  =======
-class             corner  setup: view, netlist, diff    hold: view, netlist, diff     verdict
-================  ======  ============================  ============================  =======
-``clk``           SS      479.40, 492.16, -12.8         302.53, 287.12, +15.4         over
-``clk``           TT      356.34, 365.86, -9.5          228.15, 216.35, +11.8         over
-``clk``           FF      286.62, 294.26, -7.6          185.83, 176.08, +9.8          over
-``axi_clk``       SS      510.69, 536.00, -25.3         498.37, 473.42, +24.9         over
-``axi_clk``       TT      376.87, 395.53, -18.7         368.76, 350.27, +18.5         over
-``axi_clk``       FF      297.31, 311.99, -14.7         291.51, 276.86, +14.6         over
-``reduce_*``      SS      680.59, 678.75, +1.8          550.05, 549.09, +1.0          within
-``reduce_*``      TT      492.13, 490.48, +1.6          402.74, 401.99, +0.8          within
-``reduce_*``      FF      425.01, 423.50, +1.5          191.61, 190.91, +0.7          within
-``return_*``      SS      761.20, 759.33, +1.9          547.97, 547.02, +1.0          within
-``return_*``      TT      499.97, 498.26, +1.7          401.83, 401.08, +0.8          within
-``return_*``      FF      365.50, 364.02, +1.5          324.77, 324.05, +0.7          within
-``sample_*``      SS      734.87, 733.15, +1.7          293.44, 292.78, +0.7          within
-``sample_*``      TT      540.51, 538.99, +1.5          249.24, 248.57, +0.7          within
-``sample_*``      FF      432.33, 430.97, +1.4          211.55, 210.85, +0.7          within
-``estimate_*``    SS      -203.44, -205.57, +2.1        350.44, 344.90, +5.5          within
-``estimate_*``    TT      -173.33, -175.47, +2.1        266.56, 262.47, +4.1          within
-``estimate_*``    FF      -152.96, -154.82, +1.9        219.40, 215.81, +3.6          within
-``symbol_*``      SS      619.91, 618.06, +1.9          555.99, 555.11, +0.9          within
-``symbol_*``      TT      448.21, 446.44, +1.8          385.55, 384.89, +0.7          within
-``symbol_*``      FF      366.63, 365.18, +1.4          311.00, 310.23, +0.8          within
-``s_axi_*``       SS      873.03, 871.61, +1.4          410.67, 409.79, +0.9          within
-``s_axi_*``       TT      499.07, 498.22, +0.8          313.20, 312.54, +0.7          within
-``s_axi_*``       FF      386.69, 385.88, +0.8          255.29, 254.75, +0.5          within
-``resets``        SS      -464.99, 6.97, -472.0         untimed                       over
-``resets``        TT      -343.34, 5.97, -349.3         untimed                       over
-``resets``        FF      -271.45, 4.67, -276.1         untimed                       over
-``scan_*``        SS      -22.25, -25.05, +2.8          284.09, 286.08, -2.0          within
-``scan_*``        TT      -27.18, -29.96, +2.8          125.84, 127.99, -2.1          within
-``scan_*``        FF      -29.92, -32.65, +2.7          107.93, 110.06, -2.1          within
-================  ======  ============================  ============================  =======
+Top (``build/view_check/aeq_top_compare.log``):
 
-Every data class of both levels agrees within 2.8 ps, but for the top's
-``estimate_valid`` hold at SS (+5.5 ps, 1.6%). The data arcs carry the
-block's 5% derates, and the top's timer does not derate them a second time.
+::
+
+    View against netlist of aeq_top, in ps: view minus netlist, within 5 ps or 2%
+    class             side       view   netlist     diff       % verdict  worst pin
+    clk            SS setup    563.73    591.16    -27.4    -4.6 over     clk
+    clk            SS hold     400.45    380.29    +20.2    +5.3 over     clk
+    clk            TT setup    425.81    442.93    -17.1    -3.9 over     clk
+    clk            TT hold     303.63    288.23    +15.4    +5.3 over     clk
+    clk            FF setup    350.75    362.59    -11.8    -3.3 over     clk
+    clk            FF hold     248.07    235.39    +12.7    +5.4 over     clk
+    axi_clk        SS setup    548.55    575.75    -27.2    -4.7 over     axi_clk
+    axi_clk        SS hold     535.44    508.64    +26.8    +5.3 over     axi_clk
+    axi_clk        TT setup    404.25    424.28    -20.0    -4.7 over     axi_clk
+    axi_clk        TT hold     395.43    375.61    +19.8    +5.3 over     axi_clk
+    axi_clk        FF setup    318.26    333.99    -15.7    -4.7 over     axi_clk
+    axi_clk        FF hold     311.95    296.28    +15.7    +5.3 over     axi_clk
+    reduce_*       SS setup    711.93    709.98     +1.9    +0.3 within   reduce_out_data[87]
+    reduce_*       SS hold     636.73    635.73     +1.0    +0.2 within   reduce_out_data[84]
+    reduce_*       TT setup    524.26    522.66     +1.6    +0.3 within   reduce_out_data[18]
+    reduce_*       TT hold     471.43    470.60     +0.8    +0.2 within   reduce_out_data[84]
+    reduce_*       FF setup    436.47    434.81     +1.7    +0.4 within   reduce_out_data[84]
+    reduce_*       FF hold     367.57    366.82     +0.8    +0.2 within   reduce_out_data[18]
+    return_*       SS setup    704.33    702.36     +2.0    +0.3 within   return_out_data[81]
+    return_*       SS hold     630.92    630.10     +0.8    +0.1 within   return_out_data[47]
+    return_*       TT setup    523.19    521.43     +1.8    +0.3 within   return_out_data[81]
+    return_*       TT hold     452.70    451.99     +0.7    +0.2 within   return_out_data[81]
+    return_*       FF setup    539.53    538.06     +1.5    +0.3 within   return_in_credit
+    return_*       FF hold     368.62    367.79     +0.8    +0.2 within   return_out_data[81]
+    sample_*       SS setup   -219.33   -220.59     +1.3    +0.6 within   sample_last
+    sample_*       SS hold     433.81    431.82     +2.0    +0.5 within   sample_valid
+    sample_*       TT setup    630.40    629.08     +1.3    +0.2 within   sample_ready
+    sample_*       TT hold     334.66    333.11     +1.6    +0.5 within   sample_valid
+    sample_*       FF setup    513.35    511.93     +1.4    +0.3 within   sample_ready
+    sample_*       FF hold     268.13    269.28     -1.1    -0.4 within   sample_last
+    estimate_*     SS setup   -250.25   -253.76     +3.5    +1.4 within   estimate_data[53]
+    estimate_*     SS hold     375.37    378.22     -2.9    -0.8 within   estimate_data[53]
+    estimate_*     TT setup   -216.76   -220.31     +3.6    +1.6 within   estimate_data[53]
+    estimate_*     TT hold     304.24    307.15     -2.9    -0.9 within   estimate_data[53]
+    estimate_*     FF setup   -196.64   -200.00     +3.4    +1.7 within   estimate_data[53]
+    estimate_*     FF hold     267.48    270.24     -2.8    -1.0 within   estimate_data[53]
+    symbol_*       SS setup    715.41    713.37     +2.0    +0.3 within   symbol_data[64]
+    symbol_*       SS hold     660.17    659.33     +0.8    +0.1 within   symbol_data[18]
+    symbol_*       TT setup    569.55    567.68     +1.9    +0.3 within   symbol_data[18]
+    symbol_*       TT hold     495.66    494.88     +0.8    +0.2 within   symbol_data[18]
+    symbol_*       FF setup    462.17    460.42     +1.8    +0.4 within   symbol_data[18]
+    symbol_*       FF hold     403.04    402.11     +0.9    +0.2 within   symbol_data[18]
+    s_axi_*        SS setup    939.51    938.10     +1.4    +0.2 within   s_axi_wready
+    s_axi_*        SS hold     428.77    427.14     +1.6    +0.4 within   s_axi_rready
+    s_axi_*        TT setup    668.89    667.82     +1.1    +0.2 within   s_axi_wready
+    s_axi_*        TT hold     328.14    327.10     +1.0    +0.3 within   s_axi_rready
+    s_axi_*        FF setup    409.75    408.98     +0.8    +0.2 within   s_axi_rdata[24]
+    s_axi_*        FF hold     267.16    266.49     +0.7    +0.3 within   s_axi_rready
+    resets         SS setup   -458.25     49.07   -507.3 -1033.9 over     axi_rst_n
+    resets         SS hold          -         -        -       - untimed  2 pins
+    resets         TT setup   -343.01     31.75   -374.8 -1180.3 over     axi_rst_n
+    resets         TT hold          -         -        -       - untimed  2 pins
+    resets         FF setup   -198.45    101.92   -300.4  -294.7 over     rst_n
+    resets         FF hold          -         -        -       - untimed  2 pins
+    scan_*         SS setup   -137.01   -141.14     +4.1    +2.9 within   scan_in[4]
+    scan_*         SS hold     398.02    401.09     -3.1    -0.8 within   scan_in[8]
+    scan_*         TT setup   -115.29   -119.41     +4.1    +3.5 within   scan_in[4]
+    scan_*         TT hold     216.89    220.29     -3.4    -1.5 within   scan_in[4]
+    scan_*         FF setup   -105.51   -109.65     +4.1    +3.8 within   scan_in[4]
+    scan_*         FF hold     186.08    189.52     -3.4    -1.8 within   scan_in[4]
+    clock latency (early..late, derated; raw without derates):
+    clk      SS slew  20.3  view  400.4..563.7  table  396.3..558.0   netlist  380.3..591.2  mean  559.1 raw  400.3..563.0  registers 23926
+    axi_clk  SS slew  14.1  view  535.4..548.5  table  534.1..546.8   netlist  508.6..575.8  mean  575.1 raw  535.4..548.3  registers 95
+    clk      TT slew  13.7  view  303.6..425.8  table  300.8..422.0   netlist  288.2..442.9  mean  424.8 raw  303.4..425.2  registers 23926
+    axi_clk  TT slew   9.5  view  395.4..404.2  table  394.6..403.1   netlist  375.6..424.3  mean  423.8 raw  395.4..404.1  registers 95
+    clk      FF slew  10.2  view  248.1..350.8  table  245.8..347.8   netlist  235.4..362.6  mean  351.4 raw  247.8..350.1  registers 23926
+    axi_clk  FF slew   6.9  view  311.9..318.3  table  311.3..317.4   netlist  296.3..334.0  mean  333.5 raw  311.9..318.1  registers 95
+    15 of 60 rows over
+
+Every data class of both levels agrees within 5 ps or 2%: the largest
+differences are the top's ``scan_*`` setup (+4.1 ps) and ``estimate_*``
+setup (+3.6 ps at TT). The clock rows, ``bcast_user`` at the tile and
+``resets`` at the top stay over, for the reasons below. The lines after
+the table give, for each clock, the pin's slew, the view's earliest and
+latest register, the same read from the table at that slew, the netlist's
+range with derates and its mean, and the range without derates.
+
+The first results of this check, on the layout of ``efa3aa8`` (24
+December 2026, ``make view-check THREADS=4 VIEW_CHECK_DIR=build/views_wt``),
+gave the same picture: every data class within 2.8 ps but for the top's
+``estimate_valid`` hold at SS (+5.5 ps, 1.6%), and the clock rows 4.4 to
+5.6% over.
 
 The clock tree delay
 --------------------
 
 The view's clock arcs are the latency of the earliest and the latest
-register without derates. At SS and the pin's slew of 55.8 ps, the tile's
+register without derates. On the layout of ``efa3aa8``, at SS and the
+pin's slew of 55.8 ps, the tile's
 view gives 180.44 and 204.80 ps, and its netlist without derates gives
 180.15 and 204.42 ps. The timer adds these arcs to the pin's arrival as
 they stand, while the netlist's registers get the SDC's 5% derates (171.14
@@ -176,9 +259,8 @@ So the tree builder balances the latest tile register
 (``max_clock_tree_path`` at the pin's slew, without derates) against the
 registers, and a run with the derates set balanced the same way. The
 top's ``5_cts.log`` has no message on the tiles' insertion delay, and the
-builder's help says only that ``-no_insertion_delay`` would ignore it. We then
-ran a copy of the top's tree stage (``flow/cts.tcl`` on
-``build/aeq_top/4_place.odb``, with probes and without saving) and took,
+tree builder takes ``-no_insertion_delay`` to ignore it. A copy of the top's tree stage (``flow/cts.tcl`` on
+``build/aeq_top/4_place.odb``, with probes and without saving) then gave,
 after each step, the tile pin's arrival plus the view's latest register,
 less the mean of the top's registers, all without derates:
 
