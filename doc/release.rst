@@ -96,8 +96,10 @@ correctly in simulation, at the top on its placed netlist with its tiles
 (``make scan-sim-tile scan-sim-top``, release run). No control output is
 unknown after reset in the four-state simulation of the RTL (``make
 xcheck``, release run). The views of both levels correlate with their
-netlists within 5 ps or 2% for every data pin class at SS, TT and FF
-(``make view-check``, release run, ``runs/view_correlation.rst``).
+netlists within 5 ps or 2% for every clocked data pin class at SS, TT and
+FF; the clock arcs, the tile's ``bcast_user`` and the top's resets stay
+over, for the reasons in ``runs/view_correlation.rst`` (``make
+view-check``, release run).
 
 Known limitations and open items
 --------------------------------
@@ -135,13 +137,15 @@ Limits of the kit and of the checks:
   layout (their cells are empty in the GDS), and their power is their
   Liberty's with 4 mW added, about 8.1 mW each. ``doc/integration.rst``
   (Memories) says what a chip must merge and time again.
-* DRC of the top judged 200 of the die's 999 windows, and 88,156 markers in 13 rules that
-  stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced
-  the metal and vias to the cells' pins and extracted no device, and at
-  the top it did not look inside the tiles (top sign-off).
-* The sign-off's RTL check compared 552 of 75,662 points, in the update's multipliers, by 64 random
-  runs of 20,000 cycles rather than by proof (top sign-off). The
-  project's own proof covers the whole design (``runs/equivalence.rst``).
+* DRC of the top ran on 200 of the die's 999 windows, and 88,156 markers in
+  13 rules that stock blocks also break were not judged. ASAP7 has no LVS
+  deck, so LVS traced the metal and vias to the cells' pins and extracted
+  no device, and at the top it did not look inside the tiles (top
+  sign-off).
+* The sign-off's RTL check compared 552 of 75,662 points, in the update's
+  multipliers, by 64 random runs of 20,000 cycles rather than by proof (top
+  sign-off). The project's own proof covers those points
+  (``runs/equivalence.rst``).
 
 Rebuilding
 ----------

@@ -209,8 +209,8 @@ Top (``build/view_check/aeq_top_compare.log``):
     axi_clk  FF slew   6.9  view  311.9..318.3  table  311.3..317.4   netlist  296.3..334.0  mean  333.5 raw  311.9..318.1  registers 95
     15 of 60 rows over
 
-Every data class of both levels agrees within 5 ps or 2%: the largest
-differences are the top's ``scan_*`` setup (+4.1 ps) and ``estimate_*``
+Every clocked data class of both levels agrees within 5 ps or 2%: the
+largest differences are the top's ``scan_*`` setup (+4.1 ps) and ``estimate_*``
 setup (+3.6 ps at TT). The clock rows, ``bcast_user`` at the tile and
 ``resets`` at the top stay over, for the reasons below. The lines after
 the table give, for each clock, the pin's slew, the view's earliest and
