@@ -101,7 +101,7 @@ proc mean_reference {clock} {
   return [list -clock $clock -reference_pin [lindex $best 1]]
 }
 set core [mean_reference clk]
-# axi_clk keeps the helper's own choice. With the slow corner's register
+# axi_clk keeps at_mean_arrival's own choice. With the slow corner's register
 # for it as well, the flow put chains of hold buffers on the AXI crossings
 # that cost over 300 ps of setup; the cause was not pinned down.
 set axi [at_mean_arrival axi_clk]

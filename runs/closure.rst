@@ -166,7 +166,7 @@ register nearest the slow corner's mean, which matched the session of one
 corner on the same layout (-15.2 ps on both). Taken for ``axi_clk`` as
 well, the next two runs put chains of hold buffers on the AXI crossings
 (up to 324 ps of setup lost, in the finish stage's repair too), so
-``axi_clk`` keeps the helper's own choice; the cause was not pinned down,
+``axi_clk`` keeps the choice of ``at_mean_arrival``; the cause was not pinned down,
 and the release run is the first of that combination.
 
 ``axi_clk`` across the corners. Its follower chain is all cells and the
