@@ -224,6 +224,9 @@ set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_L
 # a repeater of ECO_FEED_BUFFER halfway along it.
 set ECO_FEED_SPLIT 150
 set ECO_FEED_BUFFER BUFx12f_ASAP7_75t_L
+# A late tile sheds a tree buffer in series with its own, within
+# ECO_SERIES_REACH um of it.
+set ECO_SERIES_REACH 10
 # Hold buffers on paths that miss setup in the finish stage come out, and
 # the ends that then miss hold get up to HOLD_END_LIMIT of these at their
 # own data pins (flow/hold_ends.tcl), each the slowest of these cells that

@@ -216,6 +216,44 @@ proc split_feed {buffer distance} {
   return [list $feed $net]
 }
 
+# A tree buffer that drives nothing but a sink's buffer and stands within
+# ECO_SERIES_REACH um of it is one more buffer in series, which a late sink
+# sheds like a delay buffer: its input net then reaches the sink's buffer,
+# a few um from the pin that it reached before. In the release 1.0 layout
+# u_tile_1 hung behind such a leaf buffer (34 ps at SS), and with its delay
+# buffer shed and its own buffer at the largest size it stayed 24 ps late,
+# since the second round may not climb.
+proc series_tree_buffer {buffer} {
+  if {![info exists ::ECO_SERIES_REACH]} {
+    return ""
+  }
+  set feed [[$buffer findITerm A] getNet]
+  if {[llength [$feed getITerms]] != 2 || [llength [$feed getBTerms]]} {
+    return ""
+  }
+  set driver [tree_driver $feed]
+  if {$driver eq ""} {
+    return ""
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $::ECO_SERIES_REACH]} {
+    return ""
+  }
+  return $driver
+}
+
+# That buffer comes out. Returns its input net, whose wire must go.
+proc remove_series_buffer {buffer driver} {
+  set feed [[$buffer findITerm A] getNet]
+  set input [[$driver findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $feed
+  return $input
+}
+
 # The size of a buffer that brings a sink nearest its aim.
 proc trim_master {inst sink} {
   set best [list [$inst getMaster] [expr {abs([sink_miss $sink])}]]
@@ -286,6 +324,12 @@ proc align_tiles {climb} {
         incr shed
       }
       trim_master $buffer $sink
+      set bypassed 0
+      while {[sink_miss $sink] > $::ECO_SINK_TOLERANCE && [set series [series_tree_buffer $buffer]] ne ""} {
+        lappend unrouted [remove_series_buffer $buffer $series]
+        incr bypassed
+        trim_master $buffer $sink
+      }
       set feed [[$buffer findITerm A] getNet]
       set path [tree_path $feed]
       set level 0
@@ -316,8 +360,8 @@ proc align_tiles {climb} {
       } elseif {[set delay [next_sink_delay $buffer]] ne ""} {
         trim_master $delay $sink
       }
-      puts [format "tile alignment: %s %+.1f ps from its aim, %d levels up, %d buffers out, %d in, %s, %+.1f ps" \
-        $tile $miss $level $shed [llength $added] [[$buffer getMaster] getName] [sink_miss $sink]]
+      puts [format "tile alignment: %s %+.1f ps from its aim, %d levels up, %d buffers out, %d tree buffers out, %d in, %s, %+.1f ps" \
+        $tile $miss $level $shed $bypassed [llength $added] [[$buffer getMaster] getName] [sink_miss $sink]]
       lappend moved $tile
     }
   }
