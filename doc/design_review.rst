@@ -8,7 +8,8 @@ the test or run that shows the fix. No requirement was eased. A second round
 (rows R2-1 to R2-3) came later and used the same method. A third round
 (rows R3-1 to R3-7) came from the closure of the signed-off layout, where
 flat timing, the views and the constraints were read against each other,
-and a fourth (rows R4-1 to R4-3) from the first release run's sign-off.
+and a fourth (rows R4-1 to R4-4) from the release runs' sign-off and flat
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +269,14 @@ and a fourth (rows R4-1 to R4-3) from the first release run's sign-off.
        the data pin would cost setup.
      - The top's whole sign-off run and ``make flat-timing`` of the release
        run (runs/closure.rst, Third round; runs/release.rst).
+   * - R4-4
+     - medium
+     - ``u_tile_1`` hung behind a leaf buffer of the top's tree whose only
+       load was the tile's own buffer, 1 um away (34 ps at SS). The ECO
+       stage's second round, which may not climb the tree, left it 23.6 ps
+       late, and flat timing of release 1.0 put its registers +26.5 ps
+       from the top's mean at SS against the aim of about 10 ps.
+     - A late tile sheds such a tree buffer, within 10 um of its own, as it
+       sheds a delay buffer.
+     - ``make flat-timing`` and ``make targets`` of the release run
+       (runs/closure.rst, Fourth round; runs/release.rst).

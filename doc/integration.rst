@@ -8,9 +8,9 @@ the macros by their reduce and return links, usually through a link hub on
 the chip. These notes give what the chip team needs beyond the views, and
 what the views leave out.
 
-The figures are those of release 1.0, the layout that commit ``17dd464``
+The figures are those of release 1.1, the layout that commit ``98c2cd8``
 builds, from its release run (``make signoff`` from a fresh clone,
-``runs/release.rst``, third run), and each names the step of that run that
+``runs/release.rst``, fourth run), and each names the step of that run that
 measured it:
 
 =====================  ==========================================================
@@ -206,11 +206,11 @@ insertion delay, as the top's own tree does with its tiles.
 figure (ps)                                           SS           TT           FF           run
 ====================================================  ===========  ===========  ===========  ===============
 ``clk``, earliest and latest register, at a 20 ps     396.7,       302.4,       247.5,       hand-off views
-edge on the pin (estimate)                            557.9        423.4        349.4
-``axi_clk``, earliest and latest register, likewise   536.0,       397.4,       314.4,       hand-off views
+edge on the pin (estimate)                            557.9        420.1        342.9
+``axi_clk``, earliest and latest register, likewise   535.9,       397.4,       314.4,       hand-off views
 (estimate)                                            548.5        405.9        320.5
-``clk``, mean arrival at the 858 port registers       529.6        404.2        335.4        top sign-off
-``axi_clk``, mean arrival at the 77 port registers    540.8        399.1        314.6        top sign-off
+``clk``, mean arrival at the 858 port registers       529.8        404.3        335.6        top sign-off
+``axi_clk``, mean arrival at the 77 port registers    540.7        399.1        314.6        top sign-off
 ====================================================  ===========  ===========  ===========  ===============
 
 The view's arcs are estimates because the latest ``clk`` registers lie in
@@ -225,8 +225,8 @@ or time it flat from its netlist and SPEF. The data arcs agree with the
 netlist within 4.1 ps at every corner, the largest at the setup of
 ``scan_in`` (view correlation).
 
-Inside the macro, ``axi_clk``'s registers lie +15.7 ps from the mean of the
-top's ``clk`` registers at SS and -18.2 ps at FF (flat timing). The paths
+Inside the macro, ``axi_clk``'s registers lie +15.6 ps from the mean of the
+top's ``clk`` registers at SS and -18.3 ps at FF (flat timing). The paths
 between the two clocks are timed with that offset and meet, and the chip
 need not allow for it. The chip balances its own ``clk`` and ``axi_clk``
 trees to the macro separately, each against its own mean arrival in the
@@ -265,7 +265,7 @@ and the constraints bound that wire to 300 ps instead of a clocked check
 (met with 116.7 ps to spare at SS, top sign-off). At the chip the two pins
 should be treated as asynchronous. The top's view keeps only a plain
 clocked setup arc on them, which gives the clock latency back. Its setup
-at the reset pins reads -458.3 ps at SS against +49.1 ps for the netlist
+at the reset pins reads -458.2 ps at SS against +49.1 ps for the netlist
 (view correlation). A chip that bounds its resets in the same way must
 not rely on the view there.
 

@@ -1,18 +1,33 @@
-Aletheia-EQ 1.0 release notes
+Aletheia-EQ 1.1 release notes
 =============================
 
-Release 1.0 is the first hand-off of the Aletheia-EQ node as a hard macro
-on ASAP7 at 678 ps (1.475 GHz). One macro is one node of a daisy chain of
+Release 1.1 is the second hand-off of the Aletheia-EQ node as a hard macro
+on ASAP7 at 678 ps (1.475 GHz), after release 1.0. One macro is one node of a daisy chain of
 up to eight, with 16 antennas a node, 12 users and three Neumann orders
 (``doc/spec.rst``).
 
-Release 1.0 is the layout that commit ``17dd464`` builds. ``make signoff``
+Release 1.1 is the layout that commit ``98c2cd8`` builds. ``make signoff``
 from a fresh clone of that commit, with an empty build folder and an empty
 ``HOME``, gave ``SIGNOFF PASS aeq_tile`` and ``SIGNOFF PASS aeq_top`` and
-passed every own check (``runs/release.rst``, third run). The sign-off
+passed every own check (``runs/release.rst``, fourth run). The sign-off
 command's ``--release`` runs gave ``SIGNOFF PASS aeq_tile`` (27 checks) and
 ``SIGNOFF PASS aeq_top`` (30 checks). The figures below are those of that
 run unless a row names another.
+
+Changes since 1.0
+-----------------
+
+Release 1.0 is the layout of commit ``17dd464`` (``runs/release.rst``,
+third run). In it ``u_tile_1``'s registers lay +26.5 ps from the top's
+mean at SS in flat timing, against the aim of about 10 ps, because the
+tile's clock buffer hung behind a leaf buffer of the top's tree that
+drove nothing else. The ECO stage now lets a late tile shed such a buffer
+(``runs/closure.rst``, Fourth round), and the tiles' means lie -3.4 to
++5.9 ps from the top's at SS. The RTL, the tile and the top's layout up to
+routing are the same as in 1.0; the top's clock feed of ``u_tile_1`` and
+the finish stage's repair after it differ. The pins and the views'
+interface are unchanged, and the constraints but for a comment; the views'
+clock arcs moved by up to 6.5 ps (``doc/integration.rst``).
 
 Contents
 --------
@@ -59,24 +74,23 @@ verdicts                         ``SIGNOFF PASS aeq_tile`` (26 checks),         
                                  ``SIGNOFF PASS aeq_top`` (29 checks)                top sign-off
 setup, tile                      +28.4 ps                                            tile sign-off
 hold, tile                       +7.7 ps                                             tile sign-off
-setup, top                       +4.8 ps (estimate)                                  top sign-off
-hold, top                        +10.0 ps at FF (estimate)                           top sign-off
-setup and hold, flat             +4.1 ps at SS, +3.1 ps at FF, in ``func`` and       flat
+setup, top                       +5.5 ps (estimate)                                  top sign-off
+hold, top                        +7.3 ps at FF (estimate)                            top sign-off
+setup and hold, flat             +4.1 ps at SS, +0.1 ps at FF, in ``func`` and       flat
                                  ``shift``; no endpoint misses
-skew across the hierarchy        44.5 ps at SS, 33.3 ps at FF (120 ps allowed)       flat
-tiles against the top            -3.3 to +26.5 ps at SS (``u_tile_1`` the late       flat
-                                 one), -13.0 to +11.2 ps at FF
-``axi_clk`` against ``clk``      +15.7 ps at SS, -18.2 ps at FF                      flat, ``make targets``
+skew across the hierarchy        44.5 ps at SS, 26.5 ps at FF (120 ps allowed)       flat
+tiles against the top            -3.4 to +5.9 ps at SS, -13.1 to +1.3 ps at FF       flat
+``axi_clk`` against ``clk``      +15.6 ps at SS, -18.3 ps at FF                      flat, ``make targets``
 stall and broadcast at the tile  196.5 of 250 ps and 261.7 of 330 ps at SS           flat
 pins
-result row, top part             395.2 of 400 ps                                     finish stage of the
+result row, top part             393.2 of 400 ps                                     finish stage of the
                                                                                      release run
 throughput                       32 cycles a subcarrier (at most 32), workload as    tile and top sign-off
                                  the middle node of eight
 synthesized cells                9,933 a tile, 90,700 at the top                     tile and top sign-off
 outline                          tile 46.44 x 57.24 um, macro 366.768 x 265.68 um    tile and top sign-off
                                  (97,442.9 um2, 1.38 : 1)
-cell area                        1,842.3 um2 a tile, 18,675.5 um2 at the top         tile and top sign-off
+cell area                        1,842.3 um2 a tile, 18,672.4 um2 at the top         tile and top sign-off
 power                            9.58 mW a tile, 311.4 mW for the macro with         tile and top sign-off
                                  its tiles (estimate)
 static IR drop                   VDD 1.62%, VSS 1.49% of the 3%                      tile and top sign-off
@@ -104,12 +118,13 @@ view-check``, release run).
 Known limitations and open items
 --------------------------------
 
-* ``u_tile_1``'s registers lie +26.5 ps from the top's mean at SS in flat
-  timing, against an aim of about 10 ps; the other tiles lie within -3.3
-  and +6.0 ps. Its feed was split in the ECO stage's first round and the
-  second round does not climb the tree (``runs/closure.rst``).
-* By the top's own timer ``axi_clk`` ends +20.1 ps from ``clk`` at SS and
-  -14.1 ps at FF after the ECO stage; flat timing puts it within 20 ps at
+* Flat timing meets hold at FF by 0.1 ps, on ``symbol_ready`` into the
+  symbol buffer counted from a tile register, and the finish stage ended
+  its three rounds at +1.5 ps of hold at FF, under its aim of 2 ps; the
+  top's sign-off reads +7.3 ps there. A layout change may need the port
+  margins or another round.
+* By the top's own timer ``axi_clk`` ends +20.0 ps from ``clk`` at SS and
+  -14.2 ps at FF after the ECO stage; flat timing puts it within 20 ps at
   both corners.
 * The finish stage times the port paths with margins (7 ps on input setup
   and output hold, 30 ps on output setup), set from two layouts, because
@@ -168,5 +183,7 @@ installed flow scripts (``$FLOW_HOME``), the tools and versions of
 installed ``signoff`` command. ``build/`` is best a link to a folder
 outside the checkout.
 
-The release run took 1 h 15 min 17 s on 8 threads with 8 sign-off jobs
-(``runs/release.rst``); its steps' times are in its summary there.
+The release run took 1 h 37 min 13 s on 8 threads with 8 sign-off jobs
+while the tile's ``--release`` run shared the machine for part of it
+(``runs/release.rst``, fourth run); its steps' times are in its summary
+there. Release 1.0's run took 1 h 15 min 17 s alone.

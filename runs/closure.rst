@@ -285,10 +285,82 @@ The 30 ps margin, which the measured 45.7 ps of difference in pessimism
 removal accounts for, was taken; its layout is the one that commit
 ``17dd464`` builds, and the release run's figures are in
 ``runs/release.rst``. In the trial taken, flat timing put the tiles'
-register means -3.3 to +26.5 ps from the top's at SS: ``u_tile_1`` stays
-late, because its feed was split in the ECO stage's first round, whose
-estimate then read its old wires, and the second round does not climb
-(``tile alignment: u_tile_1 +23.6 ps from its aim after the second
-round``). ``axi_clk``'s registers lay +15.7 ps from ``clk``'s at SS and
+register means -3.3 to +26.5 ps from the top's at SS: ``u_tile_1`` stayed
+late (``tile alignment: u_tile_1 +23.6 ps from its aim after the second
+round``). This record first put that down to a split feed; the cause is a
+leaf buffer in series with the tile's own, found in the fourth round
+below. ``axi_clk``'s registers lay +15.7 ps from ``clk``'s at SS and
 -18.2 ps at FF; the skew across the hierarchy was 44.5 ps at SS and 33.3
 ps at FF.
+
+
+Fourth round
+------------
+
+Release 1.0 left ``u_tile_1``'s registers +26.5 ps from the top's mean at
+SS in flat timing, against the aim of about 10 ps; the other eleven tiles
+lay within -3.3 and +6.0 ps. Its feed had not been split: the ECO stage's
+log of that layout names a repeater for six tiles' buffers, not for
+``u_tile_1``'s (``late_sink_4``). A probe script in the router (not kept)
+read the ECO stage's database of release 1.0 with its SPEF and walked each
+tile's clock up to the root. At SS:
+
+==========  ==============================================  ==============
+tile        path from the trunk net ``clknet_5_3__f_clk``   clock pin
+==========  ==============================================  ==============
+u_tile_0    ``late_sink_3`` (BUFx12f), 85 um to the pin      388.4 ps
+u_tile_1    ``clkbuf_leaf_4_clk`` (BUFx4, 34.4 ps), 1 um     411.4 ps
+            to ``late_sink_4`` (BUFx12f), 85 um to the pin
+==========  ==============================================  ==============
+
+The tree builder had left a leaf buffer whose only load is the tile's own
+buffer, 1 um away, once the tile's pin came off the tree and got a branch
+of its own (``flow/late_sinks.tcl``). After the first round both tiles
+came about 55 ps late once routed, and the second round, which makes local
+changes only, shed their delay buffer and took the largest size: that
+brought ``u_tile_0`` to +1.3 ps and left ``u_tile_1`` at +24.3 ps, the
+leaf buffer's delay less the trim.
+
+The fix: a late tile now also sheds a tree buffer that drives nothing but
+its own buffer and stands within ``ECO_SERIES_REACH`` (10 um) of it, as it
+sheds a delay buffer (``series_tree_buffer`` in ``flow/eco.tcl``). The
+trunk net then reaches the tile's buffer at about the pin that it reached
+before, and only that net is routed again.
+
+The trial: the ECO and finish stages of commit ``98c2cd8``'s flow on a copy
+of the project's build folder, which held the release 1.0 layout, with
+``make THREADS=8 top-finish``. The stages up to routing were kept, since
+the settings that changed are read from the ECO stage on: their keys were
+renewed and their files marked current by hand. The ECO stage wrote::
+
+    tile alignment: u_tile_1 +57.4 ps from its aim, 0 levels up, 1 buffers out, 1 tree buffers out, 0 in, BUFx6f_ASAP7_75t_L, +1.8 ps
+    tile alignment: u_tile_1 +0.8 ps from its aim after the second round
+    clock alignment: axi_clk after clk by SS +20.0, FF -14.2 after the second round
+
+and the other eleven tiles ended within 0.3 ps of where release 1.0's
+did. The layout was read with the finish stage's report, sign-off's
+``--only slack,electrical`` into a folder of its own, ``make flat-timing``
+and ``make targets``:
+
+=================================  =======================  =======================
+figure                             release 1.0              trial
+=================================  =======================  =======================
+``u_tile_1`` after the ECO stage   +23.6 ps from its aim    +0.8 ps
+finish stage, setup SS / hold FF   +4.8 / +2.7 ps           +4.1 / +1.5 ps
+sign-off slack, setup SS / hold    +4.8 / +10.0 ps          +5.5 / +7.3 ps
+FF
+flat, setup SS / hold FF           +4.1 / +3.1 ps           +4.1 / +0.1 ps
+tiles' means from the top's, SS    -3.3 to +26.5 ps         -3.4 to +5.9 ps
+tiles' means from the top's, FF    -13.0 to +11.2 ps        -13.1 to +1.3 ps
+skew across the hierarchy,         44.5 / 33.3 ps           44.5 / 26.5 ps
+SS / FF
+``axi_clk`` from ``clk``, SS / FF  +15.7 / -18.2 ps         +15.6 / -18.3 ps
+=================================  =======================  =======================
+
+Electrical passed. The skew at SS is that of the top's own registers
+(546.9 to 591.4 ps), which this change leaves alone. The finish stage
+ended its three rounds at +1.5 ps of hold at FF, under its aim of 2 ps,
+and flat timing's worst hold at FF is +0.1 ps (``symbol_ready`` into
+``symbol_data[68]``), counted from a tile register as in the third
+round; it meets, with little to spare. The release run of this flow is
+the fourth in ``release.rst``.

@@ -41,13 +41,14 @@ The run
 
 This is also the flat broadcast and stall report of the release layout.
 The figures below are from the ``flat-timing`` step of the release run
-(``runs/release.rst``: ``make signoff`` from a fresh clone of commit
-``17dd464``), which wrote its reports to ``build/flat_timing``. The target
+(``runs/release.rst``, fourth run: ``make signoff`` from a fresh clone of
+commit ``98c2cd8``, release 1.1), which wrote its reports to
+``build/flat_timing``. The target
 passed: no slack of the whole design and no row is negative in either mode
-at either corner. The same layout, built from the same commit's flow in
-the project's build folder before the release run, gave the same reports
-(``make flat-timing THREADS=4``). The earlier layouts' figures, which this
-report replaces, are in ``closure.rst``; those of ``efa3aa8``, on which the
+at either corner. The same layout, built by the trial of the fourth round
+in ``closure.rst`` before the release run, gave the same figures (``make
+flat-timing THREADS=4``). The earlier layouts' figures, which this report
+replaces, are in ``closure.rst`` and ``release.rst``; those of ``efa3aa8``, on which the
 gate first failed, are in the failure check below.
 
 Whole design
@@ -58,14 +59,14 @@ The worst slack over every endpoint, in ps:
 =======  =====  ==================================================  ==================================================
 corner   mode   setup                                               hold
 =======  =====  ==================================================  ==================================================
-SS       func   +4.1, ``reduce_in_valid`` to                        +22.4, ``symbol_ready`` to ``symbol_data[46]``
-                ``u_chain/reduce_in_beat_q[15]``
-FF       func   +141.0, ``symbol_ready`` to ``symbol_data[86]``     +3.1, ``symbol_ready`` to ``symbol_data[75]``
-SS       shift  +112.9, ``rst_n`` into its synchronizer             +22.4, as in ``func``
-FF       shift  +196.9, as at SS                                    +3.1, as in ``func``
+SS       func   +4.1, ``u_update/u_symbols.read_index[2]`` to       +22.1, ``symbol_ready`` to ``symbol_data[46]``
+                ``symbol_data[76]``
+FF       func   +146.0, ``symbol_ready`` to ``symbol_data[84]``     +0.1, ``symbol_ready`` to ``symbol_data[68]``
+SS       shift  +112.9, ``rst_n`` into its synchronizer             +22.1, as in ``func``
+FF       shift  +196.9, as at SS                                    +0.1, as in ``func``
 =======  =====  ==================================================  ==================================================
 
-No endpoint misses. The ports' budgets count from the register nearest
+No endpoint misses; the hold at FF meets with 0.1 ps to spare. The ports' budgets count from the register nearest
 the mean clock arrival over all registers, which here lies in a tile; its
 clock leaves the top's tree after two levels, so port paths get less clock
 pessimism removal than in the top's own timing (``closure.rst``, Third
@@ -91,7 +92,7 @@ row               path                                       setup at SS     set
                   to the tile memory
 ``broadcast``     broadcast registers to the tile's input    +170.3 (9)      +337.3 (9)      +174.7 (7)      +95.4 (7)
                   registers
-``result``        tile result registers to the chain's       +112.1 (10)     +327.3 (10)     +48.8 (0)       +23.7 (0)
+``result``        tile result registers to the chain's       +115.5 (10)     +328.0 (10)     +48.6 (0)       +23.0 (1)
                   registers
 ``read``          tile memory clock to the read-data         +340.9 (6)      +394.5 (6)      +151.9 (11)     +154.1 (11)
                   register
@@ -108,8 +109,8 @@ tile, so these paths are timed whole.
 ============  ==================================  ==============  ==============  ==============  ==============
 row           worst path                          setup at SS     setup at FF     hold at SS      hold at FF
 ============  ==================================  ==============  ==============  ==============  ==============
-``scan_in``   ``scan_in`` port to the tile's SI   +1929.4 (10)    +2174.4 (10)    +79.8 (0)       +23.2 (0)
-``scan_out``  tile's last flip-flop to            +1915.9 (7)     +2142.4 (7)     +158.8 (0)      +71.6 (4)
+``scan_in``   ``scan_in`` port to the tile's SI   +1930.4 (10)    +2175.0 (10)    +78.8 (0)       +22.5 (0)
+``scan_out``  tile's last flip-flop to            +1911.8 (7)     +2145.0 (7)     +165.8 (0)      +72.2 (4)
               ``scan_out``
 ``reset``     reset copy to the tile's registers  +4484.0 (6)     +4708.1 (6)     +100.9 (9)      +43.0 (9)
 ============  ==================================  ==============  ==============  ==============  ==============
@@ -143,19 +144,20 @@ the tree.
 registers                         SS                     FF
 ================================  =====================  =====================
 top, ``clk`` (23,912)             546.9 to 591.4,        340.7 to 361.2,
-                                  mean 559.4             mean 351.8
-tiles, ``clk`` (12 x 2,145)       548.6 to 591.2         334.7 to 368.0
-tile means, ``clk``               556.1 to 585.9         338.8 to 363.0
-spread of ``clk`` over 49,652     44.5                   33.3
-top, ``axi_clk`` (95)             574.0 to 575.8,        333.0 to 334.1,
+                                  mean 559.5             mean 351.9
+tiles, ``clk`` (12 x 2,145)       548.5 to 570.8         334.7 to 358.2
+tile means, ``clk``               556.1 to 565.4         338.8 to 353.2
+spread of ``clk`` over 49,652     44.5                   26.5
+top, ``axi_clk`` (95)             574.0 to 575.8,        332.9 to 334.1,
                                   mean 575.1             mean 333.6
 ================================  =====================  =====================
 
 Within a tile the registers lie within 13 ps of each other. The tiles'
-means lie -3.3 to +26.5 ps from the top's mean at SS and -13.0 to +11.2 ps
-at FF; ``u_tile_1`` is the late one at both corners (``closure.rst``,
-Third round). ``axi_clk``'s registers lie +15.7 ps from the top's ``clk``
-mean at SS and -18.2 ps at FF (``make targets``). The spread stays inside
+means lie -3.4 to +5.9 ps from the top's mean at SS and -13.1 to +1.3 ps
+at FF (``make targets``); ``u_tile_1``, +26.5 ps at SS in release 1.0,
+lies +3.9 ps (``closure.rst``, Fourth round). The spread at SS is that of
+the top's own registers. ``axi_clk``'s registers lie +15.6 ps from the
+top's ``clk`` mean at SS and -18.3 ps at FF (``make targets``). The spread stays inside
 the 120 ps that the budget rows leave for skew across the hierarchy.
 
 Failure check

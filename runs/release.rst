@@ -3,8 +3,131 @@ Release runs
 
 ``make signoff`` builds both levels from a clean checkout, runs each
 level's whole sign-off and then every own check (``README.rst``). It was
-run three times from a fresh clone with an empty build folder and an empty
-``HOME``; the third is release 1.0.
+run four times from a fresh clone with an empty build folder and an empty
+``HOME``; the third is release 1.0 and the fourth release 1.1.
+
+Fourth run: release 1.1
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``98c2cd8`` (a late tile sheds a tree buffer in series with its own in the
+ECO stage, ``closure.rst``, Fourth round) with an empty build folder and
+an empty ``HOME``, on 2026-12-25 from 05:46 UTC. It took 1 h 37 min 13 s
+of wall time (the top's route stage peaked at 4.1 GB); the build step took
+longer than in the third run because the tile's ``--release`` run below
+shared the machine with it. It signed the block off: both levels' whole
+sign-off runs gave SIGNOFF PASS and every own check passed. Its summary
+(``build/signoff/summary.txt``):
+
+::
+
+    make signoff at 98c2cd8, 2026-12-25 05:46 UTC, THREADS=8
+    signoff-build          PASS   2679 s
+    signoff-aeq_tile       PASS    397 s
+    signoff-aeq_top        PASS   2573 s
+    ci-gate                PASS      0 s
+    flat-timing            PASS     33 s
+    targets                PASS     33 s
+    view-check             PASS     21 s
+    scan-sim-tile          PASS      1 s
+    scan-sim-top           PASS      7 s
+    xcheck                 PASS      0 s
+    check-floorplan-tile   PASS      0 s
+    check-floorplan-top    PASS      1 s
+    equiv-tile             PASS      3 s
+    equiv-top              PASS     32 s
+    signoff-unit           PASS     53 s
+    total                  PASS   5833 s
+
+The sign-off figures were recorded in ``runs/signoff.csv`` by this run.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ================  ================
+figure                          aeq_tile          aeq_top
+==============================  ================  ================
+setup slack, SS                 +28.4 ps          +5.5 ps
+hold slack, FF                  +7.7 ps           +7.3 ps
+mean clock arrival at the       164.7 ps          529.8 ps
+port registers, SS
+clock skew                      9.1 ps            43.0 ps
+synthesized cells               9,933             90,700
+placed cells                    11,233            121,330
+cell area                       1,842.3 um2       18,672.4 um2
+die area                        2,658.2 um2       97,442.9 um2
+utilization                     72.9%             64.5%
+power (estimate at the top)     9.58 mW           311.4 mW
+static IR drop                  0.45%             1.17%
+router violations               0                 0
+==============================  ================  ================
+
+The top's worst setup path at SS now lies inside the update
+(``total_0[0]`` to ``middle_product[21]``), and its worst hold at FF is
+``symbol_ready`` into ``symbol_data[68]``. The tile's layout is the same
+as in the third run: its GDS, netlists, DEF, SPEF and views matched the
+third run's build byte for byte (``cmp``), and so did the top's
+synthesized netlist and route stage (``6_route.odb``). The top's ECO and
+finish databases matched those of the trial in ``closure.rst`` (Fourth
+round) byte for byte.
+
+``--release`` runs
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` was run once on each level,
+one at a time, each into a folder of its own (``--out``) with 4 and 8
+jobs:
+
+::
+
+    SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS aeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ran on the release run's build folder after the run, from 07:24
+to 08:00 UTC. The tile's ran from 05:47 to 06:01 UTC, while the release
+run was building, on the project's build folder, whose tile files matched
+the release run's by SHA-256 (GDS, netlists, DEF, SPEF and views;
+compared at 06:06 UTC). Both gave the same figures as the whole runs of
+the release run (top +5.5 ps setup at SS, +7.3 ps hold at FF, 311.36 mW;
+tile +28.4 ps and +7.7 ps).
+
+Flat timing
+~~~~~~~~~~~
+
+Every session met: setup +4.1 ps at SS and hold +0.1 ps at FF in
+``func``, the same hold and +112.9 ps of setup in ``shift``; the stall and
+broadcast reached the tiles' pins in 196.5 of 250 ps and 261.7 of 330 ps at
+SS; the skew across the hierarchy was 44.5 ps at SS and 26.5 ps at FF
+(``flat_timing.rst``, which is this run's report). ``make targets``
+passed: SLVT share 11.0% in the tile, 13.1% at the top and 12.0% over the
+block; ``axi_clk`` +15.6 ps from ``clk`` at SS and -18.3 ps at FF; the
+tiles' means -3.4 to +5.9 ps from the top's at SS and -13.1 to +1.3 ps at
+FF, ``u_tile_1`` at +3.9 ps at SS (+26.5 ps in the third run).
+
+What the flow reported on the way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    tile alignment: u_tile_1 +57.4 ps from its aim, 0 levels up, 1 buffers out, 1 tree buffers out, 0 in, BUFx6f_ASAP7_75t_L, +1.8 ps
+    tile alignment: u_tile_1 +0.8 ps from its aim after the second round
+    tile alignment: u_tile_11 -6.6 ps from its aim after the second round
+    clock alignment: axi_clk after clk by SS +20.0, FF -14.2 after the second round
+    hold ends: 355 hold buffers taken off late paths
+    hold ends: 205 buffers at 92 data pins under 5.0 ps of hold, 6 stopped by setup
+    final round 1: setup 1.6 ps at SS, hold -2.7 ps at FF
+    final round 2: setup 5.2 ps at SS, hold 1.5 ps at FF
+    final round 3: setup 4.5 ps at SS, hold 1.5 ps at FF
+    8_finish: setup_wns_ps 0.0, ..., setup_worst_ps 4.1, hold_worst_ps 1.5, stall 200.0, broadcast 258.4, result 393.2, ..., rows_over 0, repaired 4, drc 0
+
+The other ten tiles ended within 3.7 ps of their aim by the views. The
+finish stage ended its three rounds under its hold aim of 2 ps; flat
+timing and sign-off met hold at FF by 0.1 ps and 7.3 ps.
 
 Third run: release 1.0
 ----------------------

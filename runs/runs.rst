@@ -31,6 +31,9 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``release``, second run, top sign-off     aeq_top   GDS            +5.2      0         -1.4       0         0       18,657 (19.4%)
 ``release``, 1.0, top sign-off            aeq_top   GDS            +4.8      0         +10.0      0         0       18,676 (19.4%)
 ``release``, 1.0, tile sign-off           aeq_tile  GDS            +28.4     0         +7.7       0         0       1,842 (72.3%)
+``closure``, fourth round, trial          aeq_top   GDS            +5.5      0         +7.3       0         0       not measured
+``release``, 1.1, top sign-off            aeq_top   GDS            +5.5      0         +7.3       0         0       18,672 (19.4%)
+``release``, 1.1, tile sign-off           aeq_tile  GDS            +28.4     0         +7.7       0         0       1,842 (72.3%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
@@ -42,10 +45,11 @@ rows' count with taps. The last row is the
 signed-off layout; its sign-off run read +6.4 ps of setup and +8.3 ps of
 hold. The ``closure`` row is a trial of the flow after it, with no
 sign-off run. The ``release`` rows are the whole sign-off runs of the
-three release runs (``release.rst``), with the sign-off's cell area over
-the core area; the third, release 1.0, signed both levels off. The
-third-round trial row gives sign-off's slack check on the layout that the
-third release run then rebuilt byte for byte (``closure.rst``). Records without a row of their own: ``aeq_top_signoff`` (the top's
+four release runs (``release.rst``), with the sign-off's cell area over
+the core area; the third, release 1.0, and the fourth, release 1.1,
+signed both levels off. The third- and fourth-round trial rows give
+sign-off's slack check on the layouts that the third and the fourth
+release run then rebuilt byte for byte (``closure.rst``). Records without a row of their own: ``aeq_top_signoff`` (the top's
 whole sign-off runs), ``flat_timing``, ``view_correlation``,
 ``equivalence``, ``mutants``, ``scan_shift``, ``xcheck``, ``rtl_timing``
 and ``lanes``.

@@ -61,9 +61,9 @@ Results
 -------
 
 The figures below are the ``view-check`` step of the release run
-(``release.rst``, third run: ``make signoff`` from a fresh clone of commit
-``17dd464``), 20 s in all, on the views that its ``make handoff`` wrote.
-The step passed. The comparison's own output, in ps, view minus netlist:
+(``release.rst``, fourth run: ``make signoff`` from a fresh clone of commit
+``98c2cd8``, release 1.1), 21 s in all, on the views that its ``make
+handoff`` wrote. The step passed. The comparison's own output, in ps, view minus netlist:
 
 Tile (``build/view_check/aeq_tile_compare.log``):
 
@@ -96,7 +96,7 @@ Tile (``build/view_check/aeq_tile_compare.log``):
     bcast_user     FF setup    167.38    255.78    -88.4   -34.6 over     bcast_user[0]
     bcast_user     FF hold          -         -        -       - untimed  4 pins
     bcast_*        SS setup     13.87     14.15     -0.3    -2.0 within   bcast_ctrl[15]
-    bcast_*        SS hold      54.72     54.28     +0.4    +0.8 within   bcast_data[30]
+    bcast_*        SS hold      59.17     58.73     +0.4    +0.7 within   bcast_data[28]
     bcast_*        TT setup     -4.19     -3.88     -0.3    -8.0 within   bcast_data[38]
     bcast_*        TT hold      44.21     43.76     +0.5    +1.0 within   bcast_ctrl[15]
     bcast_*        FF setup     -2.68     -2.32     -0.4   -15.5 within   bcast_ctrl[9]
@@ -119,7 +119,7 @@ Tile (``build/view_check/aeq_tile_compare.log``):
     mem_*          TT hold     210.77    209.84     +0.9    +0.4 within   mem_en
     mem_*          FF setup    197.19    195.80     +1.4    +0.7 within   mem_en
     mem_*          FF hold     163.66    162.63     +1.0    +0.6 within   mem_en
-    scan_*         SS setup    324.44    323.58     +0.9    +0.3 within   scan_out[1]
+    scan_*         SS setup    313.55    312.71     +0.8    +0.3 within   scan_out[0]
     scan_*         SS hold     269.60    269.05     +0.6    +0.2 within   scan_out[0]
     scan_*         TT setup    221.89    221.00     +0.9    +0.4 within   scan_out[0]
     scan_*         TT hold     190.67    190.10     +0.6    +0.3 within   scan_out[0]
@@ -140,73 +140,73 @@ Top (``build/view_check/aeq_top_compare.log``):
 
     View against netlist of aeq_top, in ps: view minus netlist, within 5 ps or 2%
     class             side       view   netlist     diff       % verdict  worst pin
-    clk            SS setup    563.73    591.16    -27.4    -4.6 over     clk
+    clk            SS setup    563.73    591.15    -27.4    -4.6 over     clk
     clk            SS hold     400.45    380.29    +20.2    +5.3 over     clk
-    clk            TT setup    425.81    442.93    -17.1    -3.9 over     clk
+    clk            TT setup    422.48    442.93    -20.4    -4.6 over     clk
     clk            TT hold     303.63    288.23    +15.4    +5.3 over     clk
-    clk            FF setup    350.75    362.59    -11.8    -3.3 over     clk
+    clk            FF setup    344.27    360.82    -16.6    -4.6 over     clk
     clk            FF hold     248.07    235.39    +12.7    +5.4 over     clk
-    axi_clk        SS setup    548.55    575.75    -27.2    -4.7 over     axi_clk
-    axi_clk        SS hold     535.44    508.64    +26.8    +5.3 over     axi_clk
-    axi_clk        TT setup    404.25    424.28    -20.0    -4.7 over     axi_clk
-    axi_clk        TT hold     395.43    375.61    +19.8    +5.3 over     axi_clk
-    axi_clk        FF setup    318.26    333.99    -15.7    -4.7 over     axi_clk
-    axi_clk        FF hold     311.95    296.28    +15.7    +5.3 over     axi_clk
-    reduce_*       SS setup    711.93    709.98     +1.9    +0.3 within   reduce_out_data[87]
-    reduce_*       SS hold     636.73    635.73     +1.0    +0.2 within   reduce_out_data[84]
-    reduce_*       TT setup    524.26    522.66     +1.6    +0.3 within   reduce_out_data[18]
-    reduce_*       TT hold     471.43    470.60     +0.8    +0.2 within   reduce_out_data[84]
-    reduce_*       FF setup    436.47    434.81     +1.7    +0.4 within   reduce_out_data[84]
-    reduce_*       FF hold     367.57    366.82     +0.8    +0.2 within   reduce_out_data[18]
-    return_*       SS setup    704.33    702.36     +2.0    +0.3 within   return_out_data[81]
-    return_*       SS hold     630.92    630.10     +0.8    +0.1 within   return_out_data[47]
-    return_*       TT setup    523.19    521.43     +1.8    +0.3 within   return_out_data[81]
-    return_*       TT hold     452.70    451.99     +0.7    +0.2 within   return_out_data[81]
+    axi_clk        SS setup    548.53    575.73    -27.2    -4.7 over     axi_clk
+    axi_clk        SS hold     535.38    508.59    +26.8    +5.3 over     axi_clk
+    axi_clk        TT setup    404.23    424.26    -20.0    -4.7 over     axi_clk
+    axi_clk        TT hold     395.39    375.57    +19.8    +5.3 over     axi_clk
+    axi_clk        FF setup    318.23    333.96    -15.7    -4.7 over     axi_clk
+    axi_clk        FF hold     311.93    296.26    +15.7    +5.3 over     axi_clk
+    reduce_*       SS setup    712.32    710.37     +2.0    +0.3 within   reduce_out_data[87]
+    reduce_*       SS hold     636.98    635.98     +1.0    +0.2 within   reduce_out_data[84]
+    reduce_*       TT setup    524.57    522.96     +1.6    +0.3 within   reduce_out_data[18]
+    reduce_*       TT hold     471.64    470.81     +0.8    +0.2 within   reduce_out_data[84]
+    reduce_*       FF setup    436.75    435.09     +1.7    +0.4 within   reduce_out_data[84]
+    reduce_*       FF hold     367.77    367.03     +0.7    +0.2 within   reduce_out_data[18]
+    return_*       SS setup    704.73    702.75     +2.0    +0.3 within   return_out_data[81]
+    return_*       SS hold     631.17    630.35     +0.8    +0.1 within   return_out_data[47]
+    return_*       TT setup    523.49    521.74     +1.8    +0.3 within   return_out_data[81]
+    return_*       TT hold     452.92    452.21     +0.7    +0.2 within   return_out_data[81]
     return_*       FF setup    539.53    538.06     +1.5    +0.3 within   return_in_credit
-    return_*       FF hold     368.62    367.79     +0.8    +0.2 within   return_out_data[81]
-    sample_*       SS setup   -219.33   -220.59     +1.3    +0.6 within   sample_last
-    sample_*       SS hold     433.81    431.82     +2.0    +0.5 within   sample_valid
+    return_*       FF hold     368.83    368.00     +0.8    +0.2 within   return_out_data[81]
+    sample_*       SS setup   -216.60   -217.86     +1.3    +0.6 within   sample_last
+    sample_*       SS hold     381.11    382.00     -0.9    -0.2 within   sample_last
     sample_*       TT setup    630.40    629.08     +1.3    +0.2 within   sample_ready
-    sample_*       TT hold     334.66    333.11     +1.6    +0.5 within   sample_valid
-    sample_*       FF setup    513.35    511.93     +1.4    +0.3 within   sample_ready
-    sample_*       FF hold     268.13    269.28     -1.1    -0.4 within   sample_last
-    estimate_*     SS setup   -250.25   -253.76     +3.5    +1.4 within   estimate_data[53]
+    sample_*       TT hold     305.95    306.83     -0.9    -0.3 within   sample_last
+    sample_*       FF setup    513.35    511.94     +1.4    +0.3 within   sample_ready
+    sample_*       FF hold     264.44    265.60     -1.2    -0.4 within   sample_last
+    estimate_*     SS setup   -250.26   -253.76     +3.5    +1.4 within   estimate_data[53]
     estimate_*     SS hold     375.37    378.22     -2.9    -0.8 within   estimate_data[53]
     estimate_*     TT setup   -216.76   -220.31     +3.6    +1.6 within   estimate_data[53]
     estimate_*     TT hold     304.24    307.15     -2.9    -0.9 within   estimate_data[53]
     estimate_*     FF setup   -196.64   -200.00     +3.4    +1.7 within   estimate_data[53]
     estimate_*     FF hold     267.48    270.24     -2.8    -1.0 within   estimate_data[53]
-    symbol_*       SS setup    715.41    713.37     +2.0    +0.3 within   symbol_data[64]
-    symbol_*       SS hold     660.17    659.33     +0.8    +0.1 within   symbol_data[18]
-    symbol_*       TT setup    569.55    567.68     +1.9    +0.3 within   symbol_data[18]
-    symbol_*       TT hold     495.66    494.88     +0.8    +0.2 within   symbol_data[18]
-    symbol_*       FF setup    462.17    460.42     +1.8    +0.4 within   symbol_data[18]
-    symbol_*       FF hold     403.04    402.11     +0.9    +0.2 within   symbol_data[18]
-    s_axi_*        SS setup    939.51    938.10     +1.4    +0.2 within   s_axi_wready
-    s_axi_*        SS hold     428.77    427.14     +1.6    +0.4 within   s_axi_rready
-    s_axi_*        TT setup    668.89    667.82     +1.1    +0.2 within   s_axi_wready
-    s_axi_*        TT hold     328.14    327.10     +1.0    +0.3 within   s_axi_rready
-    s_axi_*        FF setup    409.75    408.98     +0.8    +0.2 within   s_axi_rdata[24]
-    s_axi_*        FF hold     267.16    266.49     +0.7    +0.3 within   s_axi_rready
-    resets         SS setup   -458.25     49.07   -507.3 -1033.9 over     axi_rst_n
+    symbol_*       SS setup    715.34    713.30     +2.0    +0.3 within   symbol_data[64]
+    symbol_*       SS hold     660.18    659.34     +0.8    +0.1 within   symbol_data[18]
+    symbol_*       TT setup    569.55    567.69     +1.9    +0.3 within   symbol_data[18]
+    symbol_*       TT hold     495.66    494.89     +0.8    +0.2 within   symbol_data[18]
+    symbol_*       FF setup    462.17    460.43     +1.7    +0.4 within   symbol_data[18]
+    symbol_*       FF hold     403.05    402.12     +0.9    +0.2 within   symbol_data[18]
+    s_axi_*        SS setup    939.43    938.01     +1.4    +0.2 within   s_axi_wready
+    s_axi_*        SS hold     428.70    427.08     +1.6    +0.4 within   s_axi_rready
+    s_axi_*        TT setup    668.84    667.76     +1.1    +0.2 within   s_axi_wready
+    s_axi_*        TT hold     328.10    327.05     +1.1    +0.3 within   s_axi_rready
+    s_axi_*        FF setup    409.74    408.97     +0.8    +0.2 within   s_axi_rdata[24]
+    s_axi_*        FF hold     267.13    266.46     +0.7    +0.3 within   s_axi_rready
+    resets         SS setup   -458.22     49.05   -507.3 -1034.2 over     axi_rst_n
     resets         SS hold          -         -        -       - untimed  2 pins
-    resets         TT setup   -343.01     31.75   -374.8 -1180.3 over     axi_rst_n
+    resets         TT setup   -342.98     31.74   -374.7 -1180.6 over     axi_rst_n
     resets         TT hold          -         -        -       - untimed  2 pins
     resets         FF setup   -198.45    101.92   -300.4  -294.7 over     rst_n
     resets         FF hold          -         -        -       - untimed  2 pins
-    scan_*         SS setup   -137.01   -141.14     +4.1    +2.9 within   scan_in[4]
-    scan_*         SS hold     398.02    401.09     -3.1    -0.8 within   scan_in[8]
-    scan_*         TT setup   -115.29   -119.41     +4.1    +3.5 within   scan_in[4]
-    scan_*         TT hold     216.89    220.29     -3.4    -1.5 within   scan_in[4]
+    scan_*         SS setup   -137.00   -141.13     +4.1    +2.9 within   scan_in[4]
+    scan_*         SS hold     398.02    401.08     -3.1    -0.8 within   scan_in[8]
+    scan_*         TT setup   -115.28   -119.41     +4.1    +3.5 within   scan_in[4]
+    scan_*         TT hold     216.88    220.29     -3.4    -1.5 within   scan_in[4]
     scan_*         FF setup   -105.51   -109.65     +4.1    +3.8 within   scan_in[4]
     scan_*         FF hold     186.08    189.52     -3.4    -1.8 within   scan_in[4]
     clock latency (early..late, derated; raw without derates):
-    clk      SS slew  20.3  view  400.4..563.7  table  396.3..558.0   netlist  380.3..591.2  mean  559.1 raw  400.3..563.0  registers 23926
-    axi_clk  SS slew  14.1  view  535.4..548.5  table  534.1..546.8   netlist  508.6..575.8  mean  575.1 raw  535.4..548.3  registers 95
-    clk      TT slew  13.7  view  303.6..425.8  table  300.8..422.0   netlist  288.2..442.9  mean  424.8 raw  303.4..425.2  registers 23926
-    axi_clk  TT slew   9.5  view  395.4..404.2  table  394.6..403.1   netlist  375.6..424.3  mean  423.8 raw  395.4..404.1  registers 95
-    clk      FF slew  10.2  view  248.1..350.8  table  245.8..347.8   netlist  235.4..362.6  mean  351.4 raw  247.8..350.1  registers 23926
-    axi_clk  FF slew   6.9  view  311.9..318.3  table  311.3..317.4   netlist  296.3..334.0  mean  333.5 raw  311.9..318.1  registers 95
+    clk      SS slew  20.3  view  400.4..563.7  table  396.3..558.0   netlist  380.3..591.1  mean  559.2 raw  400.3..563.0  registers 23926
+    axi_clk  SS slew  14.1  view  535.4..548.5  table  534.0..546.8   netlist  508.6..575.7  mean  575.0 raw  535.4..548.3  registers 95
+    clk      TT slew  13.7  view  303.6..422.5  table  300.8..418.7   netlist  288.2..442.9  mean  424.9 raw  303.4..421.8  registers 23926
+    axi_clk  TT slew   9.5  view  395.4..404.2  table  394.5..403.1   netlist  375.6..424.3  mean  423.7 raw  395.3..404.1  registers 95
+    clk      FF slew  10.2  view  248.1..344.3  table  245.8..341.3   netlist  235.4..360.8  mean  351.5 raw  247.8..343.6  registers 23926
+    axi_clk  FF slew   6.9  view  311.9..318.2  table  311.3..317.4   netlist  296.3..334.0  mean  333.5 raw  311.9..318.1  registers 95
     15 of 60 rows over
 
 Every clocked data class of both levels agrees within 5 ps or 2%: the
