@@ -348,6 +348,49 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/flat_$(session).txt)
 
 .PHONY: flat-timing
 
+# clock report
+# Clock latency by segment at SS, TT and FF, the top's clock trees and delay
+# buffers, power by class and unit, hold cells and cell counts of a finished
+# top, in one text file. CLOCK_REPORT_BUILD names the build folder that holds
+# the top, its tile views and its sign-off run, such as a release's. The
+# report always goes to this build folder.
+CLOCK_REPORT_BUILD ?= $(BUILD)
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+CLOCK_REPORT := $(aeq_top_DIR)/reports/clock_report.txt
+
+$(CLOCK_REPORT_DIR)/%: export LEVEL := aeq_top
+$(CLOCK_REPORT_DIR)/%: export DESIGN := $(aeq_top_TOP)
+$(CLOCK_REPORT_DIR)/%: export BUILD_DIR := $(CLOCK_REPORT_BUILD)/aeq_top
+$(CLOCK_REPORT_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(CLOCK_REPORT_DIR)/%: export SDC := constraints/aeq_top.sdc
+$(CLOCK_REPORT_DIR)/%: export SCAN_ENABLE_FREE := 0
+$(CLOCK_REPORT_DIR)/%: export CLOCK_REPORT_DIR := $(CLOCK_REPORT_DIR)
+$(CLOCK_REPORT_DIR)/%: export CLOCK_REPORT_SIGNOFF := $(CLOCK_REPORT_BUILD)/signoff/aeq_top
+$(CLOCK_REPORT_DIR)/%: export CLOCK_REPORT_TILE_VIEWS := $(CLOCK_REPORT_BUILD)/aeq_tile/abstract
+
+$(CLOCK_REPORT_DIR)/tree.tsv: export CLOCK_REPORT_STEP := tree
+$(CLOCK_REPORT_DIR)/tree.tsv: FORCE
+	@mkdir -p $(@D) && rm -f $@ $(CLOCK_REPORT)
+	$(call run_layout,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/tree.log)
+
+define clock_report_corner
+$(CLOCK_REPORT_DIR)/arrivals_$(1).tsv: export CLOCK_REPORT_STEP := $(1)
+$(CLOCK_REPORT_DIR)/arrivals_$(1).tsv: export LIBS := $(call corner_libs,$(1)) $(SRAM_LIBS)
+$(CLOCK_REPORT_DIR)/arrivals_$(1).tsv: $(CLOCK_REPORT_DIR)/tree.tsv
+	@rm -f $$@
+	$$(call run_layout,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/arrivals_$(1).log)
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call clock_report_corner,$(corner))))
+
+clock-report: $(foreach corner,$(CORNERS),$(CLOCK_REPORT_DIR)/arrivals_$(corner).tsv)
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	@python3 flow/clock_report.py --build $(CLOCK_REPORT_BUILD) --layout $(CLOCK_REPORT_DIR) \
+	  --corners $(CORNERS) --out $(CLOCK_REPORT)
+	@echo "clock report: $(CLOCK_REPORT)"
+
+.PHONY: clock-report
+
 # view check
 # Each corner's Liberty view of a level is timed against the level's netlist
 # and SPEF, each in a session of its own, and the two are compared by pin
