@@ -219,12 +219,68 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call scan_description_rule,$(level))))
 
-handoff: tile-abstract top-abstract $(foreach level,$(LEVELS),$(call scan_description,$(level)))
-	@for level in $(LEVELS); do \
-	  for file in $(BUILD)/$$level/8_finish.gds $(BUILD)/$$level/1_synth.v $(BUILD)/$$level/abstract/$$level.lef \
-	      $(BUILD)/$$level/abstract/$$level.v $(BUILD)/$$level/abstract/$${level}_scan.txt constraints/$$level.sdc \
-	      $(foreach corner,$(CORNERS),$(BUILD)/$$level/abstract/$${level}_$(corner).lib $(BUILD)/$$level/abstract/$${level}_$(corner).spef); do \
-	    test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; echo "hand-off: $$file"; done; done
+# hand-off constraints
+# Each mode that a level's sign-off configuration lists is written as plain
+# SDC, every reference resolved on the final netlist and wires at SS. These
+# are written by OpenROAD, not the router, because the router's sessions
+# resolve the top's constraints to a bound that sign-off's timer never
+# applies (tools/README.rst).
+handoff_modes = $(shell python3 -c 'import sys, tomllib; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", [])))' signoff/$(1).toml)
+handoff_sdc = $(foreach mode,$(call handoff_modes,$(1)),$(BUILD)/$(1)/abstract/$(1)_$(mode).sdc)
+
+# handoff_sdc_rule: level, mode
+define handoff_sdc_rule
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export DESIGN := $($(1)_TOP)
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export LIBS := $($(1)_LIBS)
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export LEFS := $($(1)_LEFS)
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export SDC := constraints/$(1).sdc
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export HANDOFF_MODE := $(2)
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export HANDOFF_NETLIST := $(BUILD)/$(1)/abstract/$(1).v
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export HANDOFF_SPEF := $($(1)_DIR)/$(ABSTRACT_STAGE).spef
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: export HANDOFF_SDC := $(BUILD)/$(1)/abstract/$(1)_$(2).sdc
+$(BUILD)/$(1)/abstract/$(1)_$(2).sdc: $(BUILD)/$(1)/abstract/$(1).lef constraints/$(1).sdc flow/handoff_sdc.tcl \
+    $(filter $(TILE_VIEWS)/%,$($(1)_LIBS))
+	@echo "hand-off SDC: $(1) in $(2) mode, log $(BUILD)/$(1)/abstract/$(1)_$(2)_sdc.log"
+	@openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl \
+	  > $(BUILD)/$(1)/abstract/$(1)_$(2)_sdc.log 2>&1 || { tail -20 $(BUILD)/$(1)/abstract/$(1)_$(2)_sdc.log; false; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(call handoff_modes,$(level)),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+handoff_files = $(BUILD)/$(1)/8_finish.gds $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/abstract/$(1).lef \
+  $(BUILD)/$(1)/abstract/$(1).v $(call scan_description,$(1)) constraints/$(1).sdc $(call handoff_sdc,$(1)) \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib $(BUILD)/$(1)/abstract/$(1)_$(corner).spef)
+
+handoff: tile-abstract top-abstract $(foreach level,$(LEVELS),$(call scan_description,$(level)) $(call handoff_sdc,$(level)))
+	@$(foreach level,$(LEVELS),$(if $(call handoff_modes,$(level)),,echo "hand-off: no mode in signoff/$(level).toml"; exit 1;)) true
+	@for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
+	  test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; echo "hand-off: $$file"; done
+
+# hand-off constraints against the project's
+# Each hand-off SDC is read alone in OpenSTA with the final netlist, its
+# wires and the slow corner's libraries. It must read without a warning and
+# give the worst setup and hold slack, of the block and of its port paths,
+# that the project's constraints give in the same mode, to 1 ps.
+# HANDOFF_CHECK_SDC puts another file in place of a hand-off SDC.
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(addprefix handoff-check-$(level)-,$(call handoff_modes,$(level))))
+
+define handoff_check_rule
+handoff-check-$(1)-$(2): $(BUILD)/$(1)/abstract/$(1)_$(2).sdc
+	@DESIGN=$($(1)_TOP) LIBS='$($(1)_LIBS)' NETLIST=$(BUILD)/$(1)/abstract/$(1).v SDC=constraints/$(1).sdc \
+	  SPEF=$($(1)_DIR)/$(ABSTRACT_STAGE).spef bash tests/handoff/compare_sdc.sh $(1) $(2) \
+	  $$(or $$(HANDOFF_CHECK_SDC),$$<) $(HANDOFF_CHECK_DIR)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(call handoff_modes,$(level)),$(eval $(call handoff_check_rule,$(level),$(mode)))))
+
+handoff-check:
+	@failed="$(foreach level,$(LEVELS),$(if $(call handoff_modes,$(level)),,$(level)))"; \
+	for level in $$failed; do echo "hand-off SDC of $$level: FAIL, no mode in signoff/$$level.toml"; done; \
+	for check in $(HANDOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "hand-off SDC check: FAIL ($${failed# })"; false; else echo "hand-off SDC check: PASS"; fi
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
 
 .PHONY: tile-abstract top-abstract handoff
 
@@ -630,7 +686,7 @@ targets: flat-timing
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
 SIGNOFF_STEPS := signoff-build signoff-aeq_tile signoff-aeq_top ci-gate flat-timing targets \
-  view-check scan-sim-tile scan-sim-top xcheck check-floorplan-tile check-floorplan-top \
+  view-check handoff-check scan-sim-tile scan-sim-top xcheck check-floorplan-tile check-floorplan-top \
   equiv-tile equiv-top signoff-unit
 
 signoff:
