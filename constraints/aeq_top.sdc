@@ -178,8 +178,14 @@ set tile_edge_skew 120
 # pins to the chain, setup included. The clock check alone would let the
 # top's wires take what a tile leaves unused, and repair would stop at the
 # clock's slack. Timed flat, the tiles are modules and their pins no
-# startpoints, so the bound stands only over hardened tiles.
-set hardened_tiles [get_cells -quiet -filter "is_hierarchical == false" u_tile_*]
+# startpoints, so the bound stands only over hardened tiles. Timers give
+# is_hierarchical as 0 or as false, so the test takes either.
+set hardened_tiles {}
+foreach tile [get_cells -quiet u_tile_*] {
+  if {[string is false -strict [get_property $tile is_hierarchical]]} {
+    lappend hardened_tiles $tile
+  }
+}
 if {[llength $hardened_tiles]} {
   set_max_delay -ignore_clock_latency $tile_edge_share(result) \
     -from [get_pins -of_objects $hardened_tiles -filter "direction == output && name =~ result_*"]
