@@ -621,7 +621,7 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-unit:
-	@mkdir -p $(BUILD); status=0; for unit in tile sequencer chain update regs; do \
+	@mkdir -p $(BUILD); status=0; for unit in tile sequencer sequencer_settings chain chain_gates update update_hold regs regs_hold; do \
 	  bash tests/unit/run_$$unit.sh > $(BUILD)/unit_$$unit.log 2>&1 && echo "PASS unit $$unit" \
 	  || { status=1; tail -5 $(BUILD)/unit_$$unit.log; echo "FAIL unit $$unit"; }; done; exit $$status
 

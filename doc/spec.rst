@@ -452,6 +452,48 @@ No port accepts a transfer while the logic behind it is in reset:
 ``sample_ready``, ``estimate_ready`` and the credit outputs stay low in a core
 reset, and the AXI ready outputs stay low in an AXI reset.
 
+Clock gating
+------------
+
+A group of registers that load on one enable takes its clock through a
+clock gate (``aeq_clock_gate``, with the enable latched while the clock is
+low) in place of a hold multiplexer, where that saves power on the
+workload. The rule is that the group holds at least eight bits and that its
+width times the share of cycles in which its enable is low comes to at
+least four. A gate and its latch cost about as much clock power as four
+registers clocked on every cycle, so an eight-bit group pays where its
+enable is low half the time or more. The enable is measured on the RTL in
+the testbench's workload run.
+
+The gate's enable takes in the synchronous reset where the group has one
+(``enable || !rst_n``), and its test enable is ``scan_en``, so scan shift
+reaches every gated register. A group keeps its multiplexers where its
+enable is a deep function, such as a pointer sum, a wide compare or a long
+select, because a gate's enable is timed to the gate's own clock pin, which
+sees the edge up to 80 ps before the registers, with about 65 ps of setup.
+An input port's valid may drive a gate, since its budget leaves most of the
+cycle.
+
+=============  =====  =============  =========================================
+unit           gates  bits gated     left on multiplexers
+=============  =====  =============  =========================================
+sequencer      38     3,003          counters and selects under eight bits
+chain          41     8,605          the row selects within each bank of
+                                     the local buffer, whose row enable adds
+                                     an offset to the write pointer; the
+                                     bank is gated on its fill flag
+update         102    8,631          ``symbol_data`` (96 bits), whose enable
+                                     takes ``symbol_ready`` late in the
+                                     cycle, and the pointers whose enables
+                                     are compares of counts
+register file  8      172            the AXI side's copy of ``CONFIG``, whose
+                                     enable is the whole write decode
+tile           24     2,145          none: every register of a tile is gated
+=============  =====  =============  =========================================
+
+The tile's gates stand as they were; its lanes' sums are gated on their
+accumulate flags, which are high in about four cycles of five.
+
 Timing budgets
 --------------
 

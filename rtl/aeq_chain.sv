@@ -2,12 +2,15 @@
 // partial buffer. The reduce stage adds each of them to the matching beat from
 // upstream and sends the sum on, or, at the tail, turns it onto the return side.
 // Totals from downstream are forwarded upstream and copied to the update from one
-// return buffer, whose entries are freed once both have happened.
+// return buffer, whose entries are freed once both have happened. Registers
+// that load only now and then, such as the pin and result registers and the
+// link buffers' entries, are clocked through gates that open when they load.
 module aeq_chain
   import aeq_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      start,
   input  role_t                     cfg_role,
 
@@ -106,13 +109,29 @@ module aeq_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reduce_in_valid) begin
-      reduce_in_beat_q <= {reduce_in_first, reduce_in_data};
-    end
-    if (return_in_valid) begin
-      return_in_beat_q <= {return_in_first, return_in_data};
-    end
+  logic reduce_beat_clk;
+  logic return_beat_clk;
+
+  aeq_clock_gate u_gate_reduce_beat (
+    .clk         (clk),
+    .enable      (reduce_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (reduce_beat_clk)
+  );
+
+  aeq_clock_gate u_gate_return_beat (
+    .clk         (clk),
+    .enable      (return_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_beat_clk)
+  );
+
+  always_ff @(posedge reduce_beat_clk) begin
+    reduce_in_beat_q <= {reduce_in_first, reduce_in_data};
+  end
+
+  always_ff @(posedge return_beat_clk) begin
+    return_in_beat_q <= {return_in_first, return_in_data};
   end
 
   // initial credits
@@ -219,12 +238,19 @@ module aeq_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_take) begin
-      result_q_diag <= head_diag;
-      result_q_first <= head_first && (head_diag || lane == '0);
-      result_q_beat <= result_packed;
-    end
+  logic result_clk;
+
+  aeq_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_take),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_q_diag <= head_diag;
+    result_q_first <= head_first && (head_diag || lane == '0);
+    result_q_beat <= result_packed;
   end
 
   always_comb begin
@@ -282,11 +308,22 @@ module aeq_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (bank_fill[b]) begin
-        local_bank[b][bank_slot[b][LOCAL_PTR_W-1:BANK_W]] <= bank_beat[b];
-      end
+  // Each bank's rows take their clock through a gate on the bank's fill
+  // flag, a register. The rows keep their row selects as hold multiplexers,
+  // because a row's enable adds an offset to the write pointer and compares
+  // the row, which leaves too little of the cycle for a gate of its own.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic bank_clk;
+
+    aeq_clock_gate u_gate_bank (
+      .clk         (clk),
+      .enable      (bank_fill[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      local_bank[b][bank_slot[b][LOCAL_PTR_W-1:BANK_W]] <= bank_beat[b];
     end
   end
 
@@ -363,8 +400,8 @@ module aeq_chain
 
   // reduce receiver buffer
   // Each entry is written under a one-hot slot register that already holds
-  // the room check, so the write enable of the 16 x 121 flip-flops is one
-  // gate from the input register. The head register reads two candidates
+  // the room check, so the enable of each entry's clock gate is one gate
+  // from the input register. The head register reads two candidates
   // from the even and odd entries, as the local buffer does.
   logic [BEAT_W-1:0]      reduce_buffer [LINK_DEPTH];
   logic [PTR_W-1:0]       reduce_write_ptr;
@@ -386,12 +423,22 @@ module aeq_chain
   assign reduce_write_next = reduce_write_ptr + PTR_W'(reduce_accept);
   assign reduce_count_next = reduce_count + COUNT_W'(reduce_accept) - COUNT_W'(reduce_free);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LINK_DEPTH; i++) begin
-      if (reduce_in_valid_q && reduce_write_slot[i]) begin
-        reduce_buffer[i] <= reduce_in_beat_q;
-      end
+  for (genvar i = 0; i < LINK_DEPTH; i++) begin : g_reduce_entry
+    logic              entry_clk;
+    logic [BEAT_W-1:0] entry_q;
+
+    aeq_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (reduce_in_valid_q && reduce_write_slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= reduce_in_beat_q;
     end
+
+    assign reduce_buffer[i] = entry_q;
   end
 
   always_comb begin
@@ -539,17 +586,45 @@ module aeq_chain
   assign return_held_next = return_held + COUNT_W'(return_push) - COUNT_W'(held_free);
 
   // one-hot write slot, as in the reduce buffer
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LINK_DEPTH; i++) begin
-      if (return_push && return_write_slot[i]) begin
-        return_buffer[i] <= return_write_beat;
-      end
+  for (genvar i = 0; i < LINK_DEPTH; i++) begin : g_return_entry
+    logic              entry_clk;
+    logic [BEAT_W-1:0] entry_q;
+
+    aeq_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (return_push && return_write_slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= return_write_beat;
+    end
+
+    assign return_buffer[i] = entry_q;
+  end
+
+  // write slot
+  logic return_slot_clk;
+
+  aeq_clock_gate u_gate_return_slot (
+    .clk         (clk),
+    .enable      (return_push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (return_slot_clk)
+  );
+
+  always_ff @(posedge return_slot_clk) begin
+    if (!rst_n) begin
+      return_write_slot <= LINK_DEPTH'(1);
+    end else begin
+      return_write_slot <= {return_write_slot[LINK_DEPTH-2:0], return_write_slot[LINK_DEPTH-1]};
     end
   end
 
+  // pointers, counts and pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_write_slot <= LINK_DEPTH'(1);
       forward_ptr <= '0;
       update_ptr <= '0;
       forward_count <= '0;
@@ -563,9 +638,6 @@ module aeq_chain
       return_out_data <= '0;
       total_valid <= 1'b0;
     end else begin
-      if (return_push) begin
-        return_write_slot <= {return_write_slot[LINK_DEPTH-2:0], return_write_slot[LINK_DEPTH-1]};
-      end
       if (forward_any) begin
         forward_ptr <= forward_ptr + 1'b1;
       end
@@ -595,10 +667,17 @@ module aeq_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_load) begin
-      {total_first, total_data} <= return_buffer[update_ptr];
-    end
+  logic total_clk;
+
+  aeq_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (update_load),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    {total_first, total_data} <= return_buffer[update_ptr];
   end
 
   // credits owed upstream

@@ -11,6 +11,7 @@ module aeq_regs
   input  logic        axi_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -216,14 +217,31 @@ module aeq_regs
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (write_address_take) begin
-      write_address <= s_axi_awaddr[11:2];
-    end
-    if (write_data_take) begin
-      write_data <= s_axi_wdata[12:0];
-      write_strobe <= s_axi_wstrb[1:0];
-    end
+  // held address and data
+  logic write_address_clk;
+  logic write_data_clk;
+
+  aeq_clock_gate u_gate_write_address (
+    .clk         (axi_clk),
+    .enable      (write_address_take),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  aeq_clock_gate u_gate_write_data (
+    .clk         (axi_clk),
+    .enable      (write_data_take),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    write_address <= s_axi_awaddr[11:2];
+  end
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= s_axi_wdata[12:0];
+    write_strobe <= s_axi_wstrb[1:0];
   end
 
   // software registers
@@ -306,13 +324,29 @@ module aeq_regs
 
   // A read is sampled one cycle after its address is taken, like a write is
   // executed, so a read taken together with a write returns the old value.
-  always_ff @(posedge axi_clk) begin
-    if (read_address_take) begin
-      read_address <= s_axi_araddr[11:2];
-    end
-    if (read_execute) begin
-      s_axi_rdata <= read_mapped ? read_word : '0;
-    end
+  logic read_address_clk;
+  logic read_data_clk;
+
+  aeq_clock_gate u_gate_read_address (
+    .clk         (axi_clk),
+    .enable      (read_address_take),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  aeq_clock_gate u_gate_read_data (
+    .clk         (axi_clk),
+    .enable      (read_execute),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_address <= s_axi_araddr[11:2];
+  end
+
+  always_ff @(posedge read_data_clk) begin
+    s_axi_rdata <= read_mapped ? read_word : '0;
   end
 
   // start pulse and core copies
@@ -327,17 +361,30 @@ module aeq_regs
     if (!rst_n) begin
       start_request_seen <= 1'b0;
       start <= 1'b0;
+    end else begin
+      start_request_seen <= start_request;
+      start <= start_edge;
+    end
+  end
+
+  logic copies_clk;
+
+  aeq_clock_gate u_gate_copies (
+    .clk         (clk),
+    .enable      (start_edge || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copies_clk)
+  );
+
+  always_ff @(posedge copies_clk) begin
+    if (!rst_n) begin
       cfg_role <= ROLE_SINGLE;
       cfg_depth <= 3'(DEPTH_RESET);
       cfg_bundles <= 5'(BUNDLES_RESET);
     end else begin
-      start_request_seen <= start_request;
-      start <= start_edge;
-      if (start_edge) begin
-        cfg_role <= config_role;
-        cfg_depth <= config_depth;
-        cfg_bundles <= config_bundles;
-      end
+      cfg_role <= config_role;
+      cfg_depth <= config_depth;
+      cfg_bundles <= config_bundles;
     end
   end
 
@@ -361,15 +408,52 @@ module aeq_regs
   end
 
   // counters
-  always_ff @(posedge clk) begin
+  logic symbol_clk;
+  logic stall_clk;
+  logic burst_clk;
+
+  aeq_clock_gate u_gate_symbol (
+    .clk         (clk),
+    .enable      (symbol_sent || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  aeq_clock_gate u_gate_stall (
+    .clk         (clk),
+    .enable      (stall || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stall_clk)
+  );
+
+  aeq_clock_gate u_gate_burst (
+    .clk         (clk),
+    .enable      (burst_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
     if (!rst_n) begin
       symbol_count <= '0;
+    end else begin
+      symbol_count <= symbol_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge stall_clk) begin
+    if (!rst_n) begin
       stall_count <= '0;
+    end else begin
+      stall_count <= stall_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge burst_clk) begin
+    if (!rst_n) begin
       burst_count <= '0;
     end else begin
-      symbol_count <= symbol_count + 32'(symbol_sent);
-      stall_count <= stall_count + 32'(stall);
-      burst_count <= burst_count + 32'(burst_done);
+      burst_count <= burst_count + 32'd1;
     end
   end
 

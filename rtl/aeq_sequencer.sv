@@ -122,6 +122,17 @@ module aeq_sequencer
     logic [7:0] vector_base;
   } group_t;
 
+  typedef struct packed {
+    logic [3:0] slot;
+    logic [6:0] position;
+    logic [7:0] vector_base;
+  } group_step_t;
+
+  typedef struct packed {
+    logic [4:0] bundle;
+    logic [7:0] tile_base;
+  } group_bundle_t;
+
   // operand choice carried from issue to the broadcast register
   typedef struct packed {
     source_t          source;
@@ -276,14 +287,22 @@ module aeq_sequencer
   logic [3:0] depth_2;
   logic [3:0] depth_3;
   logic [4:0] bundles;
+  logic       settings_clk;
 
-  always_ff @(posedge clk) begin
+  aeq_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       depth_1 <= 4'(DEPTH_RESET);
       depth_2 <= 4'(2 * DEPTH_RESET);
       depth_3 <= 4'(3 * DEPTH_RESET);
       bundles <= 5'(BUNDLES_RESET);
-    end else if (start) begin
+    end else begin
       depth_1 <= {1'b0, cfg_depth};
       depth_2 <= {cfg_depth, 1'b0};
       depth_3 <= {1'b0, cfg_depth} + {cfg_depth, 1'b0};
@@ -329,9 +348,19 @@ module aeq_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_input_valid) begin
-      sample_buffer[sample_input_slot] <= sample_input;
+  // entries, a gate each
+  for (genvar entry = 0; entry < SAMPLE_BEATS; entry++) begin : g_sample_entry
+    logic sample_clk;
+
+    aeq_clock_gate u_gate_sample (
+      .clk         (clk),
+      .enable      (sample_input_valid && sample_input_slot == SAMPLE_INDEX_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample_buffer[entry] <= sample_input;
     end
   end
 
@@ -407,9 +436,20 @@ module aeq_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (estimate_input_valid) begin
-      estimate_buffer[estimate_input_slot][estimate_input_beat] <= estimate_input;
+  for (genvar half = 0; half < 2; half++) begin : g_estimate_half
+    for (genvar beat = 0; beat < 3; beat++) begin : g_estimate_beat
+      logic estimate_clk;
+
+      aeq_clock_gate u_gate_estimate (
+        .clk         (clk),
+        .enable      (estimate_input_valid && estimate_input_slot == 1'(half) && estimate_input_beat == 2'(beat)),
+        .test_enable (scan_en),
+        .gated_clk   (estimate_clk)
+      );
+
+      always_ff @(posedge estimate_clk) begin
+        estimate_buffer[half][beat] <= estimate_input;
+      end
     end
   end
 
@@ -423,23 +463,40 @@ module aeq_sequencer
     return estimate_buffer[half][2];
   endfunction
 
-  always_ff @(posedge clk) begin
+  // beat and remaining count
+  logic estimate_step_clk;
+
+  aeq_clock_gate u_gate_estimate_step (
+    .clk         (clk),
+    .enable      (start || estimate_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_step_clk)
+  );
+
+  always_ff @(posedge estimate_step_clk) begin
     if (!rst_n) begin
       estimate_beat <= '0;
-      estimate_slot <= 1'b0;
       estimates_left <= '0;
     end else if (start) begin
       estimate_beat <= '0;
-      estimate_slot <= 1'b0;
       estimates_left <= {cfg_bundles, 5'b0} + {1'b0, cfg_bundles, 4'b0};
-    end else if (estimate_take) begin
+    end else begin
       estimates_left <= estimates_left - 10'd1;
       if (estimate_beat == 2'd2) begin
         estimate_beat <= '0;
-        estimate_slot <= !estimate_slot;
       end else begin
         estimate_beat <= estimate_beat + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_slot <= 1'b0;
+    end else if (start) begin
+      estimate_slot <= 1'b0;
+    end else if (estimate_take && estimate_beat == 2'd2) begin
+      estimate_slot <= !estimate_slot;
     end
   end
 
@@ -481,12 +538,7 @@ module aeq_sequencer
   logic       mf_on_next;
   logic [2:0] gx_on_next;
   logic       mf_half_next;
-  group_t     mf_group_next;
-  group_t     gx_group_next [3];
   logic       spare_active_next;
-  logic [4:0] spare_bundle_next;
-  logic       spare_final_next;
-  logic [7:0] spare_base_next;
   logic       spare_gram_next;
   logic [3:0] antenna_next;
   logic [3:0] word_next;
@@ -494,12 +546,9 @@ module aeq_sequencer
   logic [1:0] pass_next;
   logic       estimate_half_next;
   logic       est_write_pending_next;
-  logic [7:0] est_write_addr_next;
   logic [2:0] gram_writes_left_next;
   logic [2:0] gram_write_index_next;
-  logic [7:0] gram_write_base_next;
   logic       diag_pending_next;
-  logic [4:0] diag_bundle_next;
   logic [STAGE_COUNT_W-1:0] stage_count_next;
 
   // word issued from the issue stage
@@ -669,12 +718,7 @@ module aeq_sequencer
     mf_on_next = mf_on;
     gx_on_next = gx_on;
     mf_half_next = mf_half;
-    mf_group_next = mf_group;
-    gx_group_next = gx_group;
     spare_active_next = spare_active;
-    spare_bundle_next = spare_bundle;
-    spare_final_next = spare_final;
-    spare_base_next = spare_base;
     spare_gram_next = spare_gram;
     antenna_next = antenna;
     word_next = word;
@@ -682,12 +726,9 @@ module aeq_sequencer
     pass_next = pass;
     estimate_half_next = estimate_half;
     est_write_pending_next = est_write_pending;
-    est_write_addr_next = est_write_addr;
     gram_writes_left_next = gram_writes_left;
     gram_write_index_next = gram_write_index;
-    gram_write_base_next = gram_write_base;
     diag_pending_next = diag_pending;
-    diag_bundle_next = diag_bundle;
     stage_count_next = stage_count;
 
     issue_ctrl = '0;
@@ -715,14 +756,7 @@ module aeq_sequencer
       mf_on_next = 1'b0;
       gx_on_next = '0;
       mf_half_next = 1'b0;
-      mf_group_next = '0;
-      for (int k = 0; k < 3; k++) begin
-        gx_group_next[k] = '0;
-      end
       spare_active_next = 1'b1;
-      spare_bundle_next = '0;
-      spare_final_next = cfg_bundles == 5'd1;
-      spare_base_next = '0;
       spare_gram_next = 1'b0;
       antenna_next = '0;
       word_next = '0;
@@ -760,7 +794,6 @@ module aeq_sequencer
         issue_desc.last = group_last[mf_half];
         issue_operand.free_samples = 1'b1;
         mf_half_next = !mf_half;
-        mf_group_next = next_group(mf_group, bundles);
       end
     end
 
@@ -784,7 +817,6 @@ module aeq_sequencer
           issue_desc.slot = gx_group[k].slot;
           issue_desc.bundle = gx_group[k].bundle;
           issue_desc.last = ending && tail == (k == 0 ? depth_1 : (k == 1 ? depth_2 : depth_3));
-          gx_group_next[k] = next_group(gx_group[k], bundles);
         end
       end
     end
@@ -823,7 +855,6 @@ module aeq_sequencer
           word_next = '0;
           if (antenna[0]) begin
             est_write_pending_next = 1'b1;
-            est_write_addr_next = spare_base + 8'(antenna[3:1]);
           end
           if (antenna == 4'd15) begin
             spare_gram_next = 1'b1;
@@ -867,15 +898,10 @@ module aeq_sequencer
         if (bundle_done) begin
           gram_writes_left_next = 3'd6;
           gram_write_index_next = '0;
-          gram_write_base_next = spare_base + 8'(TILE_GRAM_OFFSET);
           diag_pending_next = 1'b1;
-          diag_bundle_next = spare_bundle;
           spare_gram_next = 1'b0;
           antenna_next = '0;
           word_next = '0;
-          spare_bundle_next = spare_bundle + 5'd1;
-          spare_final_next = spare_bundle + 5'd2 == bundles;
-          spare_base_next = spare_base + 8'(TILE_WORDS_PER_BUNDLE);
           if (spare_final) begin
             spare_active_next = 1'b0;
           end
@@ -951,14 +977,7 @@ module aeq_sequencer
       mf_on <= 1'b0;
       gx_on <= '0;
       mf_half <= 1'b0;
-      mf_group <= '0;
-      for (int k = 0; k < 3; k++) begin
-        gx_group[k] <= '0;
-      end
       spare_active <= 1'b0;
-      spare_bundle <= '0;
-      spare_final <= 1'b0;
-      spare_base <= '0;
       spare_gram <= 1'b0;
       antenna <= '0;
       word <= '0;
@@ -966,12 +985,9 @@ module aeq_sequencer
       pass <= '0;
       estimate_half <= 1'b0;
       est_write_pending <= 1'b0;
-      est_write_addr <= '0;
       gram_writes_left <= '0;
       gram_write_index <= '0;
-      gram_write_base <= '0;
       diag_pending <= 1'b0;
-      diag_bundle <= '0;
       stage_count <= STAGE_COUNT_W'(STAGE_WAIT);
       plan_read <= 1'b0;
       plan_iter <= 1'b0;
@@ -986,12 +1002,7 @@ module aeq_sequencer
       mf_on <= mf_on_next;
       gx_on <= gx_on_next;
       mf_half <= mf_half_next;
-      mf_group <= mf_group_next;
-      gx_group <= gx_group_next;
       spare_active <= spare_active_next;
-      spare_bundle <= spare_bundle_next;
-      spare_final <= spare_final_next;
-      spare_base <= spare_base_next;
       spare_gram <= spare_gram_next;
       antenna <= antenna_next;
       word <= word_next;
@@ -999,17 +1010,206 @@ module aeq_sequencer
       pass <= pass_next;
       estimate_half <= estimate_half_next;
       est_write_pending <= est_write_pending_next;
-      est_write_addr <= est_write_addr_next;
       gram_writes_left <= gram_writes_left_next;
       gram_write_index <= gram_write_index_next;
-      gram_write_base <= gram_write_base_next;
       diag_pending <= diag_pending_next;
-      diag_bundle <= diag_bundle_next;
       stage_count <= stage_count_next;
       plan_read <= plan_read_next;
       plan_iter <= plan_entry.step != 2'd0;
       plan_lane <= plan_lane_next;
       plan_addr <= plan_addr_next;
+    end
+  end
+
+  // group counters
+  // The step fields of a group load at the last word of its step, and the
+  // bundle fields only when the position wraps, so each half has its own gate.
+  group_step_t   mf_step;
+  group_bundle_t mf_bundle;
+  group_step_t   gx_step [3];
+  group_bundle_t gx_bundle [3];
+  logic          burst_start;
+
+  assign burst_start = phase == PHASE_IDLE && start;
+
+  always_comb begin
+    mf_group.slot = mf_step.slot;
+    mf_group.position = mf_step.position;
+    mf_group.vector_base = mf_step.vector_base;
+    mf_group.bundle = mf_bundle.bundle;
+    mf_group.tile_base = mf_bundle.tile_base;
+    for (int k = 0; k < 3; k++) begin
+      gx_group[k].slot = gx_step[k].slot;
+      gx_group[k].position = gx_step[k].position;
+      gx_group[k].vector_base = gx_step[k].vector_base;
+      gx_group[k].bundle = gx_bundle[k].bundle;
+      gx_group[k].tile_base = gx_bundle[k].tile_base;
+    end
+  end
+
+  group_t mf_following;
+  logic   mf_step_load;
+  logic   mf_bundle_load;
+  logic   mf_step_clk;
+  logic   mf_bundle_clk;
+
+  assign mf_following = next_group(mf_group, bundles);
+  assign mf_step_load = advance && (burst_start || (phase == PHASE_FRAMES && mf_on && cycle == 6'd15));
+  assign mf_bundle_load = mf_step_load && (burst_start || mf_group.position == 7'(GROUPS_PER_BUNDLE - 1));
+
+  aeq_clock_gate u_gate_mf_step (
+    .clk         (clk),
+    .enable      (mf_step_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mf_step_clk)
+  );
+
+  aeq_clock_gate u_gate_mf_bundle (
+    .clk         (clk),
+    .enable      (mf_bundle_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mf_bundle_clk)
+  );
+
+  always_ff @(posedge mf_step_clk) begin
+    if (!rst_n) begin
+      mf_step <= '0;
+    end else if (burst_start) begin
+      mf_step <= '0;
+    end else begin
+      mf_step.slot <= mf_following.slot;
+      mf_step.position <= mf_following.position;
+      mf_step.vector_base <= mf_following.vector_base;
+    end
+  end
+
+  always_ff @(posedge mf_bundle_clk) begin
+    if (!rst_n) begin
+      mf_bundle <= '0;
+    end else if (burst_start || mf_bundle.bundle == bundles - 5'd1) begin
+      mf_bundle <= '0;
+    end else begin
+      mf_bundle.bundle <= mf_bundle.bundle + 5'd1;
+      mf_bundle.tile_base <= mf_bundle.tile_base + 8'(TILE_WORDS_PER_BUNDLE);
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_gx_group
+    group_t gx_following;
+    logic   step_load;
+    logic   bundle_load;
+    logic   gx_step_clk;
+    logic   gx_bundle_clk;
+
+    assign gx_following = next_group(gx_group[k], bundles);
+    assign step_load = advance && (burst_start || (phase == PHASE_FRAMES && gx_on[k]
+                                                   && cycle == 6'(GX_START + (k + 1) * STEP_GX_CYCLES - 1)));
+    assign bundle_load = step_load && (burst_start || gx_group[k].position == 7'(GROUPS_PER_BUNDLE - 1));
+
+    aeq_clock_gate u_gate_gx_step (
+      .clk         (clk),
+      .enable      (step_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gx_step_clk)
+    );
+
+    aeq_clock_gate u_gate_gx_bundle (
+      .clk         (clk),
+      .enable      (bundle_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gx_bundle_clk)
+    );
+
+    always_ff @(posedge gx_step_clk) begin
+      if (!rst_n) begin
+        gx_step[k] <= '0;
+      end else if (burst_start) begin
+        gx_step[k] <= '0;
+      end else begin
+        gx_step[k].slot <= gx_following.slot;
+        gx_step[k].position <= gx_following.position;
+        gx_step[k].vector_base <= gx_following.vector_base;
+      end
+    end
+
+    always_ff @(posedge gx_bundle_clk) begin
+      if (!rst_n) begin
+        gx_bundle[k] <= '0;
+      end else if (burst_start || gx_bundle[k].bundle == bundles - 5'd1) begin
+        gx_bundle[k] <= '0;
+      end else begin
+        gx_bundle[k].bundle <= gx_bundle[k].bundle + 5'd1;
+        gx_bundle[k].tile_base <= gx_bundle[k].tile_base + 8'(TILE_WORDS_PER_BUNDLE);
+      end
+    end
+  end
+
+  // spare work counters
+  logic bundle_end;
+  logic spare_load;
+  logic bundle_end_load;
+  logic est_write_load;
+  logic spare_clk;
+  logic bundle_end_clk;
+  logic est_write_clk;
+
+  assign bundle_end = spare_word && spare_active && bundle_done;
+  assign spare_load = advance && (burst_start || bundle_end);
+  assign bundle_end_load = advance && bundle_end;
+  assign est_write_load = advance && spare_word && spare_active && antenna_done && antenna[0];
+
+  aeq_clock_gate u_gate_spare (
+    .clk         (clk),
+    .enable      (spare_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  aeq_clock_gate u_gate_bundle_end (
+    .clk         (clk),
+    .enable      (bundle_end_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bundle_end_clk)
+  );
+
+  aeq_clock_gate u_gate_est_write (
+    .clk         (clk),
+    .enable      (est_write_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (est_write_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    if (!rst_n) begin
+      spare_bundle <= '0;
+      spare_final <= 1'b0;
+      spare_base <= '0;
+    end else if (burst_start) begin
+      spare_bundle <= '0;
+      spare_final <= cfg_bundles == 5'd1;
+      spare_base <= '0;
+    end else begin
+      spare_bundle <= spare_bundle + 5'd1;
+      spare_final <= spare_bundle + 5'd2 == bundles;
+      spare_base <= spare_base + 8'(TILE_WORDS_PER_BUNDLE);
+    end
+  end
+
+  always_ff @(posedge bundle_end_clk) begin
+    if (!rst_n) begin
+      gram_write_base <= '0;
+      diag_bundle <= '0;
+    end else begin
+      gram_write_base <= spare_base + 8'(TILE_GRAM_OFFSET);
+      diag_bundle <= spare_bundle;
+    end
+  end
+
+  always_ff @(posedge est_write_clk) begin
+    if (!rst_n) begin
+      est_write_addr <= '0;
+    end else begin
+      est_write_addr <= spare_base + 8'(antenna[3:1]);
     end
   end
 

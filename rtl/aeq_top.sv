@@ -135,6 +135,7 @@ module aeq_top
     .axi_rst_n       (axi_reset_n),
     .clk             (clk),
     .rst_n           (unit_reset_n),
+    .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -283,6 +284,7 @@ module aeq_top
   aeq_chain u_chain (
     .clk               (clk),
     .rst_n             (unit_reset_n),
+    .scan_en           (scan_en),
     .start             (start),
     .cfg_role          (cfg_role),
     .reduce_in_valid   (reduce_in_valid),
@@ -322,6 +324,7 @@ module aeq_top
   aeq_update u_update (
     .clk             (clk),
     .rst_n           (unit_reset_n),
+    .scan_en         (scan_en),
     .desc_push       (desc_push),
     .desc            (desc),
     .total_valid     (total_valid),

@@ -11,6 +11,7 @@ module aeq_update
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                desc_push,
   input  descriptor_t         desc,
@@ -126,10 +127,22 @@ module aeq_update
   logic [DESC_PTR_W-1:0] allocate_ptr;
   logic [DESC_PTR_W-1:0] compute_ptr;
 
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_mem[desc_write_ptr[DESC_INDEX_W-1:0]] <= desc;
+  for (genvar entry = 0; entry < DESC_DEPTH; entry++) begin : g_desc_entry
+    logic        desc_clk;
+    descriptor_t stored;
+
+    aeq_clock_gate u_gate_desc (
+      .clk         (clk),
+      .enable      (desc_push && desc_write_ptr[DESC_INDEX_W-1:0] == DESC_INDEX_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      stored <= desc;
     end
+
+    assign desc_mem[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -168,32 +181,55 @@ module aeq_update
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      intake_ptr <= '0;
-      intake_lane <= '0;
-      intake_beat <= '0;
       return_misframe <= 1'b0;
     end else begin
       return_misframe <= intake_take && total_first != intake_first;
-      if (intake_take) begin
-        if (intake_end) begin
-          intake_ptr <= intake_ptr + 1'b1;
-          intake_lane <= '0;
-          intake_beat <= '0;
-        end else if (intake_beat == 2'd3) begin
-          intake_lane <= intake_lane + 1'b1;
-          intake_beat <= '0;
-        end else begin
-          intake_beat <= intake_beat + 1'b1;
-        end
-      end
+    end
+  end
+
+  logic intake_clk;
+
+  aeq_clock_gate u_gate_intake (
+    .clk         (clk),
+    .enable      (intake_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    if (!rst_n) begin
+      intake_ptr <= '0;
+      intake_lane <= '0;
+      intake_beat <= '0;
+    end else if (intake_end) begin
+      intake_ptr <= intake_ptr + 1'b1;
+      intake_lane <= '0;
+      intake_beat <= '0;
+    end else if (intake_beat == 2'd3) begin
+      intake_lane <= intake_lane + 1'b1;
+      intake_beat <= '0;
+    end else begin
+      intake_beat <= intake_beat + 1'b1;
     end
   end
 
   // return buffer
-  always_ff @(posedge clk) begin
-    if (intake_take) begin
-      return_mem[return_write_index] <= total_data;
+  for (genvar entry = 0; entry < MESSAGE_BEATS; entry++) begin : g_return_entry
+    logic              return_clk;
+    logic [LINK_W-1:0] stored;
+
+    aeq_clock_gate u_gate_return (
+      .clk         (clk),
+      .enable      (intake_take && return_write_index == RETURN_INDEX_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      stored <= total_data;
     end
+
+    assign return_mem[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -546,9 +582,21 @@ module aeq_update
     end
   end
 
+  logic filter_write_clk;
+
+  aeq_clock_gate u_gate_filter_write (
+    .clk         (clk),
+    .enable      (filter_load_write),
+    .test_enable (scan_en),
+    .gated_clk   (filter_write_clk)
+  );
+
+  always_ff @(posedge filter_write_clk) begin
+    upd_mf_wdata <= write_head.data;
+  end
+
   always_ff @(posedge clk) begin
     if (filter_load_write) begin
-      upd_mf_wdata <= write_head.data;
       filter_request_done <= write_head.done[0];
     end else if (filter_load_read) begin
       filter_request_done <= 1'b0;
@@ -586,13 +634,28 @@ module aeq_update
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic iterate_write_clk;
+
+  aeq_clock_gate u_gate_iterate_write (
+    .clk         (clk),
+    .enable      (iterate_load_write || iterate_load_recip),
+    .test_enable (scan_en),
+    .gated_clk   (iterate_write_clk)
+  );
+
+  always_ff @(posedge iterate_write_clk) begin
     if (iterate_load_write) begin
       upd_it_wdata <= write_head.data;
+    end else begin
+      upd_it_wdata <= recip_word_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (iterate_load_write) begin
       iterate_request_done <= write_head.done[2:1];
       iterate_request_recip_last <= 1'b0;
     end else if (iterate_load_recip) begin
-      upd_it_wdata <= recip_word_data;
       iterate_request_done <= '0;
       iterate_request_recip_last <= recip_word_last;
       iterate_request_bundle <= recip_word_bundle;
@@ -717,13 +780,29 @@ module aeq_update
     iterate_capture_word <= iterate_read_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (filter_read_valid) begin
-      filter_capture_data <= mf_rdata;
-    end
-    if (iterate_read_valid) begin
-      iterate_capture_data <= it_rdata;
-    end
+  logic filter_capture_clk;
+  logic iterate_capture_clk;
+
+  aeq_clock_gate u_gate_filter_capture (
+    .clk         (clk),
+    .enable      (filter_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (filter_capture_clk)
+  );
+
+  aeq_clock_gate u_gate_iterate_capture (
+    .clk         (clk),
+    .enable      (iterate_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (iterate_capture_clk)
+  );
+
+  always_ff @(posedge filter_capture_clk) begin
+    filter_capture_data <= mf_rdata;
+  end
+
+  always_ff @(posedge iterate_capture_clk) begin
+    iterate_capture_data <= it_rdata;
   end
 
   // slot fill
@@ -760,28 +839,61 @@ module aeq_update
     assign iterate_sum[user] = {held[33:17] + word[33:17], held[16:0] + word[16:0]};
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int user = 0; user < USERS; user++) begin
-          if (filter_place[(slot * LANES + lane) * 3 + user / 4]) begin
-            operand_sum[slot][lane][user] <= widen(filter_capture_data[32*(user%4) +: 32],
-                                                   filter_capture_double);
-          end else if (iterate_place[(slot * LANES + lane) * 3 + user / 4]) begin
-            operand_sum[slot][lane][user] <= iterate_sum[user%4];
+  // one gate for each slot word
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      for (genvar place = 0; place < 3; place++) begin : g_place
+        localparam int INDEX = (slot * LANES + lane) * 3 + place;
+
+        logic                      place_clk;
+        logic [SLOT_OPERAND_W-1:0] stored [4];
+
+        aeq_clock_gate u_gate_place (
+          .clk         (clk),
+          .enable      (filter_place[INDEX] || iterate_place[INDEX]),
+          .test_enable (scan_en),
+          .gated_clk   (place_clk)
+        );
+
+        always_ff @(posedge place_clk) begin
+          for (int user = 0; user < 4; user++) begin
+            if (filter_place[INDEX]) begin
+              stored[user] <= widen(filter_capture_data[32*user +: 32], filter_capture_double);
+            end else begin
+              stored[user] <= iterate_sum[user];
+            end
           end
+        end
+
+        for (genvar user = 0; user < 4; user++) begin : g_user
+          assign operand_sum[slot][lane][4 * place + user] = stored[user];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int user = 0; user < USERS; user++) begin
-        if (iterate_place_recip && iterate_capture_bank == 1'(bank)
-            && iterate_capture_half == 1'(user / 6)) begin
-          bank_recip[bank][user] <= iterate_capture_data[RECIP_FIELD_W*(user%6) +: RECIP_FIELD_W];
+  // one gate for each half of a bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic                     recip_clk;
+      logic [RECIP_FIELD_W-1:0] stored [6];
+
+      aeq_clock_gate u_gate_recip (
+        .clk         (clk),
+        .enable      (iterate_place_recip && iterate_capture_bank == 1'(bank)
+                      && iterate_capture_half == 1'(half)),
+        .test_enable (scan_en),
+        .gated_clk   (recip_clk)
+      );
+
+      always_ff @(posedge recip_clk) begin
+        for (int user = 0; user < 6; user++) begin
+          stored[user] <= iterate_capture_data[RECIP_FIELD_W*user +: RECIP_FIELD_W];
         end
+      end
+
+      for (genvar user = 0; user < 6; user++) begin : g_user
+        assign bank_recip[bank][6 * half + user] = stored[user];
       end
     end
   end
@@ -892,6 +1004,7 @@ module aeq_update
   aeq_update_recip u_recip (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .beat_push   (issue_diag),
     .beat_ready  (recip_beat_ready),
     .beat_data   (return_head),
@@ -973,6 +1086,9 @@ module aeq_update
   beat_tag_t    done_tag;
   logic         done_valid;
   logic [95:0]  carry;
+  logic [31:0]  carry_high;
+  logic [31:0]  carry_middle;
+  logic [31:0]  carry_low;
   logic [127:0] packed_word;
   logic         done_vector;
 
@@ -988,16 +1104,53 @@ module aeq_update
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      case (done_tag.beat)
-        2'd0: carry <= {result[2], result[1], result[0]};
-        2'd1: carry[63:0] <= {result[2], result[1]};
-        2'd2: carry[31:0] <= result[2];
-        default: ;
-      endcase
+  // carry thirds
+  logic carry_high_clk;
+  logic carry_middle_clk;
+  logic carry_low_clk;
+
+  aeq_clock_gate u_gate_carry_high (
+    .clk         (clk),
+    .enable      (done_valid && done_tag.beat == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (carry_high_clk)
+  );
+
+  aeq_clock_gate u_gate_carry_middle (
+    .clk         (clk),
+    .enable      (done_valid && done_tag.beat <= 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (carry_middle_clk)
+  );
+
+  aeq_clock_gate u_gate_carry_low (
+    .clk         (clk),
+    .enable      (done_valid && done_tag.beat != 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (carry_low_clk)
+  );
+
+  always_ff @(posedge carry_high_clk) begin
+    carry_high <= result[2];
+  end
+
+  always_ff @(posedge carry_middle_clk) begin
+    if (done_tag.beat == 2'd0) begin
+      carry_middle <= result[1];
+    end else begin
+      carry_middle <= result[2];
     end
   end
+
+  always_ff @(posedge carry_low_clk) begin
+    case (done_tag.beat)
+      2'd0: carry_low <= result[0];
+      2'd1: carry_low <= result[1];
+      default: carry_low <= result[2];
+    endcase
+  end
+
+  assign carry = {carry_high, carry_middle, carry_low};
 
   assign write_push = done_vector && done_tag.beat != 2'd0;
   assign write_entry.to_iterate = done_tag.kind != 2'(MSG_MF);
@@ -1012,10 +1165,22 @@ module aeq_update
   // write queue
   // Room is reserved when a beat that completes a word enters the
   // arithmetic, so a result never waits for the queue.
-  always_ff @(posedge clk) begin
-    if (write_push) begin
-      write_mem[write_write_index] <= write_entry;
+  for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_write_entry
+    logic         write_clk;
+    write_entry_t stored;
+
+    aeq_clock_gate u_gate_write (
+      .clk         (clk),
+      .enable      (write_push && write_write_index == WRITE_INDEX_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored <= write_entry;
     end
+
+    assign write_mem[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -1043,6 +1208,7 @@ module aeq_update
   aeq_update_symbols u_symbols (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (done_valid && done_tag.kind == 2'(MSG_GX2)),
     .push_last    (done_tag.message_end && done_tag.burst_last),
     .push_data    ({result[2], result[1], result[0]}),

@@ -7,6 +7,7 @@ module aeq_update_recip
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              beat_push,
   output logic              beat_ready,
@@ -64,12 +65,19 @@ module aeq_update_recip
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      pending_data <= beat_data;
-      pending_half <= beat_half;
-      pending_bundle <= beat_bundle;
-    end
+  logic pending_clk;
+
+  aeq_clock_gate u_gate_pending (
+    .clk         (clk),
+    .enable      (beat_push),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_data <= beat_data;
+    pending_half <= beat_half;
+    pending_bundle <= beat_bundle;
   end
 
   // sequence
@@ -110,6 +118,16 @@ module aeq_update_recip
     end
   end
 
+  // divider clock gate
+  logic divide_clk;
+
+  aeq_clock_gate u_gate_divide (
+    .clk         (clk),
+    .enable      (start || state == DIVIDE),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
   // dividers
   // The dividend is 2^(e+15), so the first partial remainder is the one-hot
   // 2^e and no normalizing shift is needed.
@@ -133,20 +151,18 @@ module aeq_update_recip
 
     assign difference = {1'b0, remainder[user]} - {2'b00, divisor[user]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divide_clk) begin
       if (start) begin
         divisor[user] <= clamped;
         exponent[user] <= leading_one;
         remainder[user] <= REMAINDER_W'(1) << leading_one;
         quotient[user] <= '0;
-      end else if (state == DIVIDE) begin
-        if (!difference[REMAINDER_W]) begin
-          remainder[user] <= {difference[REMAINDER_W-2:0], 1'b0};
-          quotient[user] <= {quotient[user][RECIP_W-2:0], 1'b1};
-        end else begin
-          remainder[user] <= {remainder[user][REMAINDER_W-2:0], 1'b0};
-          quotient[user] <= {quotient[user][RECIP_W-2:0], 1'b0};
-        end
+      end else if (!difference[REMAINDER_W]) begin
+        remainder[user] <= {difference[REMAINDER_W-2:0], 1'b0};
+        quotient[user] <= {quotient[user][RECIP_W-2:0], 1'b1};
+      end else begin
+        remainder[user] <= {remainder[user][REMAINDER_W-2:0], 1'b0};
+        quotient[user] <= {quotient[user][RECIP_W-2:0], 1'b0};
       end
     end
 

@@ -4,6 +4,7 @@ module aeq_update_symbols
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                push,
   input  logic                push_last,
@@ -41,10 +42,22 @@ module aeq_update_symbols
   assign count_pushed = count + COUNT_W'(push);
 
   // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      beat_mem[write_index] <= {push_last, push_data};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic              beat_clk;
+    logic [STREAM_W:0] stored;
+
+    aeq_clock_gate u_gate_beat (
+      .clk         (clk),
+      .enable      (push && write_index == INDEX_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      stored <= {push_last, push_data};
     end
+
+    assign beat_mem[entry] = stored;
   end
 
   always_ff @(posedge clk) begin

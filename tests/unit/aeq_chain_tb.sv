@@ -87,6 +87,7 @@ module aeq_chain_tb;
   aeq_chain dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .start             (start),
     .cfg_role          (cfg_role),
     .reduce_in_valid   (reduce_in_valid),

@@ -84,6 +84,7 @@ module aeq_regs_tb;
     .axi_rst_n       (axi_rst_n),
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

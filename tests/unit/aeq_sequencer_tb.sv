@@ -1014,6 +1014,8 @@ module aeq_sequencer_tb;
   end
 
   // one burst
+  bit settings_change;
+
   task automatic run_scenario(scenario_t next);
     longint limit;
     int ended;
@@ -1040,6 +1042,13 @@ module aeq_sequencer_tb;
     samples_on = 1'b1;
     @(negedge clk);
     start = 1'b0;
+
+    // The settings are taken at the start, so other values on the inputs
+    // during the burst must change nothing.
+    if (settings_change) begin
+      cfg_depth = 3'(scenario.depth % 4 + 1);
+      cfg_bundles = 5'(scenario.bundles + 3);
+    end
 
     limit = cycle_count + 400000;
     while (bursts_done == 0 && cycle_count < limit) begin
@@ -1096,6 +1105,7 @@ module aeq_sequencer_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    settings_change = $test$plusargs("settings_change");
     passed = 0;
     failed = 0;
     printed = 0;

@@ -103,11 +103,23 @@ module aeq_update_tb;
   logic [STREAM_W-1:0] symbol_data;
   logic                return_misframe;
 
+  // The tasks drive these right after a clock edge. Verilator lets a gated
+  // register see such a change at that same edge, so the unit gets them 1 ps
+  // later.
+  logic                dut_rst_n;
+  logic                dut_desc_push;
+  descriptor_t         dut_desc;
+
+  assign #1 dut_rst_n = rst_n;
+  assign #1 dut_desc_push = desc_push;
+  assign #1 dut_desc = desc;
+
   aeq_update dut (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .desc_push       (desc_push),
-    .desc            (desc),
+    .rst_n           (dut_rst_n),
+    .scan_en         (1'b0),
+    .desc_push       (dut_desc_push),
+    .desc            (dut_desc),
     .total_valid     (total_valid),
     .total_first     (total_first),
     .total_data      (total_data),

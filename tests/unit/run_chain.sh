@@ -9,7 +9,8 @@ mkdir -p "$build"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module aeq_chain_tb --Mdir "$build/obj" -o aeq_chain_tb \
-  rtl/aeq_pkg.sv rtl/aeq_chain.sv tests/unit/aeq_chain_tb.sv > "$build/compile.log" 2>&1
+  rtl/aeq_pkg.sv rtl/aeq_clock_gate.sv rtl/aeq_chain.sv sim/asap7_cells.sv \
+  tests/unit/aeq_chain_tb.sv > "$build/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   cat "$build/compile.log"

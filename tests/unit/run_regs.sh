@@ -12,7 +12,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --output-split-cfuncs 0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module aeq_regs_tb --Mdir "$build/obj" -o aeq_regs_tb \
-  rtl/aeq_pkg.sv rtl/aeq_regs.sv tests/unit/aeq_regs_tb.sv > "$build/compile.log" 2>&1
+  rtl/aeq_pkg.sv rtl/aeq_clock_gate.sv rtl/aeq_regs.sv sim/asap7_cells.sv tests/unit/aeq_regs_tb.sv > "$build/compile.log" 2>&1
 if [ $? -ne 0 ]; then
   cat "$build/compile.log"
   echo "0 passed, 1 failed"

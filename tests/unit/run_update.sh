@@ -14,10 +14,12 @@ verilator --binary --timing --assert -j 4 \
   --top-module aeq_update_tb \
   -Mdir "$out/obj" \
   rtl/aeq_pkg.sv \
+  rtl/aeq_clock_gate.sv \
   rtl/aeq_update_arith.sv \
   rtl/aeq_update_recip.sv \
   rtl/aeq_update_symbols.sv \
   rtl/aeq_update.sv \
+  sim/asap7_cells.sv \
   sim/fakeram_256x128.sv \
   tests/unit/aeq_update_tb.sv \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
