@@ -87,6 +87,14 @@ output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The top's own registers and clock tree on the workload at TT. The block's
+# power_mw adds the memories, whose figure rests on typical models and a
+# fixed 4 mW each, and the tiles, which their own runs measure.
+[[goal]]
+figure = "top_register_clock_power_mw"
+value = "sequential_power_mw + clock_power_mw"
+max = 45
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
