@@ -583,3 +583,34 @@ routes up to M7, so its long nets run on M6 and M7 over the tiles; it has
 M5 and M6 straps, grids over the memories and the tiles, and M7 straps whose
 ends are its supply pins. Static drop is shared out as 1% in a tile and 2%
 at the top, with 4 mW for each memory.
+
+Clock distribution
+------------------
+
+``clk`` enters on the west edge in the band, and two trees leave its pin.
+The first feeds the twelve tiles' clock pins by a plan of our own: a root
+beside the pin, a repeater halfway along the band, a center buffer in the
+west spine channel at the height midway between the rows of tile pins, one
+buffer for each side of the spine in each row, in that side's spine
+channel, and one buffer beside each tile's pin, which also drives the
+buffer of the tile's own memory. Every tile passes the same five cells, of
+SLVT buffers, over wires that differ by a few tens of um, and each tile's
+own buffer is sized to bring its registers to the mean. The farthest tile
+pin lies about 480 um from the clock pin, so these feeds and the tile's own
+tree (SLVT as well) set the latency of the whole macro.
+
+The second tree is built by the router's tree builder over the top's
+registers and clock gates, below a root beside the pin, and is padded at
+that root with buffers of its own kind until its registers' mean meets the
+tiles'. The spine memories hang on it at the mean.
+
+``axi_clk`` enters beside ``clk``. Its small tree is lengthened at its root
+by a trunk of the same buffers as ``clk``'s, 60 um apart, out along the
+band and back, until its registers' mean meets ``clk``'s, so that both are
+wire and cells in like shares and follow each other from SS to FF.
+
+The aims, on the finished layout at SS: the mean ``clk`` arrival at the
+top's port registers at most 380 ps, each tile's registers within about
+10 ps of the top's mean, ``axi_clk`` within 20 ps of ``clk``, skew across the
+hierarchy within 120 ps, and no more than two delay buffers added to a
+tile's feed by the ECO stage.

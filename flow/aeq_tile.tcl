@@ -74,12 +74,14 @@ set SCAN_CHAINS(clk) {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set SCAN_MAX_LENGTH 2000
 
 # clock tree
-# The tree is built of LVT buffers alone, the flip-flops' threshold. Its
-# estimates take the wires of M4 and M5, where the trunks run, and the skew
-# bound keeps every register within 30 ps of the mean arrival, which the
-# port budgets count from.
-set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT buffers, the fastest, because its insertion
+# delay adds to the far tiles' feeds, which set the top's latency. With LVT
+# buffers it took 175 to 182 ps, with SLVT 147 to 158. Its estimates take
+# the wires of M4 and M5, where the trunks run, and the skew bound keeps
+# every register within 30 ps of the mean arrival, which the port budgets
+# count from.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_SL
 set CTS_WIRE_LAYERS {M4 M5}
 set CTS_MAX_SKEW 30
 

@@ -143,27 +143,40 @@ set SCAN_CHAINS(axi_clk) {{scan_in[29] scan_out[29]}}
 set SCAN_MAX_LENGTH 6000
 
 # clock tree
-# One tree takes the top's registers and the tiles' clock pins, of LVT
-# buffers like the tile's. The skew bound is the 30 ps within which the
-# registers on port paths must stay of the mean. The builder balanced the
-# tiles' pins on a shorter insertion delay than their views give at the
-# slew that the pins see, and the tiles' registers came 20 to 35 ps after
-# the top's. So once the tree stands, each tile pin is taken off it again
-# and gets a buffer of its own at the level and size that bring its
-# registers, by its view, nearest to the mean of the top's. Taken off before
-# the tree instead, the tiles left a register tree of 300 ps that the far
-# tiles could not reach ahead of by their 200 ps. The view's insertion
-# delay is taken as it stands, without the constraints' 5% late derate,
-# which its arc leaves out, and the memories' buffers join the tiles' nets
-# after: with the derate and that load the far tiles hung on the root's
-# trunks and missed their aim by up to 78 ps. The memories' clock pins
-# come off the clock while the tree is built, because the builder would put
-# the fourteen macros on a tree of their own, clocked well before the
-# registers around them, and join it after.
-set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+# The builder takes the top's registers and clock gates alone, of SLVT
+# buffers like the tiles' trees and the feeds, so that the three scale
+# alike from SS to FF. Behind the clock gates it built 9 to 11 levels: of
+# LVT buffers they took 395 to 413 ps, of SLVT 302 to 326. The leaves aim at
+# a slew of 45 ps at SS, which took 200 buffers off the 1,577 that the
+# libraries' own aim of 33 ps gave. The skew bound is the 30 ps within
+# which the registers on port paths must stay of the mean. The memories'
+# clock pins come off the clock while the tree is built, because the
+# builder would put the fourteen macros on a tree of their own, clocked
+# well before the registers around them, and join it after.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_SL
 set CTS_WIRE_LAYERS {M5 M6}
 set CTS_MAX_SKEW 30
+set CTS_MAX_SLEW 45
+set CTS_LATE_SINKS {u_iter_mem.u_macro/clk 0 u_mf_mem.u_macro/clk 0}
+set CTS_LATE_BUFFER BUFx6f_ASAP7_75t_L
+
+# clock plan
+# The tiles' clock pins are fed by a tree of our own (flow/clock_plan.tcl)
+# of SLVT buffers, the fastest, because the far tiles' registers set the
+# latency of the whole block. Left on the builder's tree, they hung on
+# unbuffered feeds of up to 408 um, and the registers were balanced to them
+# at 505 ps. Each tile's registers are aimed at the top's mean by the
+# tile's view, whose clock arcs carry the late derate like the top's own
+# tree, so the view is taken as it stands. The register tree is padded at
+# its root with buffers like its own to meet the tiles.
+set CTS_PLANNED_SINKS {u_tile_[0-9]*/clk view}
+set CTS_VIEW_DERATE 1.0
+set CLOCK_PLAN_BUFFER BUFx12f_ASAP7_75t_SL
+set CLOCK_PLAN_SIZES {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CLOCK_PLAN_PAD BUFx12f_ASAP7_75t_SL
+set CLOCK_PLAN_PAD_MAX 8
+
 # Each tile memory takes its clock from the net of its own tile's clock
 # pin, through one buffer beside it, so that it leads the tile's registers
 # by about the tile's own insertion delay less that buffer. Its commands and
@@ -176,20 +189,25 @@ set CTS_PAIRED_SINKS {}
 for {set index 0} {$index < $TILE_ROWS * 4} {incr index} {
   lappend CTS_PAIRED_SINKS u_tile_mem_$index.u_macro/clk [format $TILE_INSTANCE $index]/clk
 }
-set CTS_LATE_SINKS {u_iter_mem.u_macro/clk 0 u_mf_mem.u_macro/clk 0}
-set CTS_RETUNED_SINKS {u_tile_[0-9]*/clk view}
-set CTS_VIEW_DERATE 1.0
-set CTS_LATE_BUFFER BUFx6f_ASAP7_75t_L
-# axi_clk comes from a pin of its own, so its small tree is lengthened at the
-# root until its registers meet those of clk on average, step by step.
+
+# axi_clk comes from a pin of its own, so its small tree is lengthened at
+# the root by a trunk of the register tree's root buffers, 60 um apart,
+# until its registers meet those of clk on average. A chain of small
+# buffers at the pin met clk at SS and came 14 to 25 ps early at FF.
 set CTS_FOLLOW {axi_clk clk}
-set CTS_FOLLOW_BUFFER BUFx4_ASAP7_75t_L
-set CTS_FOLLOW_STEP 10
+set CTS_FOLLOW_BUFFER BUFx12f_ASAP7_75t_SL
+set CTS_FOLLOW_SPACING 60
 set CTS_FOLLOW_MAX 40
 
 # repair after the tree, in ps
+# Hold repair may take the platform's delay cells, which its list of cells
+# not to use bars with all the small ones. The inputs of the streams and
+# links change at the mean clock arrival, and at FF an input register's
+# late clock against the reference register's early one wants about 30 ps
+# of padding a bit: three of the smallest buffers, or one delay cell.
 set SETUP_MARGIN 10
 set HOLD_MARGIN 5
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 # The tile's adjustments left the channel between the first two rows, where
@@ -219,14 +237,8 @@ set ECO_FINAL_HOLD 2
 set FINISH_PORT_MARGINS {input_setup 7 input_hold 0 output_setup 30 output_hold 7}
 set HOLD_RECOVERY_MARGIN 10
 set ECO_SINK_TOLERANCE 5
-set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_L
-# An early tile's buffer over ECO_FEED_SPLIT um from its feed's driver gets
-# a repeater of ECO_FEED_BUFFER halfway along it.
-set ECO_FEED_SPLIT 150
-set ECO_FEED_BUFFER BUFx12f_ASAP7_75t_L
-# A late tile sheds a tree buffer in series with its own, within
-# ECO_SERIES_REACH um of it.
-set ECO_SERIES_REACH 10
+set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_SL
+set ECO_SINK_DELAY_MAX 2
 # Hold buffers on paths that miss setup in the finish stage come out, and
 # the ends that then miss hold get up to HOLD_END_LIMIT of these at their
 # own data pins (flow/hold_ends.tcl), each the slowest of these cells that

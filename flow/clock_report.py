@@ -314,9 +314,10 @@ def tree_section(trees, sources):
 
 def delay_section(trees, data, corners, sources):
     lines = ["Delay buffers", "=============", "",
-             "The ECO stage puts delay buffers (late_sink_N_delay_M) behind an early tile's own buffer and a",
-             "repeater (feed_of_late_sink_N) halfway along a long feed, and sets the length of the axi_clk",
-             f"follower chain (axi_clk_follow_buffer). Source: {sources['odb']}. The feed cells are those",
+             "Each tile has a buffer of its own beside its pin (plan_sink_TILE, or late_sink_N in release 1.1),",
+             "behind which the ECO stage puts delay buffers (NAME_delay_M) for an early tile. Release 1.1 also",
+             "put a repeater (feed_of_late_sink_N) halfway along a long feed. The axi_clk follower chain",
+             f"(axi_clk_follow_buffer) lengthens that clock. Source: {sources['odb']}. The feed cells are those",
              "between the trunk and the tile's pin.", ""]
     tree = trees["clk"]
     shared = data[corners[0]]["clk"]["shared"]
@@ -326,7 +327,7 @@ def delay_section(trees, data, corners, sources):
         feed = [cell for cell in tree.chain(sink["parent"]) if cell not in shared]
         delays = [cell for cell in feed if "_delay_" in cell]
         repeaters = [cell for cell in feed if cell.startswith("feed_of_")]
-        own = [cell for cell in feed if re.match(r"^late_sink_\d+$", cell)]
+        own = [cell for cell in feed if re.match(r"^(late_sink_\d+|plan_sink_u_tile_\d+)$", cell)]
         others = [cell for cell in feed if cell not in delays + repeaters + own]
         rows.append([sink["pin"].split("/")[0], ", ".join(f"{cell} {tree.cells[cell]['master']}" for cell in own) or "-",
                      len(delays), ", ".join(sorted({tree.cells[cell]["master"] for cell in delays})) or "-",
@@ -358,7 +359,12 @@ def power_section(figures, instances, trees, holds, sources):
 
     clock_cells = set(trees["clk"].cells) | set(trees["axi_clk"].cells)
     units = {}
-    registers = {"enable": [0, 0.0], "plain": [0, 0.0]}
+    registers = {"gated": [0, 0.0], "enable": [0, 0.0], "plain": [0, 0.0]}
+    gated = set()
+    for tree in trees.values():
+        for sink in tree.sinks:
+            if sink["kind"] == "register" and any(cell in tree.gates for cell in tree.chain(sink["parent"])):
+                gated.add(sink["pin"].rsplit("/", 1)[0].replace("\\", ""))
 
     def unit_of(name, cell):
         if name in clock_cells:
@@ -383,7 +389,7 @@ def power_section(figures, instances, trees, holds, sources):
             entry[0] += 1
         entry[1] += watts * 1000
         if REGISTER_CELL.match(cell):
-            kind = "enable" if ENABLE.search(name) else "plain"
+            kind = "gated" if name.replace("\\", "") in gated else "enable" if ENABLE.search(name) else "plain"
             registers[kind][0] += 1
             registers[kind][1] += watts * 1000
     summed = sum(entry[1] for entry in units.values())
@@ -409,13 +415,13 @@ def power_section(figures, instances, trees, holds, sources):
                   f"Sign-off's macro class holds the memories' {memories:.2f} mW by their models, {fixed:.1f} mW more",
                   f"for each of the {count} memories ({LIMITS}, [power]), and the tiles' {tiles:.2f} mW",
                   f"({figures['macro_power_mw']:.2f} - {memories:.2f} - {count} x {fixed:.1f}, {report}).", ""]
-    lines += [f"Registers of the top, from {table_file}: enable flip-flops carry the synthesis enable suffix",
-              "in their names (such as $_DFFE_ or $_SDFFE_), plain ones do not. The tiles' registers are not",
-              "in this table.", ""]
+    lines += [f"Registers of the top, from {table_file}: gated ones take their clock through a clock gate,",
+              "enable flip-flops carry the synthesis enable suffix in their names (such as $_DFFE_ or",
+              "$_SDFFE_), plain ones neither. The tiles' registers are not in this table.", ""]
     rows = [[kind, count, f"{power:.2f}", f"{1e3 * power / count:.2f}" if count else "-"]
             for kind, (count, power) in registers.items()]
-    rows.append(["all", registers["enable"][0] + registers["plain"][0],
-                 f"{registers['enable'][1] + registers['plain'][1]:.2f}", ""])
+    rows.append(["all", sum(entry[0] for entry in registers.values()),
+                 f"{sum(entry[1] for entry in registers.values()):.2f}", ""])
     lines += table(["registers", "count", "mW", "uW each"], rows)
     lines.append("")
     lines.append(f"Sign-off counts {figure(figures, 'registers', report):.0f} registers ({report}).")

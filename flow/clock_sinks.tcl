@@ -2,6 +2,9 @@
 # clock tree and ECO stages
 
 set ::tree_masters $::CTS_BUFFERS
+if {[info exists ::CLOCK_PLAN_SIZES]} {
+  lappend ::tree_masters {*}$::CLOCK_PLAN_SIZES
+}
 
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
@@ -71,17 +74,4 @@ proc sink_lead {iterm pin lead} {
   }
   return [expr {$::CTS_VIEW_DERATE * [view_insertion [[[$iterm getInst] getMaster] getName] \
     [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]}]
-}
-
-# Buffers above a net that now drives nothing come out, up to a net with
-# other loads.
-proc prune_tree {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [tree_driver $net]
-    if {$driver eq "" || [llength [$net getITerms]] > 1} break
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
 }

@@ -26,6 +26,12 @@ if {[info exists CTS_LATE_SINKS]} {
   }
 }
 
+# planned sinks
+if {[info exists CTS_PLANNED_SINKS]} {
+  source flow/clock_plan.tcl
+  set planned_sinks [plan_take_sinks]
+}
+
 # paired sinks
 # A macro clock pin paired with the clock pin of another instance comes off
 # the clock too, and later takes its clock from that pin's net through a
@@ -48,40 +54,25 @@ if {[info exists CTS_PAIRED_SINKS]} {
   }
 }
 
+set options {}
+if {[info exists CTS_MAX_SLEW]} {
+  lappend options -max_slew $CTS_MAX_SLEW
+}
+
 # tree
 # The platform's clock wire values are those of the thin layers, about 2.5
 # times the resistance of the layers that the trunks take.
 set_wire_rc -clock -layers $CTS_WIRE_LAYERS
-clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW {*}$options
 set_propagated_clock [all_clocks]
 
-# following clocks
-# A clock whose registers exchange data with another's, such as a divided
-# clock from a pin of its own, has its tree lengthened at the root by
-# buffers in series until its registers' mean arrival meets the other's.
-if {[info exists CTS_FOLLOW]} {
-  estimate_parasitics -placement
-  foreach {clock leader} $CTS_FOLLOW {
-    set lead [mean_register_arrival $leader]
-    set port [lindex [get_property [get_clocks $clock] sources] 0]
-    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set location [list [microns [$box xMax]] [microns [$box yMin]]]
-    for {set added 0} {$added < $CTS_FOLLOW_MAX} {incr added} {
-      set lag [expr {$lead - [mean_register_arrival $clock]}]
-      if {$lag < $CTS_FOLLOW_STEP} break
-      insert_buffer -buffer_cell $CTS_FOLLOW_BUFFER -net [[$bterm getNet] getName] \
-        -buffer_name ${clock}_follow_buffer -net_name ${clock}_follow_net -location $location
-      estimate_parasitics -placement
-    }
-    puts [format "following clocks: %s %d buffers later, %.1f ps from %s" $clock $added \
-      [expr {[mean_register_arrival $clock] - $lead}] $leader]
-  }
+if {[info exists CTS_PLANNED_SINKS]} {
+  plan_build $planned_sinks
 }
 
-# Each late sink, and each retuned one, gets a buffer on the tree, at the
-# level that brings it nearest to its aim.
-if {[llength $late_sinks] || [info exists CTS_RETUNED_SINKS]} {
+# Each late sink gets a buffer on the tree, at the level that brings it
+# nearest to its aim.
+if {[llength $late_sinks]} {
   source flow/late_sinks.tcl
 }
 
@@ -110,6 +101,86 @@ if {[llength $paired_sinks]} {
     puts "paired sinks: [[$iterm getInst] getName] from [$net getName], the net of [[$other_iterm getInst] getName]"
   }
   estimate_parasitics -placement
+}
+
+if {[info exists CTS_PLANNED_SINKS]} {
+  plan_align clk
+}
+
+# following clocks
+# A clock whose registers exchange data with another's, such as a divided
+# clock from a pin of its own, has its tree lengthened at the root by a
+# trunk of buffers in series until its registers' mean arrival is nearest
+# the other's. The trunk runs out from the port along the band and back,
+# CTS_FOLLOW_SPACING um a buffer, so that it is wire and cells in about the
+# share of the leader's trunk and follows it from corner to corner.
+proc follow_place {clock bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set chain {}
+  set net [$bterm getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[string match ${clock}_follow_buffer* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  set count [llength $chain]
+  set step [dbu $::CTS_FOLLOW_SPACING]
+  set index 0
+  foreach inst $chain {
+    incr index
+    set out [expr {$index <= $count / 2.0}]
+    set x [expr {[$box xMax] + [dbu 2.0] + $step * min($index - 1, $count - $index)}]
+    set y [expr {[$box yMin] + ($out ? 1 : -1) * [dbu 1.0]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if {[info exists CTS_FOLLOW]} {
+  estimate_parasitics -placement
+  foreach {clock leader} $CTS_FOLLOW {
+    set lead [mean_register_arrival $leader]
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [microns [$box xMax]] [microns [$box yMin]]]
+    set lag [expr {$lead - [mean_register_arrival $clock]}]
+    for {set added 0} {$added < $CTS_FOLLOW_MAX && $lag > 0} {incr added} {
+      insert_buffer -buffer_cell $CTS_FOLLOW_BUFFER -net [[$bterm getNet] getName] \
+        -buffer_name ${clock}_follow_buffer -net_name ${clock}_follow_net -location $location
+      follow_place $clock $bterm
+      estimate_parasitics -placement
+      set before $lag
+      set lag [expr {$lead - [mean_register_arrival $clock]}]
+      if {-$lag > $before} {
+        set port_net [$bterm getNet]
+        foreach iterm [$port_net getITerms] {
+          set inst [$iterm getInst]
+          if {[string match ${clock}_follow_buffer* [$inst getName]]} break
+        }
+        set out [[$inst findITerm Y] getNet]
+        foreach iterm [$out getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $port_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        follow_place $clock $bterm
+        estimate_parasitics -placement
+        break
+      }
+    }
+    puts [format "following clocks: %s %d buffers later, %.1f ps from %s" $clock $added \
+      [expr {[mean_register_arrival $clock] - $lead}] $leader]
+  }
 }
 
 source flow/scan_restitch.tcl

@@ -119,7 +119,7 @@ set changes [plan_followers]
 
 # The edits below are routed in one incremental round.
 set recovered {}
-set edited [expr {[llength $changes] || [info exists HOLD_RECOVERY_MARGIN] || [info exists CTS_RETUNED_SINKS]}]
+set edited [expr {[llength $changes] || [info exists HOLD_RECOVERY_MARGIN] || [info exists CTS_PLANNED_SINKS]}]
 if {$edited} {
   global_route -start_incremental
 }
@@ -127,14 +127,11 @@ if {$edited} {
 apply_followers $changes
 
 # tile alignment
-# The tree stage fed the retuned sinks by estimated wires, which price long
-# clock wires high, so once routed the tiles at the end of long feeds came
-# up to 110 ps early. An early sink gets buffers of ECO_SINK_DELAY_BUFFER
-# in series behind its own buffer, whose short wires the estimates price
-# well. A late one sheds such buffers, or else climbs its tree a level at a
-# time, which reroutes a trunk that the estimates price 20 to 40 ps high.
-# The sizes of its buffer and of the last one added then trim it. A second
-# round on the wires as routed makes local changes only. Only sinks more
+# The clock plan sized the tiles' own buffers on estimated wires. Once
+# routed, a tile that is early gets buffers of ECO_SINK_DELAY_BUFFER in
+# series behind its own buffer, up to ECO_SINK_DELAY_MAX, and a late one
+# sheds them. The sizes of its buffer and of the last one added then trim
+# it. A second round on the wires as routed does the same. Only sinks more
 # than ECO_SINK_TOLERANCE from their aim change.
 proc sink_miss {sink} {
   lassign $sink buffer iterm pin lead target
@@ -184,76 +181,6 @@ proc remove_sink_delay {buffer delay} {
   odb::dbNet_destroy $net
 }
 
-# A sink's buffer far from the driver of its feed gets a repeater halfway
-# along the feed, at the buffer's own height, which lies in a channel. The
-# tree stage hung early tiles on the upper trunks, and in the first release
-# layout wires of 250 to 320 um from there gave the buffers' inputs up to
-# 0.365 ns of slew at SS, over the limit of 0.32. An early sink needs the
-# repeater's delay anyway. Returns the nets to route again.
-proc split_feed {buffer distance} {
-  set feed [[$buffer findITerm A] getNet]
-  set driver [$feed getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} {
-    return {}
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  lassign [$buffer getLocation] x y
-  if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu $distance]} {
-    return {}
-  }
-  set name feed_of_[$buffer getName]
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::ECO_FEED_BUFFER] $name]
-  set net [odb::dbNet_create $::block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  [$inst findITerm Y] connect $net
-  [$inst findITerm A] connect $feed
-  $inst setLocation [expr {($x + $driver_x) / 2}] $y
-  $inst setPlacementStatus PLACED
-  puts [format "tile alignment: %s gets a repeater on its feed %s of %.0f um" [$buffer getName] \
-    [$feed getName] [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
-  return [list $feed $net]
-}
-
-# A tree buffer that drives nothing but a sink's buffer and stands within
-# ECO_SERIES_REACH um of it is one more buffer in series, which a late sink
-# sheds like a delay buffer: its input net then reaches the sink's buffer,
-# a few um from the pin that it reached before. In the release 1.0 layout
-# u_tile_1 hung behind such a leaf buffer (34 ps at SS), and with its delay
-# buffer shed and its own buffer at the largest size it stayed 24 ps late,
-# since the second round may not climb.
-proc series_tree_buffer {buffer} {
-  if {![info exists ::ECO_SERIES_REACH]} {
-    return ""
-  }
-  set feed [[$buffer findITerm A] getNet]
-  if {[llength [$feed getITerms]] != 2 || [llength [$feed getBTerms]]} {
-    return ""
-  }
-  set driver [tree_driver $feed]
-  if {$driver eq ""} {
-    return ""
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$buffer getLocation] x y
-  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $::ECO_SERIES_REACH]} {
-    return ""
-  }
-  return $driver
-}
-
-# That buffer comes out. Returns its input net, whose wire must go.
-proc remove_series_buffer {buffer driver} {
-  set feed [[$buffer findITerm A] getNet]
-  set input [[$driver findITerm A] getNet]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $input
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $feed
-  return $input
-}
-
 # The size of a buffer that brings a sink nearest its aim.
 proc trim_master {inst sink} {
   set best [list [$inst getMaster] [expr {abs([sink_miss $sink])}]]
@@ -267,34 +194,37 @@ proc trim_master {inst sink} {
   $inst swapMaster [lindex $best 0]
 }
 
-proc retuned_sinks {} {
+# The sinks of the clock plan: each pin that CTS_PLANNED_SINKS names, with
+# the buffer of its own that the plan gave it, above any delay buffers.
+proc planned_sinks {} {
   set sinks {}
   foreach inst [$::block getInsts] {
-    if {![string match late_sink_* [$inst getName]] || [string match *_delay_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    while {[set delay [next_sink_delay_of_net $net]] ne ""} {
-      set net [[$delay findITerm Y] getNet]
-    }
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} continue
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      foreach {pattern lead} $::CTS_RETUNED_SINKS {
-        if {[string match $pattern $name]} {
-          set pin [get_pins $name]
-          set target [mean_register_arrival [lindex [get_property $pin clocks] 0]]
-          lappend sinks [list $inst $iterm $pin $lead $target]
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      foreach {pattern lead} $::CTS_PLANNED_SINKS {
+        if {![string match $pattern $name] || [set net [$iterm getNet]] eq "NULL"} continue
+        set buffer [tree_driver $net]
+        while {$buffer ne "" && [string match *_delay_* [$buffer getName]]} {
+          set buffer [tree_driver [[$buffer findITerm A] getNet]]
         }
+        if {$buffer eq ""} {
+          error "tile alignment: no buffer of its own drives $name"
+        }
+        set pin [get_pins $name]
+        set target [mean_register_arrival [lindex [get_property $pin clocks] 0]]
+        lappend sinks [list $buffer $iterm $pin $lead $target]
       }
     }
   }
   return $sinks
 }
 
-# Early sinks go first, since they change only their own short nets. The
-# wires of the nets that change come out at the end, so that every trial
-# reads the routed trunks. Returns the tiles that changed.
-proc align_tiles {climb} {
-  set sinks [retuned_sinks]
+# Early sinks go first, since they add to their own short nets only. The
+# wires of the nets that change come out at the end. Returns the tiles
+# that changed.
+proc align_tiles {} {
+  set sinks [planned_sinks]
   set unrouted {}
   set done {}
   set moved {}
@@ -310,13 +240,7 @@ proc align_tiles {climb} {
         puts [format "tile alignment: %s %+.1f ps from its aim, stays" $tile $miss]
         continue
       }
-      set loads [[$buffer findITerm Y] getNet]
-      lappend unrouted $loads
-      set split {}
-      if {$climb && $miss < 0 && [info exists ::ECO_FEED_SPLIT]} {
-        set split [split_feed $buffer $::ECO_FEED_SPLIT]
-        lappend unrouted {*}$split
-      }
+      lappend unrouted [[$buffer findITerm Y] getNet]
       set shed 0
       while {[sink_miss $sink] > $::ECO_SINK_TOLERANCE && [set delay [next_sink_delay $buffer]] ne ""} {
         lappend unrouted [[$delay findITerm Y] getNet]
@@ -324,27 +248,8 @@ proc align_tiles {climb} {
         incr shed
       }
       trim_master $buffer $sink
-      set bypassed 0
-      while {[sink_miss $sink] > $::ECO_SINK_TOLERANCE && [set series [series_tree_buffer $buffer]] ne ""} {
-        lappend unrouted [remove_series_buffer $buffer $series]
-        incr bypassed
-        trim_master $buffer $sink
-      }
-      set feed [[$buffer findITerm A] getNet]
-      set path [tree_path $feed]
-      set level 0
-      # A sink whose feed was just split does not climb past its repeater.
-      while {$climb && ![llength $split] && [sink_miss $sink] > $::ECO_SINK_TOLERANCE && $level < [llength $path] - 1} {
-        incr level
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $path $level]
-        trim_master $buffer $sink
-      }
-      if {$level} {
-        lappend unrouted $feed [lindex $path $level]
-      }
       set added {}
-      while {[sink_miss $sink] < -$::ECO_SINK_TOLERANCE} {
+      while {[sink_miss $sink] < -$::ECO_SINK_TOLERANCE && [sink_delays $buffer] < $::ECO_SINK_DELAY_MAX} {
         set before [expr {abs([sink_miss $sink])}]
         set delay [add_sink_delay $buffer $::ECO_SINK_DELAY_BUFFER]
         trim_master $delay $sink
@@ -360,8 +265,8 @@ proc align_tiles {climb} {
       } elseif {[set delay [next_sink_delay $buffer]] ne ""} {
         trim_master $delay $sink
       }
-      puts [format "tile alignment: %s %+.1f ps from its aim, %d levels up, %d buffers out, %d tree buffers out, %d in, %s, %+.1f ps" \
-        $tile $miss $level $shed $bypassed [llength $added] [[$buffer getMaster] getName] [sink_miss $sink]]
+      puts [format "tile alignment: %s %+.1f ps from its aim, %d buffers out, %d in, %s, %+.1f ps" \
+        $tile $miss $shed [llength $added] [[$buffer getMaster] getName] [sink_miss $sink]]
       lappend moved $tile
     }
   }
@@ -373,8 +278,19 @@ proc align_tiles {climb} {
   return $moved
 }
 
+# The delay buffers behind a sink's buffer.
+proc sink_delays {buffer} {
+  set count 0
+  set net [[$buffer findITerm Y] getNet]
+  while {[set delay [next_sink_delay_of_net $net]] ne ""} {
+    incr count
+    set net [[$delay findITerm Y] getNet]
+  }
+  return $count
+}
+
 proc report_tiles {when} {
-  foreach sink [retuned_sinks] {
+  foreach sink [planned_sinks] {
     lassign $sink buffer iterm
     puts [format "tile alignment: %s %+.1f ps from its aim %s" [[$iterm getInst] getName] [sink_miss $sink] $when]
   }
@@ -382,9 +298,9 @@ proc report_tiles {when} {
 
 set moved {}
 set sink_delays 0
-if {[info exists CTS_RETUNED_SINKS]} {
+if {[info exists CTS_PLANNED_SINKS]} {
   source flow/clock_sinks.tcl
-  set moved [align_tiles 1]
+  set moved [align_tiles]
 }
 
 # hold recovery
@@ -450,9 +366,9 @@ if {$edited} {
   set changes_again [plan_followers]
   apply_followers $changes_again
   set again {}
-  if {[info exists CTS_RETUNED_SINKS]} {
+  if {[info exists CTS_PLANNED_SINKS]} {
     report_tiles "once routed"
-    set again [align_tiles 0]
+    set again [align_tiles]
   }
   set again_recovered {}
   if {[info exists HOLD_RECOVERY_MARGIN]} {
@@ -466,7 +382,7 @@ if {$edited} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc $build/reports/eco_align_drc.rpt
     extract_wires $build/7_eco_align.spef
-    if {[info exists CTS_RETUNED_SINKS]} {
+    if {[info exists CTS_PLANNED_SINKS]} {
       report_tiles "after the second round"
     }
     if {[info exists CTS_FOLLOW]} {

@@ -8,7 +8,8 @@
 # padded at its own data pin, which delays no other path.
 
 # Takes a buffer out: its loads go to its input net, whose wire is routed
-# anew.
+# anew. A buffer that drives a port or a cell held with dont_touch, such as
+# the root of a reset tree, stays.
 proc remove_buffer_by_name {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -16,6 +17,11 @@ proc remove_buffer_by_name {name} {
   set output [[$inst findITerm Y] getNet]
   if {[llength [$output getBTerms]]} {
     return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} {
+      return 0
+    }
   }
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {

@@ -6,45 +6,9 @@
 # tree's buffer sizes, the one that brings the pin nearest to its aim is
 # kept. A lead of "view" is the block's own insertion delay, read from the
 # max_clock_tree_path arc of its slow view at the slew that the pin sees.
-# Retuned pins take with them the paired sinks that hang on their nets.
 
 set block [ord::get_db_block]
 source flow/clock_sinks.tcl
-
-# retuned sinks
-# Macro clock pins that the tree took in come off it again and join the
-# late sinks. Each keeps the branch that the builder made for it, whose
-# nets lie near the pin, and takes its feed from one of them; the buffers
-# below that feed, which then drive nothing, are removed.
-if {[info exists CTS_RETUNED_SINKS]} {
-  set retuned {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-      foreach {pattern lead} $CTS_RETUNED_SINKS {
-        if {[string match $pattern $name] && [$iterm getNet] ne "NULL"} {
-          lappend retuned [list $iterm $lead]
-          break
-        }
-      }
-    }
-  }
-  foreach entry $retuned {
-    lassign $entry iterm lead
-    set net [$iterm getNet]
-    set branch [tree_path $net]
-    set companions {}
-    foreach other [$net getITerms] {
-      if {[string match paired_sink_* [[$other getInst] getName]]} {
-        lappend companions $other
-        $other disconnect
-      }
-    }
-    $iterm disconnect
-    lappend late_sinks [list $iterm [[lindex $branch end] getName] $lead [lrange $branch 0 end-1] $companions]
-  }
-}
 
 # leaf nets by the net at the top of their tree: those that reach a
 # register's clock pin
@@ -69,14 +33,12 @@ foreach inst [$block getInsts] {
 set sinks {}
 set count 0
 foreach entry $late_sinks {
-  lassign $entry iterm root lead branch companions
+  lassign $entry iterm root lead
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  if {[llength $branch]} {
-    set best [list [concat $branch [list [$block findNet $root]]] 0]
-  } elseif {[dict exists $leaves $root]} {
+  if {[dict exists $leaves $root]} {
     foreach leaf [dict get $leaves $root] {
       lassign $leaf path leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -95,9 +57,6 @@ foreach entry $late_sinks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  foreach other $companions {
-    $other connect $net
-  }
   # outside the macro edge nearest the pin
   set macro [[$iterm getInst] getBBox]
   set gap [dbu 2.0]
@@ -109,7 +68,7 @@ foreach entry $late_sinks {
   lassign [lindex [lsort -integer -index 0 $edges] 0] distance buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  lappend sinks [list $iterm $buffer $path $root $lead [llength $branch]]
+  lappend sinks [list $iterm $buffer $path $root $lead]
 }
 
 set pin_name [lmap sink $sinks {
@@ -176,15 +135,4 @@ foreach sink $sinks pin $pin_name {
     [sink_lead $iterm $pin $lead] $miss]
 }
 
-# A retuned sink fed from above its own leaf leaves the buffers below its
-# feed driving nothing.
-foreach sink $sinks {
-  lassign $sink iterm buffer path root lead own
-  if {$own} {
-    set feed [[$buffer findITerm A] getNet]
-    if {$feed ne [lindex $path 0]} {
-      prune_tree [lindex $path 0]
-    }
-  }
-}
 estimate_parasitics -placement

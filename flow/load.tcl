@@ -28,6 +28,9 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::HOLD_DELAY_CELLS]} {
+    unset_dont_use $::HOLD_DELAY_CELLS
+  }
 }
 
 set timing_corners {}
