@@ -201,7 +201,7 @@ set CTS_FOLLOW_MAX 40
 
 # repair after the tree, in ps
 # Hold repair may take the platform's delay cells, which its list of cells
-# not to use bars with all the small ones. The inputs of the streams and
+# not to use bars with all the small ones; other repairs may not. The inputs of the streams and
 # links change at the mean clock arrival, and at FF an input register's
 # late clock against the reference register's early one wants about 30 ps
 # of padding a bit: three of the smallest buffers, or one delay cell.

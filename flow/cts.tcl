@@ -197,7 +197,7 @@ detailed_placement
 estimate_parasitics -placement
 hook before_repair
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold $HOLD_MARGIN
 mend_port_buffers $PORT_BUFFER
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,7 @@ if {[worst_slack -max -corner SS] < $ECO_SETUP_MARGIN || [worst_slack -min -corn
     pad_hold_ends $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN FF $HOLD_END_CELL $HOLD_END_LIMIT
   }
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  repair_hold $ECO_HOLD_MARGIN
   mend_port_buffers $PORT_BUFFER
   detailed_placement
   check_placement -verbose

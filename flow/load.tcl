@@ -28,8 +28,18 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Hold repair, which alone may take the delay cells of HOLD_DELAY_CELLS.
+# Free for every repair, they left the tiles' tied inputs on two tie cells
+# across the die without the buffers that slew repair gives them.
+proc repair_hold {margin} {
   if {[info exists ::HOLD_DELAY_CELLS]} {
     unset_dont_use $::HOLD_DELAY_CELLS
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::HOLD_DELAY_CELLS]} {
+    set_dont_use $::HOLD_DELAY_CELLS
   }
 }
 

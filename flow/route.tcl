@@ -24,7 +24,7 @@ if {[worst_slack -max -corner SS] < 0 || [worst_slack -min -corner FF] < 0} {
   repair_design
   hook before_repair
   repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  repair_hold $HOLD_MARGIN
   mend_port_buffers $PORT_BUFFER
   detailed_placement
   check_placement -verbose
