@@ -195,21 +195,21 @@ proc plan_unpad {inst} {
 # sized to the registers' mean.
 proc plan_align {clock} {
   set sinks [plan_sinks]
-  set root [$::block findInst plan_root]
-  set source [[$root findITerm A] getNet]
+  set head [$::block findInst plan_root]
+  set source [[$head findITerm A] getNet]
   set count 0
   while {$count < $::CLOCK_PLAN_PAD_MAX} {
     set miss [expr {[plan_tile_mean $sinks] - [mean_register_arrival $clock]}]
     if {$miss > 0} {
       set loads {}
       foreach iterm [$source getITerms] {
-        if {[$iterm getInst] ne $root && [$iterm isInputSignal]} {
+        if {[$iterm getInst] ne $head && [$iterm isInputSignal]} {
           lappend loads $iterm
         }
       }
       set side registers
     } else {
-      set loads [list [$root findITerm A]]
+      set loads [list [$head findITerm A]]
       set side tiles
     }
     set pad [plan_pad plan_pad_[incr count] $source $loads]
@@ -220,6 +220,10 @@ proc plan_align {clock} {
       estimate_parasitics -placement
       incr count -1
       break
+    }
+    # The feeds' branch now starts at its pad.
+    if {$side eq "tiles"} {
+      set head $pad
     }
     puts [format "clock plan: the %s padded, tiles %+.1f ps from the registers" $side $after]
   }
