@@ -134,7 +134,7 @@ proc plan_build {sinks} {
 proc plan_sinks {} {
   set sinks {}
   foreach inst [$::block getInsts] {
-    if {![string match plan_sink_* [$inst getName]]} continue
+    if {![string match plan_sink_* [$inst getName]] || [string match *_delay_* [$inst getName]]} continue
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![[[$iterm getInst] getMaster] isBlock]} continue
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

@@ -114,16 +114,53 @@ proc apply_followers {changes} {
   }
 }
 
-set aligned 0
-set changes [plan_followers]
-
 # The edits below are routed in one incremental round.
+set aligned 0
 set recovered {}
-set edited [expr {[llength $changes] || [info exists HOLD_RECOVERY_MARGIN] || [info exists CTS_PLANNED_SINKS]}]
+set edited [expr {[info exists CTS_FOLLOW] || [info exists HOLD_RECOVERY_MARGIN] || [info exists CTS_PLANNED_SINKS]}]
 if {$edited} {
   global_route -start_incremental
 }
 
+# register pads
+# Estimated wires price the builder's long trunks higher than the plan's
+# feeds, and in the release 1.2 run the routed registers came 27 to 42 ps
+# ahead of the tiles, which no tile's own buffer can take back. While a pad
+# brings the tiles' mean nearer the registers', the register tree takes
+# one more at its root, as the clock plan pads it.
+set register_pads 0
+if {[info exists CTS_PLANNED_SINKS]} {
+  source flow/clock_plan.tcl
+  set sinks [plan_sinks]
+  set head [$block findInst plan_root]
+  while {[set driver [tree_driver [[$head findITerm A] getNet]]] ne ""} {
+    set head $driver
+  }
+  set source [[$head findITerm A] getNet]
+  while {$register_pads < $CLOCK_PLAN_PAD_MAX} {
+    set miss [expr {[plan_tile_mean $sinks] - [mean_register_arrival clk]}]
+    if {$miss <= 0} break
+    set loads {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm getInst] ne $head && [$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set pad [plan_pad eco_pad_[incr register_pads] $source $loads]
+    set after [expr {[plan_tile_mean $sinks] - [mean_register_arrival clk]}]
+    if {abs($after) >= abs($miss)} {
+      plan_unpad $pad
+      incr register_pads -1
+      break
+    }
+    puts [format "register pads: one more, tiles %+.1f ps from the registers" $after]
+  }
+  if {$register_pads && [$source getWire] ne "NULL"} {
+    odb::dbWire_destroy [$source getWire]
+  }
+}
+
+set changes [plan_followers]
 apply_followers $changes
 
 # tile alignment
