@@ -124,10 +124,13 @@ if {$edited} {
 
 # register pads
 # Estimated wires price the builder's long trunks higher than the plan's
-# feeds, and in the release 1.2 run the routed registers came 27 to 42 ps
-# ahead of the tiles, which no tile's own buffer can take back. While a pad
-# brings the tiles' mean nearer the registers', the register tree takes
-# one more at its root, as the clock plan pads it.
+# feeds, and in a release run the routed registers came 27 to 42 ps ahead
+# of the tiles, which no tile's own buffer can take back. The register tree
+# takes pads at its root, as the clock plan pads it, while the tiles stay
+# behind the registers' mean. The pads are cells alone and shrink more than
+# the feeds' wires at FF: with a third pad the tiles came 1.5 ps early at
+# SS and up to 18.6 ps early at FF, and flat timing missed hold by 6.9 ps
+# on the tiles' result paths.
 set register_pads 0
 if {[info exists CTS_PLANNED_SINKS]} {
   source flow/clock_plan.tcl
@@ -148,7 +151,7 @@ if {[info exists CTS_PLANNED_SINKS]} {
     }
     set pad [plan_pad eco_pad_[incr register_pads] $source $loads]
     set after [expr {[plan_tile_mean $sinks] - [mean_register_arrival clk]}]
-    if {abs($after) >= abs($miss)} {
+    if {$after < 0} {
       plan_unpad $pad
       incr register_pads -1
       break
