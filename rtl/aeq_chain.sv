@@ -322,8 +322,16 @@ module aeq_chain
       .gated_clk   (bank_clk)
     );
 
-    always_ff @(posedge bank_clk) begin
-      local_bank[b][bank_slot[b][LOCAL_PTR_W-1:BANK_W]] <= bank_beat[b];
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      logic [BEAT_W-1:0] stored;
+
+      always_ff @(posedge bank_clk) begin
+        if (bank_slot[b][LOCAL_PTR_W-1:BANK_W] == ROW_W'(row)) begin
+          stored <= bank_beat[b];
+        end
+      end
+
+      assign local_bank[b][row] = stored;
     end
   end
 

@@ -359,9 +359,13 @@ module aeq_sequencer
       .gated_clk   (sample_clk)
     );
 
+    logic [STREAM_W-1:0] stored;
+
     always_ff @(posedge sample_clk) begin
-      sample_buffer[entry] <= sample_input;
+      stored <= sample_input;
     end
+
+    assign sample_buffer[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -447,9 +451,13 @@ module aeq_sequencer
         .gated_clk   (estimate_clk)
       );
 
+      logic [STREAM_W-1:0] stored;
+
       always_ff @(posedge estimate_clk) begin
-        estimate_buffer[half][beat] <= estimate_input;
+        stored <= estimate_input;
       end
+
+      assign estimate_buffer[half][beat] = stored;
     end
   end
 
@@ -1100,6 +1108,8 @@ module aeq_sequencer
     logic   bundle_load;
     logic   gx_step_clk;
     logic   gx_bundle_clk;
+    group_step_t   step;
+    group_bundle_t bundle;
 
     assign gx_following = next_group(gx_group[k], bundles);
     assign step_load = advance && (burst_start || (phase == PHASE_FRAMES && gx_on[k]
@@ -1122,26 +1132,29 @@ module aeq_sequencer
 
     always_ff @(posedge gx_step_clk) begin
       if (!rst_n) begin
-        gx_step[k] <= '0;
+        step <= '0;
       end else if (burst_start) begin
-        gx_step[k] <= '0;
+        step <= '0;
       end else begin
-        gx_step[k].slot <= gx_following.slot;
-        gx_step[k].position <= gx_following.position;
-        gx_step[k].vector_base <= gx_following.vector_base;
+        step.slot <= gx_following.slot;
+        step.position <= gx_following.position;
+        step.vector_base <= gx_following.vector_base;
       end
     end
 
     always_ff @(posedge gx_bundle_clk) begin
       if (!rst_n) begin
-        gx_bundle[k] <= '0;
-      end else if (burst_start || gx_bundle[k].bundle == bundles - 5'd1) begin
-        gx_bundle[k] <= '0;
+        bundle <= '0;
+      end else if (burst_start || bundle.bundle == bundles - 5'd1) begin
+        bundle <= '0;
       end else begin
-        gx_bundle[k].bundle <= gx_bundle[k].bundle + 5'd1;
-        gx_bundle[k].tile_base <= gx_bundle[k].tile_base + 8'(TILE_WORDS_PER_BUNDLE);
+        bundle.bundle <= bundle.bundle + 5'd1;
+        bundle.tile_base <= bundle.tile_base + 8'(TILE_WORDS_PER_BUNDLE);
       end
     end
+
+    assign gx_step[k] = step;
+    assign gx_bundle[k] = bundle;
   end
 
   // spare work counters
