@@ -60,12 +60,23 @@ foreach clock [all_clocks] {
 set written $output.written
 write_sdc -digits 4 $written
 set file [open $written]
-set lines [split [read $file] \n]
+set lines {}
+set command ""
+foreach line [split [read $file] \n] {
+  append command $line
+  if {[string index $command end] eq "\\"} {
+    set command [string range $command 0 end-1]
+    continue
+  }
+  lappend lines $command
+  set command ""
+}
 close $file
 file delete $written
 
 set kept [list "# $design in $mode mode, in ps and fF, resolved on the final layout at the slow corner"]
 set references {}
+set dropped 0
 foreach line $lines {
   if {[string match "#*" $line] || $line eq ""} continue
   if {[regexp {^create_generated_clock .*-name (\S+)} $line -> name] && [dict exists $outside_clocks $name]} {
@@ -76,6 +87,13 @@ foreach line $lines {
   foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $line] {
     dict set references $pin 1
   }
+  # The bound on the tiles' result pins holds the top's share of that row
+  # inside the macro. A timer that takes the tiles as blocks sees no start
+  # point at those pins and rejects it, so the hand-off leaves it out.
+  if {[regexp {^set_max_delay .*-from \[list \[get_pins \{u_tile_[0-9]+/result_} $line]} {
+    incr dropped
+    continue
+  }
   lappend kept $line
 }
 if {[dict size $outside_clocks]} {
@@ -85,4 +103,4 @@ if {[dict size $outside_clocks]} {
 set file [open $output w]
 puts $file [join $kept \n]
 close $file
-puts "hand-off SDC: $output, [llength $kept] lines, reference pins [join [dict keys $references] {, }]"
+puts "hand-off SDC: $output, [llength $kept] lines, $dropped bounds left out, reference pins [join [dict keys $references] {, }]"
