@@ -103,8 +103,6 @@ class Tree:
         node = "port"
         while len(children.get(node, [])) == 1 and children[node][0] in self.cells:
             node = children[node][0]
-        if node == "port":
-            raise SourceError(f"the tree of {self.clock} branches at its port")
         return node
 
 
@@ -170,11 +168,12 @@ def clk_segments(tree, arrivals, tile_registers):
 
     def split(sink):
         path = tree.chain(sink["parent"])
-        if root not in path:
+        if root != "port" and root not in path:
             raise SourceError(f"{sink['pin']} is not behind the root {root}")
-        exit_cell = [cell for cell in path if cell in shared][-1]
-        start = at[f"{root}/A"]
-        trunk_end = at[f"{exit_cell}/Y"]
+        # A tree that branches at the pin has no root buffer and no trunk.
+        start = 0.0 if root == "port" else at[f"{root}/A"]
+        exits = [cell for cell in path if cell in shared]
+        trunk_end = at[f"{exits[-1]}/Y"] if exits else start
         return start, trunk_end - start, at[sink["pin"]] - trunk_end
 
     registers = []
@@ -270,7 +269,7 @@ def latency_section(corners, trees, data, figures, sources):
         tree = trees["axi_clk"]
         root = tree.root()
         totals = [at[sink["pin"]] for sink in tree.sinks if sink["kind"] == "register"]
-        start = at[f"{root}/A"]
+        start = 0.0 if root == "port" else at[f"{root}/A"]
         clk = [entry["total"] for entry in data[corner]["clk"]["registers"]]
         band = [entry["total"] for entry in data[corner]["clk"]["registers"] if entry["group"] == "band"]
         rows.append([corner, len(totals), number(start), number(min(totals) - start), number(mean(totals) - start),
