@@ -8,8 +8,11 @@ the test or run that shows the fix. No requirement was eased. A second round
 (rows R2-1 to R2-3) came later and used the same method. A third round
 (rows R3-1 to R3-7) came from the closure of the signed-off layout, where
 flat timing, the views and the constraints were read against each other,
-and a fourth (rows R4-1 to R4-4) from the release runs' sign-off and flat
-timing.
+a fourth (rows R4-1 to R4-4) from the release runs' sign-off and flat
+timing, and a fifth (rows R5-1 to R5-7) from reading release 1.1's clock
+and power as a chip team would. The plan of release 1.2 that answered the
+fifth round was reviewed by reading before work on it began; its cases are
+rows DR-13 to DR-15.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +283,101 @@ timing.
        sheds a delay buffer.
      - ``make flat-timing`` and ``make targets`` of the release run
        (runs/closure.rst, Fourth round; runs/release.rst).
+   * - R5-1
+     - high
+     - The tree builder took the tiles' clock pins as sinks with their
+       views' insertion delay and balanced the top's registers to the
+       slowest tile, whose feed ran unbuffered over up to 408 um: the top's
+       registers reached ``clk`` at 529.8 ps on average at SS, 78% of the
+       period, and a chip must start its tree that much earlier (release
+       1.1).
+     - The tiles' pins are fed by a planned tree of five SLVT cells on every
+       feed; the register tree (SLVT) is padded at its root to meet them,
+       and the tile's own tree is SLVT.
+     - The sign-off's clock figures and ``make flat-timing`` of the release
+       run of ``460b7b4``, which is not signed off (runs/clock_power.rst;
+       runs/release.rst, fifth run).
+   * - R5-2
+     - medium
+     - The ECO stage split the far tiles' feeds, which then came 130 to 223
+       ps early, and padded them back with up to seven buffers in series;
+       ``axi_clk`` met ``clk`` at SS through a chain of 17 to 21 small
+       buffers and came 14.2 ps early at FF (release 1.1).
+     - Each tile's own buffer is sized to the mean and the ECO stage adds at
+       most two delay buffers; ``axi_clk``'s trunk is of the register tree's
+       cells, 60 um apart along the band and back.
+     - The ECO stage's log and ``make targets`` of the release run of ``460b7b4``
+       (runs/clock_power.rst).
+   * - R5-3
+     - medium
+     - 20,189 of the top's 24,007 registers were enable flip-flops clocked
+       on every cycle (35.6 mW), and the top's sequential and clock power
+       came to 63.8 mW on the workload (release 1.1).
+     - Held groups take their clock through clock gates by the rule of
+       ``doc/spec.rst`` (Clock gating), and a project goal holds the top's
+       sequential and clock power at 45 mW or less.
+     - The sign-off's power check and goal (runs/clock_power.rst).
+   * - R5-4
+     - medium
+     - 2,543 of the top's 3,224 hold cells stood in front of the input
+       registers of the streams and links. An input changes at the
+       reference register's early clock and the input register captures on
+       its own late clock, which share only the root, so at FF the two
+       derates and the skew took about 22 ps of the margin, and three of the
+       smallest buffers a bit padded it.
+     - A shorter tree, and hold repair may take the platform's delay cells,
+       one of which pads a bit. Leading the input registers by 20 ps was
+       tried and dropped: the registers behind them then missed hold.
+     - ``make clock-report`` on the release run of ``460b7b4`` (runs/clock_power.rst).
+   * - R5-5
+     - medium
+     - The hand-off constraints sourced a file of the installed sign-off
+       command, and their filter of hardened tiles took
+       ``is_hierarchical`` as ``false``, which sign-off's timer gives as
+       ``0``: the 400 ps bound on the tiles' result pins never applied in
+       sign-off.
+     - Each mode's hand-off SDC is written resolved on the final layout,
+       and the filter takes either value. The bound, which ``sta`` rejects
+       at a block's pins, is left out of the hand-off SDC; the hold that
+       the top's SDC then gives still differs by 7.5 ps (open).
+     - ``make handoff-check`` (runs/handoff_sdc.rst).
+   * - R5-6
+     - low
+     - The views' clock-tree arcs carried no derate, so at SS the top's view
+       gave ``clk`` 27.4 ps less latency at setup than its netlist.
+     - The arcs are scaled by the constraints' early and late derates.
+     - ``make view-check`` of the release run of ``460b7b4`` of ``460b7b4`` (passed).
+   * - R5-7
+     - low
+     - The finish stage's port margins (7 ps input setup, 30 ps output
+       setup, 7 ps output hold) were set from two layouts, not derived.
+     - Each is compared on the layout of ``460b7b4`` with what it stands
+       for; the output setup margin was not measured there.
+     - runs/clock_power.rst, Port margins.
+   * - DR-13
+     - high
+     - Gating an input port register removes the enable multiplexer that
+       delays its hold path, so the gates add hold cells against the aim of
+       1,379; leading the input registers' clock moves the mean that the
+       budgets count from.
+     - The hold count includes what gating adds; no input register leads
+       the mean. The count, 1,768, misses the aim (``signoff/pending``).
+     - Hold cells of the release run of ``460b7b4`` by ``make clock-report``
+       (runs/clock_power.rst).
+   * - DR-14
+     - medium
+     - ``axi_clk``'s registers lie by the west pins and its own tree reaches
+       them in about 83 ps; a chain of cells meets a wire-heavy ``clk`` at
+       one corner only.
+     - ``axi_clk``'s path is built like ``clk``'s, of the same cells over a
+       route of like length.
+     - Flat timing's ``axi_clk`` offset at SS and FF (``make targets`` of
+       the release run of ``460b7b4``).
+   * - DR-15
+     - medium
+     - Removing all the top's enable flip-flops still leaves the block at
+       275.8 mW, so a goal on the block's total measures mostly memories
+       and tiles that the gating hardly moves.
+     - The goal is on the top's own sequential and clock power; the
+       block's total is given as an estimate.
+     - The sign-off's goals check of the release run of ``460b7b4``.

@@ -27,8 +27,11 @@ each of its 492 pins:
     Warning 1554: ... line 2432, 'u_tile_0/result_valid' is not a valid start point.
 
 The hand-off SDC is therefore written by OpenROAD and follows sign-off.
-The filter has since been changed to take either value, so the bound now
-stands in sign-off as in the flow, from the next layout on.
+The filter has since been changed to take either value. That did not make
+the bound stand in sign-off: in the release run of ``460b7b4`` (below) the
+bound reached the hand-off SDC, and ``sta`` rejected it at each of the 492
+pins, because at a block taken as a view those pins are no start points.
+The bound therefore holds in the flow's sessions alone.
 
 Check
 -----
@@ -78,3 +81,24 @@ Not checked
 Only the slow corner was compared. The top's layout in the build folder
 predates the derated tile views (``view_correlation.rst``), and its figures
 are of that layout with the new tile view at SS.
+
+The release run of 460b7b4
+--------------------------
+
+In the fifth release run (``release.rst``) the tile's SDCs passed in both
+modes, and the top's failed with 492 warnings each, those of the bound on
+the tiles' result pins. Commit ``4ee8111`` leaves that bound out of the
+hand-off SDC. With it, ``make handoff-check-aeq_top-func`` on that run's
+layout read the SDC without a warning, and setup and the port paths
+matched within 0.6 ps, but the worst hold differed:
+
+::
+
+      figure            project   hand-off     diff  verdict
+      setup              11.180     10.608   -0.572  within
+      hold               29.182     21.720   -7.462  FAIL
+      input_hold         48.403     48.403   +0.000  within
+      output_hold       100.265    100.597   +0.332  within
+
+The hold path that the hand-off SDC times lower was not found; the check
+stays failed and is listed as open.

@@ -70,3 +70,39 @@ the top's ports show in any use that the specification allows:
 These arguments were reasoned from the RTL, and the three changed copies
 (12, 96, 94 with 99) were run through every bench run with the sign-off's
 simulator options, all passing. No formal proof of them was made.
+
+Clock gates of release 1.2
+--------------------------
+
+Each clock gate added in release 1.2 was tried with its enable forced on,
+the register group then loading on every cycle, in a scratch copy of the
+RTL against the unit benches and the top bench's 13 runs. Most were caught
+by both. Those that no bench saw are groups read only in the cycle after
+they load, so an extra load changes nothing at the ports. Each got a run
+that looks inside its unit, and each run was seen to fail with the enable
+edited to ``1'b1`` in the file and to pass on the RTL:
+
+=================  ================================================  ===================================
+unit               groups that no bench caught                       new run
+=================  ================================================  ===================================
+chain              ``reduce_in_beat_q``, ``return_in_beat_q``,       ``run_chain_gates.sh``: each gated
+                   ``result_q_*``                                    clock pulses only on its loads
+update             ``filter_capture_data``,                          ``run_update_hold.sh``: a gated
+                   ``iterate_capture_data``                          group never changes while held
+register file      ``read_address``, ``s_axi_rdata``                 ``run_regs_hold.sh``: the held
+                                                                     copies keep their value
+sequencer          the burst settings                                ``run_sequencer_settings.sh``:
+                                                                     settings change within a burst
+=================  ================================================  ===================================
+
+The top bench missed the return buffer's entry 1 of the chain and the
+register file's stall counter too; the chain's and register file's unit
+benches catch them. The chain's bank gates, added after these trials,
+were tried the same way: with the enable forced on, the chain's unit
+bench failed 8 of its 18 runs, and the top bench passed.
+
+The sign-off's mutation check of the top on the gated RTL (``--only
+lock,design,bench,coverage,mutants`` of commit ``cb70ceb``, 2026-12-25)
+passed with four survivors of the kinds above: 12 (tile 1's memory
+enable), 94 and 100 (``last_data_q`` of tiles 8 and 9 left out of the
+reset, as 94 and 99 were) and 96 (the prologue phase compare).

@@ -3,8 +3,69 @@ Release runs
 
 ``make signoff`` builds both levels from a clean checkout, runs each
 level's whole sign-off and then every own check (``README.rst``). It was
-run four times from a fresh clone with an empty build folder and an empty
-``HOME``; the third is release 1.0 and the fourth release 1.1.
+run five times from a fresh clone with an empty build folder and an empty
+``HOME``; the third is release 1.0 and the fourth release 1.1. The fifth,
+of the release 1.2 flow, is not signed off.
+
+Fifth run: 460b7b4, not signed off
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``460b7b4`` (the gated RTL, the planned clock feeds, pads at the register
+tree's root in the ECO stage) with an empty build folder and an empty
+``HOME``, on 2026-12-25 from 15:55 UTC. It took 1 h 8 min 33 s. Its summary
+(``build/signoff/summary.txt``):
+
+::
+
+    make signoff at 460b7b4, 2026-12-25 15:55 UTC, THREADS=8
+    signoff-build          PASS   1241 s
+    signoff-aeq_tile       PASS    381 s
+    signoff-aeq_top        FAIL   1882 s
+    ci-gate                PASS      2 s
+    flat-timing            PASS     31 s
+    targets                PASS     31 s
+    view-check             PASS     23 s
+    handoff-check          FAIL    357 s
+    scan-sim-tile          PASS      3 s
+    scan-sim-top           PASS      7 s
+    xcheck                 PASS      1 s
+    check-floorplan-tile   PASS      2 s
+    check-floorplan-top    PASS      2 s
+    equiv-tile             PASS      3 s
+    equiv-top              PASS     33 s
+    signoff-unit           PASS    114 s
+    total                  FAIL   4113 s
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL aeq_top (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+    ERROR rtl          0 of 1 items passed, 347 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+    hand-off SDC of aeq_top, func: FAIL, 492 warnings or errors from reading build/aeq_top/abstract/aeq_top_func.sdc alone
+
+The top's RTL check read five arrays written from several gated clocks as
+memories, which no library maps: the chain's local buffer, written by
+bank, and the sequencer's sample and estimate buffers and its G x step and
+bundle counters. Commit ``fb201cf`` keeps each entry in a register of its
+own, as the update unit's gated arrays were. Every other check of the
+top's sign-off passed, with the goals: sequential and clock power 22.7 mW
+(at most 45) and the die 97,442.9 um2. The hand-off SDCs of the top carried
+the bound on the tiles' result pins, which ``sta`` rejects at pins of a
+block taken as a view (``handoff_sdc.rst``). The run's figures are in
+``clock_power.rst``; ``runs/signoff.csv`` was not renewed from it, since
+it signs nothing off.
+
+Five earlier runs of this flow were stopped, and none is kept: those of
+``4346e82`` and ``a998929``, whose placements left the tiles' tied inputs
+on two tie cells across the die (the slew that trial t6's sign-off
+failed); that of ``0a73946``, whose tree stage hung seven pads that drove
+nothing on the clock pin's net, which ``287db46`` mended; that of
+``287db46``, after flat timing, whose setup missed by 2.1 ps with the
+routed registers 27 to 42 ps ahead of the tiles (``clock_power.rst``, r1);
+and that of ``162f921`` in its first minutes, once trial t7 showed that its
+third pad cost flat hold 6.9 ps.
 
 Fourth run: release 1.1
 -----------------------

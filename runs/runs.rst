@@ -34,6 +34,14 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``closure``, fourth round, trial          aeq_top   GDS            +5.5      0         +7.3       0         0       not measured
 ``release``, 1.1, top sign-off            aeq_top   GDS            +5.5      0         +7.3       0         0       18,672 (19.4%)
 ``release``, 1.1, tile sign-off           aeq_tile  GDS            +28.4     0         +7.7       0         0       1,842 (72.3%)
+``clock_power``, t1, ungated RTL          aeq_top   GDS            +18.9     0         +8.6       0         0       not measured
+``clock_power``, t2, gated, LVT tree       aeq_top   GDS            +14.8     0         +10.3      0         0       not measured
+``clock_power``, t3, SLVT tree             aeq_top   GDS            +18.0     0         +7.6       0         0       not measured
+``clock_power``, t6, delay cells           aeq_top   GDS            +16.3     0         +5.7       0         0       not measured
+``clock_power``, t7, ECO pads              aeq_top   GDS            +5.7      0         +10.3      0         0       not measured
+``clock_power``, t8, ECO pads behind       aeq_top   GDS            +6.2      0         +8.6       0         0       not measured
+``release``, 460b7b4, top sign-off        aeq_top   GDS            +10.1     0         +8.5       0         0       16,264 (16.9%)
+``release``, 460b7b4, tile sign-off       aeq_tile  GDS            +20.1     0         +7.9       0         0       1,821 (71.5%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
