@@ -49,7 +49,10 @@ The top's RTL check read five arrays written from several gated clocks as
 memories, which no library maps: the chain's local buffer, written by
 bank, and the sequencer's sample and estimate buffers and its G x step and
 bundle counters. Commit ``fb201cf`` keeps each entry in a register of its
-own, as the update unit's gated arrays were. Every other check of the
+own, as the update unit's gated arrays were. On the layout that the CI
+rehearsal of ``e140b03`` built from it, ``signoff run signoff/aeq_top.toml
+--only rtl`` passed (1 of 1; 548 of 75,605 points by random cycles, as
+before). Every other check of the
 top's sign-off passed, with the goals: sequential and clock power 22.7 mW
 (at most 45) and the die 97,442.9 um2. The hand-off SDCs of the top carried
 the bound on the tiles' result pins, which ``sta`` rejects at pins of a
