@@ -179,7 +179,11 @@ set tile_edge_skew 120
 # top's wires take what a tile leaves unused, and repair would stop at the
 # clock's slack. Timed flat, the tiles are modules and their pins no
 # startpoints, so the bound stands only over hardened tiles. Timers give
-# is_hierarchical as 0 or as false, so the test takes either.
+# is_hierarchical as 0 or as false, so the test takes either. A bound from
+# a block's pins would otherwise start new paths there and cut the clocked
+# ones that pass through them, hold checks included: -probe keeps them, so
+# the tiles' clock-to-result paths are still checked for hold (and setup)
+# beside the bound.
 set hardened_tiles {}
 foreach tile [get_cells -quiet u_tile_*] {
   if {[string is false -strict [get_property $tile is_hierarchical]]} {
@@ -187,7 +191,7 @@ foreach tile [get_cells -quiet u_tile_*] {
   }
 }
 if {[llength $hardened_tiles]} {
-  set_max_delay -ignore_clock_latency $tile_edge_share(result) \
+  set_max_delay -probe -ignore_clock_latency $tile_edge_share(result) \
     -from [get_pins -of_objects $hardened_tiles -filter "direction == output && name =~ result_*"]
 }
 
