@@ -258,16 +258,19 @@ handoff: tile-abstract top-abstract $(foreach level,$(LEVELS),$(call scan_descri
 
 # hand-off constraints against the project's
 # Each hand-off SDC is read alone in OpenSTA with the final netlist, its
-# wires and the slow corner's libraries. It must read without a warning and
-# give the worst setup and hold slack, of the block and of its port paths,
-# that the project's constraints give in the same mode, to 1 ps.
+# wires and the slow corner's libraries, and the project's constraints in
+# OpenROAD, as sign-off reads them. The hand-off SDC must read without a
+# warning and give the worst setup and hold slack, of the block's clocked
+# paths and of its port paths, that the project's constraints give in the
+# same mode, to 1 ps. The worst of all paths, with the top's bound from the
+# tiles' result pins that the hand-off leaves out, is shown beside them.
 # HANDOFF_CHECK_SDC puts another file in place of a hand-off SDC.
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(addprefix handoff-check-$(level)-,$(call handoff_modes,$(level))))
 
 define handoff_check_rule
 handoff-check-$(1)-$(2): $(BUILD)/$(1)/abstract/$(1)_$(2).sdc
-	@DESIGN=$($(1)_TOP) LIBS='$($(1)_LIBS)' NETLIST=$(BUILD)/$(1)/abstract/$(1).v SDC=constraints/$(1).sdc \
+	@DESIGN=$($(1)_TOP) LIBS='$($(1)_LIBS)' LEFS='$($(1)_LEFS)' NETLIST=$(BUILD)/$(1)/abstract/$(1).v SDC=constraints/$(1).sdc \
 	  SPEF=$($(1)_DIR)/$(ABSTRACT_STAGE).spef bash tests/handoff/compare_sdc.sh $(1) $(2) \
 	  $$(or $$(HANDOFF_CHECK_SDC),$$<) $(HANDOFF_CHECK_DIR)
 endef

@@ -2,7 +2,7 @@
 # Hand-off SDC of one level and mode timed against the project's constraints
 #
 # usage: compare_sdc.sh LEVEL MODE HANDOFF_SDC FOLDER
-# with DESIGN, LIBS, NETLIST, SPEF, SDC and THREADS in the environment
+# with DESIGN, LIBS, LEFS, NETLIST, SPEF and SDC in the environment
 
 set -uo pipefail
 level=$1 mode=$2 handoff=$3 folder=$4
@@ -19,13 +19,20 @@ for file in "$handoff" "$SDC" "$NETLIST" "$SPEF"; do
 done
 mkdir -p "$folder"
 
-# Each side in a session of its own, both at once on one thread each.
+# Each side in a session of its own, both at once on one thread each. The
+# hand-off SDC is read in OpenSTA alone, as a chip team's timer reads it.
+# The project's constraints are read in OpenROAD, where sign-off reads
+# them: they pick their reference registers from the mean clock arrival
+# of the sinks as that timer sees them, and the hand-off SDC names the
+# registers so picked. Read in OpenSTA alone, the same constraints can
+# pick a neighbour, 1 ps earlier at the top in shift mode on the layout
+# of 460b7b4, while the two timers gave both registers the same arrivals.
 run_side() {
-  CHECK_SDC=$2 SIGNOFF_MODE=$mode sta -no_init -no_splash -threads 1 -exit "$here/sdc_slack.tcl" \
-    > "$folder/${level}_${mode}_$1.log" 2>&1
+  CHECK_SDC=$3 SIGNOFF_MODE=$mode $1 -no_init -no_splash -threads 1 -exit "$here/sdc_slack.tcl" \
+    > "$folder/${level}_${mode}_$2.log" 2>&1
 }
-run_side project "$SDC" & project=$!
-run_side handoff "$handoff" & handoff_run=$!
+run_side openroad project "$SDC" & project=$!
+run_side sta handoff "$handoff" & handoff_run=$!
 wait $project || fail "the session on $SDC stopped, see $folder/${level}_${mode}_project.log"
 wait $handoff_run || fail "the session on $handoff stopped, see $folder/${level}_${mode}_handoff.log"
 
@@ -36,7 +43,8 @@ if [ -n "$complaints" ]; then
   fail "$(echo "$complaints" | wc -l) warnings or errors from reading $handoff alone"
 fi
 
-# worst slack, whole block and port paths
+# worst slack, the block's clocked paths and its port paths; the worst of
+# all paths is shown beside them
 awk -v tolerance=$tolerance -v level=$level -v mode=$mode '
   $1 == "slack" { side = (FILENAME ~ /_project\.log$/) ? "project" : "handoff"; value[side, $2] = $3; names[$2] = 1 }
   END {
@@ -51,6 +59,14 @@ awk -v tolerance=$tolerance -v level=$level -v mode=$mode '
       else { difference = sprintf("%+.3f", b - a); verdict = (b - a <= tolerance && a - b <= tolerance) ? "within" : "FAIL" }
       printf "  %-14s %10s %10s %8s  %s\n", name, a, b, difference, verdict
       if (verdict == "FAIL") failed = 1
+    }
+    # All paths, bounds from block pins included: shown, not compared.
+    count = split("all_setup all_hold", shown, " ")
+    for (position = 1; position <= count; position++) {
+      name = shown[position]; seen[name] = 1
+      a = value["project", name]; b = value["handoff", name]
+      if (a == "" || b == "") { print "  missing figure " name; failed = 1; continue }
+      printf "  %-14s %10s %10s %8s  %s\n", name, a, b, "-", "shown (bounds from block pins count only here)"
     }
     for (name in names) if (!(name in seen)) { print "  unknown figure " name; failed = 1 }
     exit failed

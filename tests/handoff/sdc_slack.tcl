@@ -1,5 +1,13 @@
 # Worst slack of a finished block at the slow corner under one SDC
+#
+# It runs in OpenSTA alone, or in OpenROAD (the timer that sign-off and the
+# hand-off SDC's writer use), which needs the LEFs first.
 
+if {[info commands read_lef] ne ""} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+}
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -20,8 +28,15 @@ if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
 puts "constraints: end"
 read_spef $::env(SPEF)
 
-# Worst slack of the whole block, and of its port paths alone, which are
-# the ones that count from a reference register.
+# Worst slack of the whole block's clocked paths, and of its port paths
+# alone, which are the ones that count from a reference register. A bound
+# given from the output pins of a block inside the design starts paths
+# there that no clock launches: the top's 400 ps share of the result row,
+# from the tiles' result pins, is such a bound, and the hand-off SDC leaves
+# it out, since a timer that reads the tiles as blocks takes no start point
+# at their pins. The clocked paths through those pins are in the block's
+# figures; the worst slack of all paths, bounds included, is printed apart
+# as "all" and not compared.
 proc worst {label side args} {
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args] 0]
   if {$path eq ""} {
@@ -33,8 +48,9 @@ proc worst {label side args} {
 }
 
 foreach side {max min} check {setup hold} {
-  puts [format "slack %s %.3f" $check [worst_slack -$side]]
+  worst $check $side -from [all_clocks]
   worst input_$check $side -from [all_inputs]
   worst output_$check $side -to [all_outputs]
+  puts [format "slack all_%s %.3f" $check [worst_slack -$side]]
 }
 exit 0
