@@ -4,17 +4,21 @@
 # propagated, an arrival counts from the mean arrival at the top's
 # registers, or, for the read, from the memory's own clock pin.
 
+# The latest arrival at the pins, from start; -1 where no pin has one.
 proc worst_arrival {pins {start 0.0}} {
   set worst 0.0
+  set seen 0
   foreach pin $pins {
     foreach edge {rise fall} {
       set arrival [get_property $pin arrival_max_$edge]
-      if {$arrival ne "" && $arrival - $start > $worst} {
+      if {$arrival eq ""} continue
+      set seen 1
+      if {$arrival - $start > $worst} {
         set worst [expr {$arrival - $start}]
       }
     }
   }
-  return $worst
+  return [expr {$seen ? $worst : -1.0}]
 }
 
 set launch 0.0
@@ -23,16 +27,30 @@ if {[info exists ::clock_tree_built]} {
 }
 
 # The top's share of a path that leaves through a tile or memory pin: from
-# that pin to the end of the worst path through it, setup included.
+# that pin to the end of the worst path through it, setup included, with
+# the arrival at the pin taken on the path itself. The timer gives the
+# worst path of each group through a pin: the clocked one, and for the
+# result row also the one that its bound starts at the pin. A pin's share
+# is the largest of them; a row whose pins have no path gives -1, which the
+# row check fails.
+proc arrival_on_path {end pin} {
+  set name [get_full_name $pin]
+  foreach point [get_property $end points] {
+    if {[get_full_name [get_property $point pin]] eq $name} {
+      return [get_property $point arrival]
+    }
+  }
+  error "rows: the path to [get_full_name [get_property $end endpoint]] does not pass $name"
+}
+
 proc worst_share {pins} {
-  set worst 0.0
+  set worst -1.0
   foreach pin $pins {
-    set ends [find_timing_paths -through $pin -path_delay max]
-    if {![llength $ends]} continue
-    set end [lindex $ends 0]
-    set share [expr {([$end data_arrival_time] + [$end margin]) * 1e12 - [worst_arrival $pin]}]
-    if {$share > $worst} {
-      set worst $share
+    foreach end [find_timing_paths -through $pin -path_delay max] {
+      set share [expr {([$end data_arrival_time] + [$end margin]) * 1e12 - [arrival_on_path $end $pin]}]
+      if {$share > $worst} {
+        set worst $share
+      }
     }
   }
   return $worst
@@ -61,7 +79,9 @@ for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
   set line [format "%-10s" $name]
   foreach {row figure} $tile_figures {
     append line [format " %9.1f" $figure]
-    if {![dict exists $worst $row] || $figure > [lindex [dict get $worst $row] 0]} {
+    # A tile with no figure in a row stands for the row, so that it fails.
+    if {![dict exists $worst $row] || ([lindex [dict get $worst $row] 0] >= 0 &&
+        ($figure < 0 || $figure > [lindex [dict get $worst $row] 0]))} {
       dict set worst $row [list $figure $name]
     }
   }
@@ -94,11 +114,12 @@ dict for {row entry} $rows {
   lassign $entry limit meaning
   lassign [dict get $worst $row] figure name
   lappend ::row_figures $row [format %.1f $figure]
-  if {$figure > $limit} {
+  set within [expr {$figure >= 0 && $figure <= $limit}]
+  if {!$within} {
     incr ::rows_over
   }
   puts $file [format "%-9s %6.1f of %3d ps at %-10s %s %s" $row $figure $limit $name \
-    [expr {$figure <= $limit ? "within" : "OVER"}] $meaning]
+    [expr {$within ? "within" : ($figure < 0 ? "NO PATH" : "OVER")}] $meaning]
 }
 puts $file [format "\nstall register to the farthest stall pin: %.1f um" $reach]
 close $file
