@@ -278,7 +278,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(call handoff_modes,$(level)),$(eval $(call handoff_check_rule,$(level),$(mode)))))
 
 handoff-check:
-	@failed="$(foreach level,$(LEVELS),$(if $(call handoff_modes,$(level)),,$(level)))"; \
+	@failed="$(strip $(foreach level,$(LEVELS),$(if $(call handoff_modes,$(level)),,$(level))))"; \
 	for level in $$failed; do echo "hand-off SDC of $$level: FAIL, no mode in signoff/$$level.toml"; done; \
 	for check in $(HANDOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "hand-off SDC check: FAIL ($${failed# })"; false; else echo "hand-off SDC check: PASS"; fi
