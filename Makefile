@@ -171,11 +171,16 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The tile's views serve the top, and both levels' serve the hand-off. Each
 # corner is written in a session of its own, and from constraints without
 # drivers. The top's views see the tiles through the tile's view of the same
-# corner.
+# corner, in its copy whose clock arcs are not yet derated (bare/), since
+# the top's view scales its own clock arcs as a whole.
 ABSTRACT_STAGE ?= 8_finish
 CORNERS := SS TT FF
 aeq_tile_VIEW_LIBS = $(call corner_libs,$(1))
-aeq_top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(TILE_VIEWS)/aeq_tile_$(1).lib
+aeq_top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(TILE_VIEWS)/bare/aeq_tile_$(1).lib
+
+# A view's copy with bare clock arcs comes with it, for the level above.
+$(TILE_VIEWS)/bare/aeq_tile_%.lib: $(TILE_VIEWS)/aeq_tile_%.lib
+	@test -s $@ || { echo "views: no $@ beside $<"; false; }
 
 # level_view: level, view, libraries, file suffix
 define level_view

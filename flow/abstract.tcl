@@ -149,6 +149,13 @@ if {$view eq "lef"} {
   }
   write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \
     $views/$::env(DESIGN)_$view.lib
+  # The level above writes its own views through this one, and scales its
+  # clock arcs as a whole: it reads a copy whose arcs are still bare, or a
+  # tile's arcs inside the top's would take the derates twice (the top's
+  # clk at FF came 5.4 ps, 2.2%, later at setup in its view than in its
+  # netlist, on the layout of ef71d2b).
+  file mkdir $views/bare
+  file copy -force $views/$::env(DESIGN)_$view.lib $views/bare/$::env(DESIGN)_$view.lib
   lassign [clock_derates] early late
   derate_clock_arcs $views/$::env(DESIGN)_$view.lib $early $late [routed]
 }
