@@ -9,7 +9,7 @@ the test or run that shows the fix. No requirement was eased. A second round
 (rows R3-1 to R3-7) came from the closure of the signed-off layout, where
 flat timing, the views and the constraints were read against each other,
 a fourth (rows R4-1 to R4-4) from the release runs' sign-off and flat
-timing, and a fifth (rows R5-1 to R5-7) from reading release 1.1's clock
+timing, and a fifth (rows R5-1 to R5-8) from reading release 1.1's clock
 and power as a chip team would. The plan of release 1.2 that answered the
 fifth round was reviewed by reading before work on it began; its cases are
 rows DR-13 to DR-15.
@@ -294,9 +294,9 @@ rows DR-13 to DR-15.
      - The tiles' pins are fed by a planned tree of five SLVT cells on every
        feed; the register tree (SLVT) is padded at its root to meet them,
        and the tile's own tree is SLVT.
-     - The sign-off's clock figures and ``make flat-timing`` of the release
-       run of ``460b7b4``, which is not signed off (runs/clock_power.rst;
-       runs/release.rst, fifth run).
+     - The sign-off's clock figures and ``make flat-timing`` of release
+       1.2's release run (runs/clock_power.rst; runs/release.rst, seventh
+       run), and before it of the run of ``460b7b4``.
    * - R5-2
      - medium
      - The ECO stage split the far tiles' feeds, which then came 130 to 223
@@ -306,8 +306,8 @@ rows DR-13 to DR-15.
      - Each tile's own buffer is sized to the mean and the ECO stage adds at
        most two delay buffers; ``axi_clk``'s trunk is of the register tree's
        cells, 60 um apart along the band and back.
-     - The ECO stage's log and ``make targets`` of the release run of ``460b7b4``
-       (runs/clock_power.rst).
+     - The ECO stage's log, ``make clock-report`` and ``make targets`` of
+       release 1.2's release run (runs/clock_power.rst).
    * - R5-3
      - medium
      - 20,189 of the top's 24,007 registers were enable flip-flops clocked
@@ -316,7 +316,8 @@ rows DR-13 to DR-15.
      - Held groups take their clock through clock gates by the rule of
        ``doc/spec.rst`` (Clock gating), and a project goal holds the top's
        sequential and clock power at 45 mW or less.
-     - The sign-off's power check and goal (runs/clock_power.rst).
+     - The sign-off's power check and goal of release 1.2's release run:
+       22.0 mW (runs/clock_power.rst).
    * - R5-4
      - medium
      - 2,543 of the top's 3,224 hold cells stood in front of the input
@@ -328,7 +329,9 @@ rows DR-13 to DR-15.
      - A shorter tree, and hold repair may take the platform's delay cells,
        one of which pads a bit. Leading the input registers by 20 ps was
        tried and dropped: the registers behind them then missed hold.
-     - ``make clock-report`` on the release run of ``460b7b4`` (runs/clock_power.rst).
+     - ``make clock-report`` on release 1.2's release run: 1,697 cells,
+       the aim of 1,379 missed (runs/clock_power.rst,
+       ``signoff/pending``).
    * - R5-5
      - medium
      - The hand-off constraints sourced a file of the installed sign-off
@@ -338,22 +341,43 @@ rows DR-13 to DR-15.
        sign-off.
      - Each mode's hand-off SDC is written resolved on the final layout,
        and the filter takes either value. The bound, which ``sta`` rejects
-       at a block's pins, is left out of the hand-off SDC; the hold that
-       the top's SDC then gives still differs by 7.5 ps (open).
-     - ``make handoff-check`` (runs/handoff_sdc.rst).
+       at a block's pins, is left out of the hand-off SDC (R5-8).
+     - ``make handoff-check`` of release 1.2's release run
+       (runs/handoff_sdc.rst).
    * - R5-6
      - low
      - The views' clock-tree arcs carried no derate, so at SS the top's view
        gave ``clk`` 27.4 ps less latency at setup than its netlist.
-     - The arcs are scaled by the constraints' early and late derates.
-     - ``make view-check`` of the release run of ``460b7b4`` of ``460b7b4`` (passed).
+     - The arcs are scaled by the constraints' early and late derates, and
+       the top's views are written through the tile's bare views, so that
+       a tile's arc is not scaled twice.
+     - ``make view-check`` of release 1.2's release run: the clock rows
+       within 0.7 ps (runs/view_correlation.rst).
    * - R5-7
      - low
      - The finish stage's port margins (7 ps input setup, 30 ps output
        setup, 7 ps output hold) were set from two layouts, not derived.
-     - Each is compared on the layout of ``460b7b4`` with what it stands
-       for; the output setup margin was not measured there.
-     - runs/clock_power.rst, Port margins.
+     - Each is compared on the layouts of ``460b7b4`` and release 1.2 with
+       what it stands for; two fall short (input setup by 0.2 ps, output
+       hold by 18.9 ps), on paths that meet by 38 ps or more.
+     - runs/clock_power.rst, Port margins (probes on both layouts).
+   * - R5-8
+     - medium
+     - The bound on the tiles' result pins, given from the pins of a block
+       read as a view, started new paths there and cut the clocked ones
+       through them: the flow never checked the hold of the 480 paths from
+       the tiles' clocks into the chain's result registers, and the hand-off
+       SDC, which leaves the bound out, read the top's worst hold 7.5 ps
+       lower than the project's constraints (layout of ``460b7b4``). In
+       shift mode the bound was the worst setup, and the project's
+       constraints read in ``sta`` alone picked another reference register
+       than sign-off's timer.
+     - The bound takes ``-probe`` and the clocked checks stay. The hand-off
+       check reads the project's constraints in OpenROAD, as sign-off does,
+       and compares the clocked and port paths; the finish stage takes a
+       pin's arrival on each path for the result row.
+     - ``make handoff-check`` and the finish stage's rows of the release
+       run (runs/handoff_sdc.rst).
    * - DR-13
      - high
      - Gating an input port register removes the enable multiplexer that
@@ -361,9 +385,9 @@ rows DR-13 to DR-15.
        1,379; leading the input registers' clock moves the mean that the
        budgets count from.
      - The hold count includes what gating adds; no input register leads
-       the mean. The count, 1,768, misses the aim (``signoff/pending``).
-     - Hold cells of the release run of ``460b7b4`` by ``make clock-report``
-       (runs/clock_power.rst).
+       the mean. The count, 1,697 in release 1.2, misses the aim (``signoff/pending``).
+     - Hold cells of release 1.2's release run by ``make clock-report``:
+       958 on input paths, 1,697 in all (runs/clock_power.rst).
    * - DR-14
      - medium
      - ``axi_clk``'s registers lie by the west pins and its own tree reaches
@@ -372,7 +396,7 @@ rows DR-13 to DR-15.
      - ``axi_clk``'s path is built like ``clk``'s, of the same cells over a
        route of like length.
      - Flat timing's ``axi_clk`` offset at SS and FF (``make targets`` of
-       the release run of ``460b7b4``).
+       release 1.2's release run: -3.5 and -1.1 ps).
    * - DR-15
      - medium
      - Removing all the top's enable flip-flops still leaves the block at
@@ -380,4 +404,5 @@ rows DR-13 to DR-15.
        and tiles that the gating hardly moves.
      - The goal is on the top's own sequential and clock power; the
        block's total is given as an estimate.
-     - The sign-off's goals check of the release run of ``460b7b4``.
+     - The sign-off's goals check of release 1.2's release run (the
+       block's 264.0 mW beside it as an estimate).

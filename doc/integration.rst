@@ -8,10 +8,10 @@ the macros by their reduce and return links, usually through a link hub on
 the chip. These notes give what the chip team needs beyond the views, and
 what the views leave out.
 
-The figures are those of release 1.1, the layout that commit ``98c2cd8``
+The figures are those of release 1.2, the layout that commit ``3e423c7``
 builds, from its release run (``make signoff`` from a fresh clone,
-``runs/release.rst``, fourth run), and each names the step of that run that
-measured it:
+``runs/release.rst``, seventh run), and each names the step of that run
+that measured it:
 
 =====================  ==========================================================
 run                    what it is
@@ -158,14 +158,14 @@ macro.
 ======  ================  =================================  =======  ==============
 rail    tile, 1% allowed  top, 2% allowed                    sum, 3%  run
 ======  ================  =================================  =======  ==============
-VDD     0.45% (3.14 mV)   1.17% (8.21 mV at ``u_tile_2``)    1.62%    tile sign-off,
+VDD     0.30% (2.13 mV)   1.14% (7.96 mV at ``u_tile_2``)    1.44%    tile sign-off,
                                                                       top sign-off
-VSS     0.35% (2.45 mV)   1.14% (8.01 mV at ``u_tile_1``)    1.49%    tile sign-off,
+VSS     0.31% (2.14 mV)   1.11% (7.77 mV at ``u_tile_1``)    1.42%    tile sign-off,
                                                                       top sign-off
 ======  ================  =================================  =======  ==============
 
 Both analyses are static, at TT and 0.7 V, with the power of the workload
-run (311.4 mW for the macro, 9.58 mW for a tile). Each memory counts about
+run (264.0 mW for the macro, 9.29 mW for a tile). Each memory counts about
 8.1 mW in them: what its Liberty gives at the workload's activity (about
 4.1 mW) with the specification's 4 mW added. The drop and the power are
 estimates, because they rest on that assumed memory power.
@@ -205,28 +205,27 @@ insertion delay, as the top's own tree does with its tiles.
 ====================================================  ===========  ===========  ===========  ===============
 figure (ps)                                           SS           TT           FF           run
 ====================================================  ===========  ===========  ===========  ===============
-``clk``, earliest and latest register, at a 20 ps     396.7,       302.4,       247.5,       hand-off views
-edge on the pin (estimate)                            557.9        420.1        342.9
-``axi_clk``, earliest and latest register, likewise   535.9,       397.4,       314.4,       hand-off views
-(estimate)                                            548.5        405.9        320.5
-``clk``, mean arrival at the 858 port registers       529.8        404.3        335.6        top sign-off
-``axi_clk``, mean arrival at the 77 port registers    540.7        399.1        314.6        top sign-off
+``clk``, earliest and latest register, at a 20 ps     187.3,       157.4,       140.2,       hand-off views
+edge on the pin, derated (estimate)                   361.6        284.9        245.5
+``axi_clk``, earliest and latest register, likewise   299.1,       236.2,       201.4,       hand-off views
+(estimate)                                            349.3        273.5        234.8
+``clk``, mean arrival at the port registers           337.8        264.3        225.5        top sign-off
+``axi_clk``, mean arrival at the port registers       336.1        263.5        225.0        top sign-off
 ====================================================  ===========  ===========  ===========  ===============
 
-The view's arcs are estimates because the latest ``clk`` registers lie in
-the tiles, which the top's views see through the tile's own view. The arcs
-also carry no derate. A timer adds them to the pin's arrival as they stand,
-while the macro's registers, timed flat, take the constraints' 5% late and
-early derates. At SS the top's view therefore gives ``clk`` 27.4 ps less
-latency at setup and 20.2 ps more at hold than its netlist, and ``axi_clk``
-27.2 ps and 26.8 ps (view correlation). A chip that times the macro by its
-views should keep that much margin on paths to and from the macro's ports,
-or time it flat from its netlist and SPEF. The data arcs agree with the
-netlist within 4.1 ps at every corner, the largest at the setup of
-``scan_in`` (view correlation).
+The view's arcs are estimates because the top's views see the tiles
+through the tile's own view. The arcs carry the constraints' derates: the
+latest register's arc is scaled by the late derate (1.05) and the
+earliest's by the early one (0.95), so a timer that adds them to the pin's
+arrival places the registers where the macro's netlist, timed with those
+derates, places them. The top's view gives ``clk`` and ``axi_clk`` within
+0.7 ps of its netlist at SS, TT and FF, at setup and at hold (view
+correlation). The data arcs agree with the netlist within 5 ps or 2% at
+every corner, but for the setup of ``scan_in``, which the view gives 5.0 to
+5.4 ps later, and the resets (Resets and start-up).
 
-Inside the macro, ``axi_clk``'s registers lie +15.6 ps from the mean of the
-top's ``clk`` registers at SS and -18.3 ps at FF (flat timing). The paths
+Inside the macro, ``axi_clk``'s registers lie -3.5 ps from the mean of the
+top's ``clk`` registers at SS and -1.1 ps at FF (flat timing). The paths
 between the two clocks are timed with that offset and meet, and the chip
 need not allow for it. The chip balances its own ``clk`` and ``axi_clk``
 trees to the macro separately, each against its own mean arrival in the
@@ -262,10 +261,10 @@ must therefore be reset together.
 
 Inside, each reset pin reaches only the clear inputs of its synchronizer,
 and the constraints bound that wire to 300 ps instead of a clocked check
-(met with 116.7 ps to spare at SS, top sign-off). At the chip the two pins
+(met with 181.1 ps to spare at SS, top sign-off). At the chip the two pins
 should be treated as asynchronous. The top's view keeps only a plain
 clocked setup arc on them, which gives the clock latency back. Its setup
-at the reset pins reads -458.2 ps at SS against +49.1 ps for the netlist
+at the reset pins reads -174.1 ps at SS against +123.4 ps for the netlist
 (view correlation). A chip that bounds its resets in the same way must
 not rely on the view there.
 
@@ -382,7 +381,14 @@ input drivers, so that no arc counts the driver of the clock, and the
 chip's own drivers are timed as they are. The constraints find the
 register at the mean clock arrival with a procedure of the installed
 sign-off command (``at_mean_arrival``), and read only where that command
-is installed.
+is installed. For other timers ``make handoff`` writes each mode's SDC
+with those registers and delays resolved on the final layout
+(``aeq_top_func.sdc`` and ``aeq_top_shift.sdc`` beside the views), which
+``make handoff-check`` reads alone and compares with the constraints
+(``runs/handoff_sdc.rst``). It leaves out the top's 400 ps bound on its
+tiles' result pins, a budget of the layout inside the macro that a timer
+reading the tiles as blocks would not take; the clocked checks through
+those pins stay in it.
 
 The top's timing views see each tile through the tile's view, so every
 figure that the top's views or its sign-off give for a path through a tile

@@ -152,78 +152,91 @@ gated branches are idle most of the time, so the clock's power still fell
 (t2). SLVT buffers took 90 ps off the register tree (t3), and a leaf slew
 of 45 ps 200 buffers.
 
-After: the release run of 460b7b4
----------------------------------
+After: the release runs of 460b7b4 and of release 1.2
+-----------------------------------------------------
 
-The release run of commit ``460b7b4`` (``release.rst``, fifth run), read
-with ``make clock-report`` on its build folder, against release 1.1. That
-run is not signed off: the top's sign-off failed its RTL check, and the
-hand-off SDC check failed (``release.rst``). Its layout passed every other
-check of the sign-off and flat timing, so its figures stand for the flow
-of that commit.
+The release run of commit ``460b7b4`` (``release.rst``, fifth run) and
+that of release 1.2, commit ``3e423c7`` (seventh run), each read with
+``make clock-report`` on its build folder, against release 1.1. The run of
+``460b7b4`` is not signed off: the top's sign-off failed its RTL check,
+and the hand-off SDC check failed (``release.rst``). Release 1.2 differs
+from it by the RTL fix of the gated arrays, the result bound with
+``-probe`` (which changed the top's synthesis and layout), the hand-off
+check and the views.
 
-==========================================  ====================  ====================
-figure                                      release 1.1           460b7b4
-==========================================  ====================  ====================
-``clk`` mean arrival by sign-off, SS        529.8 ps              343.2 ps
-the same at TT / FF                         404.3 / 335.6 ps      272.3 / 235.1 ps
-flat: all registers at SS                   546.9 to 591.4 ps     344.9 to 387.4 ps
-flat: band registers' mean, SS / FF         567.2 / 358.2 ps      368.9 / 251.2 ps
-flat: tiles' means from the top's, SS       -3.4 to +5.9 ps       -7.6 to +7.7 ps
-flat: tiles' means from the top's, FF       -13.1 to +1.3 ps      -15.0 to +3.9 ps
-flat: ``axi_clk`` from ``clk``, SS / FF     +15.6 / -18.3 ps      +6.6 / +1.3 ps
-skew across the hierarchy, SS / FF          44.5 / 26.5 ps        42.5 / 33.6 ps
-tile's own tree, mean at SS                 174 to 180 ps         148 to 149 ps
-``clk`` tree buffers                        1,120 in 12 to 15     1,592 in 9 to 12
-                                            levels                levels
-``clk`` clock gates                         3                     185
-``clk`` tree wire                           32.7 mm               79.1 mm
-delay buffers on the tiles' feeds           37, and 7 repeaters   none
-``axi_clk`` trunk                           19 BUFx4 at its pin   12 BUFx12f SLVT, 60
-                                                                  um apart
-sequential power, TT                        44.36 mW              14.71 mW
-clock power, TT                             19.41 mW              8.02 mW
-sequential + clock (goal 45 mW)             63.8 mW               22.7 mW
-combinational power, TT                     18.73 mW              16.62 mW
-block power (estimate)                      311.4 mW              264.7 mW
-tiles' power                                114.9 mW              111.5 mW
-registers: gated / enable / plain           862 / 19,997 / 3,148  20,411 / 544 / 3,051
-hold cells (by name)                        3,224                 1,768
-hold cells on input port paths              2,543                 1,071
-synthesized cells, top                      90,700                64,110
-placed cells, top                           121,330               92,787
-cell area, top                              18,672.4 um2          16,264.0 um2
-SLVT share, top                             13.1%                 14.1%
-setup / hold, top sign-off                  +5.5 / +7.3 ps        +10.1 / +8.5 ps
-setup / hold, flat                          +4.1 / +0.1 ps        +10.0 / +3.9 ps
-==========================================  ====================  ====================
+==========================================  ====================  ====================  ====================
+figure                                      release 1.1           460b7b4               release 1.2
+==========================================  ====================  ====================  ====================
+``clk`` mean arrival by sign-off, SS        529.8 ps              343.2 ps              337.8 ps
+the same at TT / FF                         404.3 / 335.6 ps      272.3 / 235.1 ps      264.3 / 225.5 ps
+flat: all registers at SS                   546.9 to 591.4 ps     344.9 to 387.4 ps     339.4 to 374.0 ps
+flat: band registers' mean, SS / FF         567.2 / 358.2 ps      368.9 / 251.2 ps      363.5 / 241.1 ps
+flat: tiles' means from the top's, SS       -3.4 to +5.9 ps       -7.6 to +7.7 ps       -5.4 to +7.0 ps
+flat: tiles' means from the top's, FF       -13.1 to +1.3 ps      -15.0 to +3.9 ps      -6.0 to +11.4 ps
+flat: ``axi_clk`` from ``clk``, SS / FF     +15.6 / -18.3 ps      +6.6 / +1.3 ps        -3.5 / -1.1 ps
+skew across the hierarchy, SS / FF          44.5 / 26.5 ps        42.5 / 33.6 ps        34.6 / 27.7 ps
+tile's own tree, mean at SS                 174 to 180 ps         148 to 149 ps         148 to 150 ps
+``clk`` tree buffers                        1,120 in 12 to 15     1,592 in 9 to 12      1,395 in 10 to 12
+                                            levels                levels                levels
+``clk`` clock gates                         3                     185                   185
+``clk`` tree wire                           32.7 mm               79.1 mm               79.4 mm
+delay buffers on the tiles' feeds           37, and 7 repeaters   none                  none
+``axi_clk`` trunk                           19 BUFx4 at its pin   12 BUFx12f SLVT, 60   11 BUFx12f SLVT, 60
+                                                                  um apart              um apart
+sequential power, TT                        44.36 mW              14.71 mW              14.75 mW
+clock power, TT                             19.41 mW              8.02 mW               7.22 mW
+sequential + clock (goal 45 mW)             63.8 mW               22.7 mW               22.0 mW
+combinational power, TT                     18.73 mW              16.62 mW              16.62 mW
+block power (estimate)                      311.4 mW              264.7 mW              264.0 mW
+tiles' power                                114.9 mW              111.5 mW              111.5 mW
+sequencer / chain / update, by unit         7.44 / 20.13 /        not read              3.50 / 7.17 /
+                                            27.17 mW                                    13.99 mW
+register file, by unit                      0.30 mW               not read              0.04 mW
+clock tree buffers / gates, by unit         19.40 / 0.01 mW       not read              7.08 / 0.14 mW
+registers: gated / enable / plain           862 / 19,997 / 3,148  20,411 / 544 / 3,051  20,411 / 544 / 3,049
+hold cells (by name)                        3,224                 1,768                 1,697
+hold cells on input port paths              2,543                 1,071                 958
+synthesized cells, top                      90,700                64,110                62,888
+placed cells, top                           121,330               92,787                89,600
+cell area, top                              18,672.4 um2          16,264.0 um2          16,086.6 um2
+SLVT share, top                             13.1%                 14.1%                 14.9%
+setup / hold, top sign-off                  +5.5 / +7.3 ps        +10.1 / +8.5 ps       +35.8 / +7.7 ps
+setup / hold, flat                          +4.1 / +0.1 ps        +10.0 / +3.9 ps       +11.2 / +8.0 ps
+==========================================  ====================  ====================  ====================
 
-The figures of 460b7b4 are those of its top sign-off (report.json),
-``make clock-report`` on its build folder, and its flat-timing and
-targets steps. The tiles' feeds came out of the ECO stage with no delay
-buffer; the stage added two pads at the register tree's root. The top's
-registers still take 9 to 12 levels behind the clock gates, and the clock
-wire more than doubled, because each gate's group spreads over the band
-and the builder runs a tree of its own below each gate; the gated trees
-are idle most of the time, so the clock's power still fell by 59%.
+The figures are those of each run's top sign-off (report.json), ``make
+clock-report`` on its build folder, and its flat-timing and targets steps;
+the power by unit is the clock report's sum over the sign-off's instance
+table, which was not read for ``460b7b4``. In both new runs the tiles'
+feeds came out of the ECO stage with no delay buffer, and the stage added
+two pads at the register tree's root. The top's registers take 10 to 12
+levels behind the clock gates, and the clock wire more than doubled,
+because each gate's group spreads over the band and the builder runs a
+tree of its own below each gate; the gated trees are idle most of the
+time, so the clock's power still fell by 63%. The top's setup at sign-off
+rose to +35.8 ps in release 1.2, where the worst path of ``460b7b4`` had
+been inside the update; the synthesis of release 1.2, which reads the
+constraints with ``-probe``, gave 1,222 fewer cells, and why its worst
+path is looser was not looked into.
 
-The spine memories' clock pins came 128 ps (``u_iter_mem``) and 86 ps
-(``u_mf_mem``) ahead of the registers' mean at SS, where release 1.1 had
-them within 6 ps: they hang on the register tree below its root's pads.
-Every path to and from them meets setup and hold at sign-off; this is
-listed as open.
+The spine memories' clock pins came 133 ps (``u_iter_mem``) and 72 ps
+(``u_mf_mem``) ahead of the registers' mean at SS in release 1.2 (128 and
+86 ps in ``460b7b4``), where release 1.1 had them within 6 ps: they hang on
+the register tree below its root's pads. The tiles' memories came 91 to
+105 ps ahead (release 1.1: 119 to 130 ps). Every path to and from them
+meets setup and hold at sign-off; this is listed as open.
 
-The hold cells fell from 3,224 to 1,768, against the aim of 1,379 or fewer
-(``signoff/pending``). Three changes were tried: the shorter tree (t3,
-2,046), the input registers leading the mean (t4, 4,003, dropped) and the
-delay cells (t6, 1,091 with the delay cells free for every repair, which
-broke the tied pins' slew; 1,768 in the release run with the cells free
-for hold repair alone and two pads at the root). What limits the count is
-the input delay of 0 at the mean arrival: at FF each input register's late
-clock against the reference register's early one still wants about a
-delay cell a bit, and 1,071 of the cells stand on those paths. The
-gates removed the enable multiplexers that had delayed those paths
-(DR-13).
+The hold cells fell from 3,224 to 1,697 in release 1.2, against the aim of
+1,379 or fewer (``signoff/pending``). Three changes were tried: the
+shorter tree (t3, 2,046), the input registers leading the mean (t4, 4,003,
+dropped) and the delay cells (t6, 1,091 with the delay cells free for
+every repair, which broke the tied pins' slew; 1,768 in the run of
+``460b7b4`` and 1,697 in release 1.2 with the cells free for hold repair
+alone and two pads at the root). What limits the count is the input delay
+of 0 at the mean arrival: at FF each input register's late clock against
+the reference register's early one still wants about a delay cell a bit,
+and 958 of the cells stand on those paths. The gates removed the enable
+multiplexers that had delayed those paths (DR-13).
 
 Port margins
 ------------
@@ -231,30 +244,54 @@ Port margins
 The finish stage times the port paths with margins that stand for the
 ways in which the other readings of the same layout count the ports
 (``flow/aeq_top.tcl``, ECO; ``constraints/aeq_top.sdc``). They were set
-from two layouts of release 1.0. Each was read against what it stands for
-on the layout of 460b7b4:
+from two layouts of release 1.0. What each stands for, and what it came to
+on the layouts of ``460b7b4`` and of release 1.2:
 
 * Input setup (7 ps) and output hold (7 ps) stand for sign-off's
-  extraction putting the reference register's clock later than the flow's.
-  On the release run of 460b7b4 the flow's mean clock arrival at SS, read
-  with sign-off's own procedure on the flow's extraction, is 337.3 ps, and sign-off
-  gives 343.2 ps: 5.9 ps, which the 7 ps covers.
+  extraction putting the reference register's clock later than the flow's:
+  an input's data then arrive later against the same capture, and an
+  output's hold counts from a later edge. The flow's mean clock arrival at
+  SS, read with sign-off's own procedure on the flow's extraction of the
+  final layout, against sign-off's: 337.3 against 343.2 ps (5.9 ps) on
+  ``460b7b4``, 330.5 against 337.7 ps (7.2 ps) on release 1.2. On release
+  1.2 the margin is thus 0.2 ps short of what it stands for; sign-off's
+  worst input setup path is not reported apart, but the hand-off check,
+  which reads the constraints on the flow's extraction, read input setup
+  at +38.7 ps and output hold at +100.6 ps, so 0.2 ps leaves both met.
 * Output setup (30 ps) stands for flat timing's reference, a register whose
-  clock path shares little with the top's: it was not measured on the new
-  layout, because flat timing reports no port classes. Sign-off's worst
-  output setup there is +100.7 ps (top sign-off), so the margin costs
-  nothing, and it stays as set.
-* Input hold takes no margin.
+  clock path shares little with the top's, so that an output path gets
+  less clock pessimism removed there than in the flow. A probe on the final
+  layout of release 1.2 (the commit before it, ``ef71d2b``, which built the
+  same layout) read the worst slack of each port in the flow's session (the
+  top with the tiles' views, the flow's extraction, no margins) and in a
+  flat session as ``make flat-timing`` builds it, at SS in ``func``. Flat
+  timing read the 417 outputs' setup up to 28.1 ps below the flow
+  (``symbol_data[93]``), which the 30 ps covers; on ``460b7b4`` the same
+  probe read 27.7 ps (``reduce_out_data[0]``). The worst output setup was
+  +46.1 ps flat and +66.7 ps in the flow.
+* The same probe read output hold up to 25.9 ps lower in flat timing than
+  in the flow (``symbol_data[9]``; 34.1 ps on ``460b7b4``), which the 7 ps
+  does not cover: flat timing's reference register moves output hold as
+  much as output setup. The worst output hold was +53.7 ps flat, so every
+  output met by that much.
+* Input hold takes no margin. Flat timing read it at most 0.8 ps lower
+  than the flow (+46.3 ps at worst), and sign-off's later reference makes
+  it easier.
+* Input setup in flat timing was at most 3.3 ps below the flow (7 ps
+  margin), +38.5 ps at worst.
+
+The margins stay as set. The stage does not compute them from its own
+layout: each stands for a reading (sign-off's extraction, flat timing's
+reference) that the stage does not make, and the slack of every port path
+on both layouts exceeds the shortfalls above by 38 ps or more.
 
 Not checked
 -----------
 
-* The latency target (380 ps) and the other clock targets were read on
-  the release run of 460b7b4, which is not signed off; the next release
-  run must read them again.
-* The RTL fix after that run (``fb201cf``) was checked by the unit
-  benches, the 13 bench runs and the reset check, and by reading the RTL
-  as the sign-off's RTL check does (no memory left); no layout or
-  sign-off of it has been run.
+* The port-margin probe's scripts are not part of the project; they time
+  each port's worst path in the flow's and in flat timing's session and
+  were run once on each of the two layouts.
 * The hold cells' count by where they end places each cell by the single
   worst path through it.
+* Why the top's worst setup path at sign-off is 25.7 ps looser in release
+  1.2 than in the run of ``460b7b4`` was not looked into.

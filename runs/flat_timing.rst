@@ -40,16 +40,15 @@ The run
 -------
 
 This is also the flat broadcast and stall report of the release layout.
-The figures below are from the ``flat-timing`` step of the release run
-(``runs/release.rst``, fourth run: ``make signoff`` from a fresh clone of
-commit ``98c2cd8``, release 1.1), which wrote its reports to
-``build/flat_timing``. The target
-passed: no slack of the whole design and no row is negative in either mode
-at either corner. The same layout, built by the trial of the fourth round
-in ``closure.rst`` before the release run, gave the same figures (``make
-flat-timing THREADS=4``). The earlier layouts' figures, which this report
-replaces, are in ``closure.rst`` and ``release.rst``; those of ``efa3aa8``, on which the
-gate first failed, are in the failure check below.
+The figures below are from the ``flat-timing`` step of the release run of
+release 1.2 (``runs/release.rst``, seventh run: ``make signoff`` from a
+fresh clone of commit ``3e423c7``), which wrote its reports to
+``build/flat_timing``. The target passed: no slack of the whole design and
+no row is negative in either mode at either corner. The sixth run
+(``ef71d2b``), which built the same layout, gave the same figures. Release
+1.1's figures, which this report replaces, are in ``release.rst`` (fourth
+run) and in this file at commit ``98c2cd8``; those of ``efa3aa8``, on which
+the gate first failed, are in the failure check below.
 
 Whole design
 ------------
@@ -59,20 +58,23 @@ The worst slack over every endpoint, in ps:
 =======  =====  ==================================================  ==================================================
 corner   mode   setup                                               hold
 =======  =====  ==================================================  ==================================================
-SS       func   +4.1, ``u_update/u_symbols.read_index[2]`` to       +22.1, ``symbol_ready`` to ``symbol_data[46]``
-                ``symbol_data[76]``
-FF       func   +146.0, ``symbol_ready`` to ``symbol_data[84]``     +0.1, ``symbol_ready`` to ``symbol_data[68]``
-SS       shift  +112.9, ``rst_n`` into its synchronizer             +22.1, as in ``func``
-FF       shift  +196.9, as at SS                                    +0.1, as in ``func``
+SS       func   +11.2, inside ``u_tile_2`` (``two_q[0][3]`` to      +20.8, ``u_tile_0/result_q[3]`` to
+                ``word_q[19]`` of lane 1)                           ``u_chain/result_q_beat[0][3]``
+FF       func   +153.8, ``symbol_ready`` to                         +8.0, ``u_update/u_recip.quotient[4][1]`` to
+                ``u_update/u_symbols.count[4]``                     ``quotient[4][2]`` (scan input)
+SS       shift  +175.6, ``axi_rst_n`` into its synchronizer         +20.8, as in ``func``
+FF       shift  +228.0, as at SS                                    +8.0, as in ``func``
 =======  =====  ==================================================  ==================================================
 
-No endpoint misses; the hold at FF meets with 0.1 ps to spare. The ports' budgets count from the register nearest
-the mean clock arrival over all registers, which here lies in a tile; its
-clock leaves the top's tree after two levels, so port paths get less clock
-pessimism removal than in the top's own timing (``closure.rst``, Third
-round). In ``shift`` the worst setup is the bound of 300 ps on ``rst_n``
-into the first stage of its synchronizer, because the clocked paths have a
-5 ns cycle there.
+No endpoint misses. The worst setup at SS lies inside a tile, where the
+tile's own sign-off reads +20.1 ps at worst; flat timing takes the tile
+under the top's constraints and clock, and why it reads 8.9 ps less there
+was not looked into. The ports' budgets count
+from the register nearest the mean clock arrival over all registers; on
+this layout the top's port paths have 38 ps or more at every corner (the
+port-margin probe in ``clock_power.rst``). In ``shift`` the worst setup is
+the bound of 300 ps on ``axi_rst_n`` into the first stage of its
+synchronizer, because the clocked paths have a 5 ns cycle there.
 
 Rows
 ----
@@ -86,19 +88,23 @@ twelve tiles, in ps, with that tile.
 ================  =========================================  ==============  ==============  ==============  ==============
 row               path                                       setup at SS     setup at FF     hold at SS      hold at FF
 ================  =========================================  ==============  ==============  ==============  ==============
-``stall_gate``    stall register to the tile's clock-gate    +161.9 (11)     +349.6 (6)      +290.8 (7)      +175.7 (7)
+``stall_gate``    stall register to the tile's clock-gate    +179.5 (10)     +357.9 (10)     +289.4 (5)      +172.1 (0)
                   enables
-``stall_memory``  stall register through the multiplexer     +109.9 (11)     +281.6 (6)      +251.7 (7)      +136.3 (7)
+``stall_memory``  stall register through the multiplexer     +127.0 (10)     +288.0 (10)     +251.1 (5)      +133.1 (0)
                   to the tile memory
-``broadcast``     broadcast registers to the tile's input    +170.3 (9)      +337.3 (9)      +174.7 (7)      +95.4 (7)
+``broadcast``     broadcast registers to the tile's input    +117.6 (2)      +321.5 (10)     +209.4 (7)      +105.6 (3)
                   registers
-``result``        tile result registers to the chain's       +115.5 (10)     +328.0 (10)     +48.6 (0)       +23.0 (1)
+``result``        tile result registers to the chain's       +137.1 (10)     +348.2 (10)     +20.8 (0)       +13.8 (0)
                   registers
-``read``          tile memory clock to the read-data         +340.9 (6)      +394.5 (6)      +151.9 (11)     +154.1 (11)
+``read``          tile memory clock to the read-data         +354.7 (5)      +398.0 (5)      +168.2 (8)      +161.5 (8)
                   register
-``command``       tile command registers to the tile memory  +297.7 (3)      +432.6 (3)      +146.4 (6)      +56.2 (6)
-``reset``         reset copy to the tile's registers         +162.0 (6)      +386.1 (6)      +100.9 (9)      +43.0 (9)
+``command``       tile command registers to the tile memory  +302.4 (10)     +434.8 (10)     +126.1 (5)      +49.3 (5)
+``reset``         reset copy to the tile's registers         +182.2 (6)      +399.3 (6)      +114.2 (0)      +36.0 (0)
 ================  =========================================  ==============  ==============  ==============  ==============
+
+The result row's hold, +13.8 ps at FF, is the row that the top's own
+timing did not check before the bound took ``-probe``
+(``handoff_sdc.rst``); flat timing checks it as it always did.
 
 In the shift mode the rows are the scan chains that cross a tile's edge,
 from the top's ``scan_in`` port to the tile's first scan flip-flop and from
@@ -109,10 +115,10 @@ tile, so these paths are timed whole.
 ============  ==================================  ==============  ==============  ==============  ==============
 row           worst path                          setup at SS     setup at FF     hold at SS      hold at FF
 ============  ==================================  ==============  ==============  ==============  ==============
-``scan_in``   ``scan_in`` port to the tile's SI   +1930.4 (10)    +2175.0 (10)    +78.8 (0)       +22.5 (0)
-``scan_out``  tile's last flip-flop to            +1911.8 (7)     +2145.0 (7)     +165.8 (0)      +72.2 (4)
+``scan_in``   ``scan_in`` port to the tile's SI   +1986.0 (2)     +2210.7 (11)    +72.0 (0)       +14.3 (0)
+``scan_out``  tile's last flip-flop to            +1999.5 (7)     +2203.9 (11)    +145.8 (0)      +68.5 (0)
               ``scan_out``
-``reset``     reset copy to the tile's registers  +4484.0 (6)     +4708.1 (6)     +100.9 (9)      +43.0 (9)
+``reset``     reset copy to the tile's registers  +4504.2 (6)     +4721.3 (6)     +114.2 (0)      +36.0 (0)
 ============  ==================================  ==============  ==============  ==============  ==============
 
 The scan ports are budgeted 2500 ps of the 5 ns cycle from the mean clock
@@ -129,8 +135,8 @@ times, so the same ones apply at both corners.
 =============  =====  ====================  ====================  ========
 pin            share  SS                    FF                    verdict
 =============  =====  ====================  ====================  ========
-``stall``      250    196.5 ps (tile 6)     143.3 ps (tile 6)     within
-``bcast_*``    330    261.7 ps (tile 11)    200.4 ps (tile 5)     within
+``stall``      250    204.3 ps (tile 6)     138.6 ps (tile 10)    within
+``bcast_*``    330    316.5 ps (tile 9)     217.7 ps (tile 9)     within
 =============  =====  ====================  ====================  ========
 
 Clock skew
@@ -143,22 +149,21 @@ the tree.
 ================================  =====================  =====================
 registers                         SS                     FF
 ================================  =====================  =====================
-top, ``clk`` (23,912)             546.9 to 591.4,        340.7 to 361.2,
-                                  mean 559.5             mean 351.9
-tiles, ``clk`` (12 x 2,145)       548.5 to 570.8         334.7 to 358.2
-tile means, ``clk``               556.1 to 565.4         338.8 to 353.2
-spread of ``clk`` over 49,652     44.5                   26.5
-top, ``axi_clk`` (95)             574.0 to 575.8,        332.9 to 334.1,
-                                  mean 575.1             mean 333.6
+top, ``clk`` (23,909)             339.4 to 374.0,        223.3 to 248.9,
+                                  mean 355.9             mean 234.9
+tiles, ``clk`` (12 x 2,145)       342.1 to 367.8         222.8 to 250.5
+tile means, ``clk``               350.5 to 362.9         228.9 to 246.3
+spread of ``clk`` over 49,649     34.6                   27.7
+top, ``axi_clk`` (95)             344.7 to 354.8,        231.5 to 236.3,
+                                  mean 352.4             mean 233.8
 ================================  =====================  =====================
 
-Within a tile the registers lie within 13 ps of each other. The tiles'
-means lie -3.4 to +5.9 ps from the top's mean at SS and -13.1 to +1.3 ps
-at FF (``make targets``); ``u_tile_1``, +26.5 ps at SS in release 1.0,
-lies +3.9 ps (``closure.rst``, Fourth round). The spread at SS is that of
-the top's own registers. ``axi_clk``'s registers lie +15.6 ps from the
-top's ``clk`` mean at SS and -18.3 ps at FF (``make targets``). The spread stays inside
-the 120 ps that the budget rows leave for skew across the hierarchy.
+Within a tile the registers lie within 14 ps of each other. The tiles'
+means lie -5.4 to +7.0 ps from the top's mean at SS and -6.0 to +11.4 ps
+at FF (``make targets``). ``axi_clk``'s registers lie -3.5 ps from the
+top's ``clk`` mean at SS and -1.1 ps at FF (``make targets``). The spread
+stays inside the 120 ps that the budget rows leave for skew across the
+hierarchy.
 
 Failure check
 -------------
@@ -196,8 +201,9 @@ Inputs worth knowing
 No LEF is read, so the top's fill and tap cells become empty boxes. On
 ``efa3aa8``, 283 drivers had no parasitics, all unconnected outputs: in
 each tile 18 carry outputs of full adders and one tie cell, and at the top
-45 carry and 10 sum outputs of full adders. On the release layout the
-sessions report 345 such drivers; which they are was not listed again. The four ``bcast_user`` pins of a tile are
+45 carry and 10 sum outputs of full adders. On release 1.1's layout the
+sessions reported 345 such drivers; which they are was not listed again,
+nor counted on release 1.2's. The four ``bcast_user`` pins of a tile are
 tied to one net at the top, so the four port nets of the tile's SPEF are
 summed onto it, which the router warns of. That net is static.
 

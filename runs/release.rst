@@ -3,9 +3,190 @@ Release runs
 
 ``make signoff`` builds both levels from a clean checkout, runs each
 level's whole sign-off and then every own check (``README.rst``). It was
-run five times from a fresh clone with an empty build folder and an empty
-``HOME``; the third is release 1.0 and the fourth release 1.1. The fifth,
-of the release 1.2 flow, is not signed off.
+run seven times from a fresh clone with an empty build folder and an empty
+``HOME``; the third is release 1.0, the fourth release 1.1 and the seventh
+release 1.2. The fifth and sixth, of the release 1.2 flow, are not signed
+off.
+
+Seventh run: release 1.2
+------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``3e423c7`` (the sixth run's flow with the hand-off step's summary mended
+and the top's views written through the tile's bare views) with an empty
+build folder and an empty ``HOME``, on 2026-12-25 from 20:54 UTC. It took
+1 h 6 min 40 s; a CI rehearsal of the same commit shared the machine for
+its last 22 minutes, and the tile's ``--release`` run for its last 4. It signed the block off: both levels' whole sign-off
+runs gave SIGNOFF PASS and every own check passed. Its summary
+(``build/signoff/summary.txt``):
+
+::
+
+    make signoff at 3e423c7, 2026-12-25 20:54 UTC, THREADS=8
+    signoff-build          PASS   1120 s
+    signoff-aeq_tile       PASS    354 s
+    signoff-aeq_top        PASS   1977 s
+    ci-gate                PASS      1 s
+    flat-timing            PASS     27 s
+    targets                PASS     29 s
+    view-check             PASS     19 s
+    handoff-check          PASS    320 s
+    scan-sim-tile          PASS      2 s
+    scan-sim-top           PASS      9 s
+    xcheck                 PASS      1 s
+    check-floorplan-tile   PASS      2 s
+    check-floorplan-top    PASS      1 s
+    equiv-tile             PASS      4 s
+    equiv-top              PASS     29 s
+    signoff-unit           PASS    105 s
+    total                  PASS   4000 s
+
+The sign-off figures were recorded in ``runs/signoff.csv`` by this run.
+Its layouts of both levels (GDS, DEF, final and synthesized netlists,
+SPEF) matched the sixth run's byte for byte (``cmp``), and so did every
+figure of both levels' sign-off reports but the RTL simulation's time;
+only the top's views and what reads them differ. ``make clock-report`` on
+this run's build gave the same report as on the sixth run's.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ================  ================
+figure                          aeq_tile          aeq_top
+==============================  ================  ================
+setup slack, SS                 +20.1 ps          +35.8 ps
+hold slack, FF                  +7.9 ps           +7.7 ps
+mean clock arrival at the       141.2 ps          337.8 ps
+port registers, SS
+clock skew                      12.0 ps           32.3 ps
+synthesized cells               9,933             62,888
+placed cells                    11,093            89,600
+cell area                       1,821.0 um2       16,086.6 um2
+die area                        2,658.2 um2       97,442.9 um2
+utilization                     72.1%             61.8%
+power (estimate at the top)     9.29 mW           264.0 mW
+sequential + clock power, TT    5.16 mW           22.0 mW (goal 45)
+static IR drop                  0.31%             1.14%
+router violations               0                 0
+==============================  ================  ================
+
+``--release`` runs
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` was run once on each level on
+the release run's build folder, one at a time, each into a folder of its
+own (``--out``), the tile's with 6 jobs from 21:57 to 22:03 UTC, as the
+release run ended, and the top's with 8 jobs from 22:04 to 22:38 UTC:
+
+::
+
+    SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS aeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both gave the same figures as the release run's whole sign-off runs (top
++35.8 ps setup at SS, +7.7 ps hold at FF, 264.0 mW, sequential and clock
+22.0 mW; tile +20.1 ps and +7.9 ps), and each compared them with
+``runs/signoff.csv`` as the release run had recorded it.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` on a fresh clone
+of ``3e423c7``, on this machine from 21:38 to 22:13 UTC, alongside the
+release run's last steps and the ``--release`` runs: 11 passed, 0 failed
+(35 min). The commits after ``3e423c7`` change records and documents only.
+
+Flat timing, targets, views and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing met in every session: setup +11.2 ps at SS and hold +8.0 ps at
+FF in ``func``, +175.6 ps and +8.0 ps in ``shift``; the stall and broadcast
+reached the tiles' pins in 204.3 of 250 ps and 316.5 of 330 ps at SS; the
+skew across the hierarchy was 34.6 ps at SS and 27.7 ps at FF
+(``flat_timing.rst``). ``make targets`` passed: SLVT share 7.7% in the
+tile, 14.9% at the top and 10.6% over the block; ``axi_clk`` -3.5 ps from
+``clk`` at SS and -1.1 ps at FF; the tiles' means -5.4 to +7.0 ps from the
+top's at SS and -6.0 to +11.4 ps at FF. The view check passed with 6 of 60
+rows of the top over (the resets and the scan inputs' setup) and every
+clock row within 0.7 ps (``view_correlation.rst``). The hand-off check
+passed with every figure of both levels and modes equal to 0.000 ps
+(``handoff_sdc.rst``).
+
+What the flow reported on the way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    register pads: one more, tiles +24.9 ps from the registers
+    register pads: one more, tiles +10.6 ps from the registers
+    clock alignment: axi_clk after clk by SS -13.5, FF -8.8, 10 buffers of 18.2 ps, +1
+    hold recovery: 7 of 7 hold buffers taken out
+    clock alignment: axi_clk after clk by SS -1.0, FF -0.3 once routed
+    tile alignment: u_tile_0 +12.0 ps from its aim after the second round
+    tile alignment: u_tile_3 +10.4 ps from its aim after the second round
+    tile alignment: u_tile_7 +10.3 ps from its aim after the second round
+    8_finish: setup_wns_ps 0.0, ..., setup_worst_ps 24.1, hold_worst_ps 8.0, stall 202.3, broadcast 314.6, result 334.9, read 240.3, command 56.8, rows_over 0, repaired 0, drc 0
+
+The other nine tiles ended within 4.9 ps of their aim by the views, and no
+tile's feed took a delay buffer.
+
+
+Sixth run: ef71d2b, not signed off
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``ef71d2b`` (the result bound with ``-probe``, the hand-off check that
+reads the project's constraints in OpenROAD, the finish stage's result
+row taken on each path) with an empty build folder and an empty ``HOME``,
+on 2026-12-25 from 19:35 UTC. It took 1 h 1 min 10 s. Its summary:
+
+::
+
+    make signoff at ef71d2b, 2026-12-25 19:35 UTC, THREADS=8
+    signoff-build          PASS    973 s
+    signoff-aeq_tile       PASS    311 s
+    signoff-aeq_top        PASS   1890 s
+    ci-gate                PASS      1 s
+    flat-timing            PASS     24 s
+    targets                PASS     25 s
+    view-check             PASS     18 s
+    handoff-check          FAIL    293 s
+    scan-sim-tile          PASS      2 s
+    scan-sim-top           PASS      7 s
+    xcheck                 PASS      1 s
+    check-floorplan-tile   PASS      1 s
+    check-floorplan-top    PASS      1 s
+    equiv-tile             PASS      4 s
+    equiv-top              PASS     25 s
+    signoff-unit           PASS     94 s
+    total                  FAIL   3670 s
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels' whole sign-off runs passed. The hand-off step printed
+``hand-off SDC check: FAIL ()`` after all four of its checks had passed
+(every figure equal to 0.000 ps): the list of levels without a mode came
+out as a blank, which the step took for a failure. Commit ``4b2666d``
+strips it; on this run's build the step then passed, and with a damaged
+SDC in place of every hand-off SDC it failed and named the four checks.
+The view check passed, but the top's view gave ``clk`` at FF 5.4 ps (2.2%)
+more latency at setup than its netlist, because the top's views read the
+tile's derated views and scaled their own arcs again; commit ``3e423c7``
+writes them through the tile's bare views (``view_correlation.rst``). Its
+layout is the one that the seventh run rebuilt (below).
+
+Two more runs were stopped. That of ``1e488fd`` was stopped in the tile's
+sign-off, once its finish stage had read the result row as 0.0 ps, which
+``ef71d2b`` mended. That of ``4b2666d`` was stopped in the top's ECO stage
+for ``3e423c7``.
 
 Fifth run: 460b7b4, not signed off
 ----------------------------------

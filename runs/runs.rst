@@ -42,6 +42,10 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``clock_power``, t8, ECO pads behind       aeq_top   GDS            +6.2      0         +8.6       0         0       not measured
 ``release``, 460b7b4, top sign-off        aeq_top   GDS            +10.1     0         +8.5       0         0       16,264 (16.9%)
 ``release``, 460b7b4, tile sign-off       aeq_tile  GDS            +20.1     0         +7.9       0         0       1,821 (71.5%)
+``release``, ef71d2b, top sign-off        aeq_top   GDS            +35.8     0         +7.7       0         0       16,087 (16.7%)
+``release``, ef71d2b, tile sign-off       aeq_tile  GDS            +20.1     0         +7.9       0         0       1,821 (71.5%)
+``release``, 1.2, top sign-off            aeq_top   GDS            +35.8     0         +7.7       0         0       16,087 (16.7%)
+``release``, 1.2, tile sign-off           aeq_tile  GDS            +20.1     0         +7.9       0         0       1,821 (71.5%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
@@ -53,9 +57,9 @@ rows' count with taps. The last row is the
 signed-off layout; its sign-off run read +6.4 ps of setup and +8.3 ps of
 hold. The ``closure`` row is a trial of the flow after it, with no
 sign-off run. The ``release`` rows are the whole sign-off runs of the
-four release runs (``release.rst``), with the sign-off's cell area over
-the core area; the third, release 1.0, and the fourth, release 1.1,
-signed both levels off. The third- and fourth-round trial rows give
+release runs (``release.rst``), with the sign-off's cell area over the
+core area; the third, release 1.0, the fourth, release 1.1, and the
+seventh, release 1.2, signed both levels off. The third- and fourth-round trial rows give
 sign-off's slack check on the layouts that the third and the fourth
 release run then rebuilt byte for byte (``closure.rst``). Records without a row of their own: ``aeq_top_signoff`` (the top's
 whole sign-off runs), ``flat_timing``, ``view_correlation``,

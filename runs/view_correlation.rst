@@ -60,6 +60,184 @@ report.
 Results
 -------
 
+Release 1.2
+~~~~~~~~~~~
+
+The figures below are the ``view-check`` step of release 1.2's release run
+(``release.rst``, seventh run: ``make signoff`` from a fresh clone of
+commit ``3e423c7``), 19 s in all, on the views that its ``make handoff``
+wrote. The step passed. Since ``358759f`` every view's clock-tree arcs are
+scaled by the constraints' early and late derates, and since ``3e423c7``
+the top's views are written through the tile's views with bare arcs
+(``abstract/bare/``), so that a tile's arc inside the top's is scaled once.
+In the sixth run (``ef71d2b``), whose top views read the tile's scaled
+views, the top's ``clk`` came 5.4 ps (2.2%) late at setup at FF and 5.1 ps
+at TT; on the same layout with bare tile views they came within 0.7 ps.
+The comparison's own output, in ps, view minus netlist:
+
+Tile (``build/view_check/aeq_tile_compare.log``):
+
+::
+
+    View against netlist of aeq_tile, in ps: view minus netlist, within 5 ps or 2%
+
+    class             side       view   netlist     diff       % verdict  worst pin
+    clk            SS setup    155.61    155.20     +0.4    +0.3 within   clk
+    clk            SS hold     121.30    121.00     +0.3    +0.2 within   clk
+    clk            TT setup    116.84    116.41     +0.4    +0.4 within   clk
+    clk            TT hold      90.67     90.34     +0.3    +0.4 within   clk
+    clk            FF setup     95.86     95.39     +0.5    +0.5 within   clk
+    clk            FF hold      73.72     73.36     +0.4    +0.5 within   clk
+    clk to mem_*   SS setup    155.61    152.05     +3.6    +2.3 within   command registers
+    clk to mem_*   SS hold     121.30    123.38     -2.1    -1.7 within   command registers
+    clk to mem_*   TT setup    116.84    113.22     +3.6    +3.2 within   command registers
+    clk to mem_*   TT hold      90.67     93.24     -2.6    -2.8 within   command registers
+    clk to mem_*   FF setup     95.86     91.79     +4.1    +4.4 within   command registers
+    clk to mem_*   FF hold      73.72     76.54     -2.8    -3.7 within   command registers
+    stall          SS setup    103.76    103.81     -0.0    -0.0 within   stall
+    stall          SS hold     -40.18    -40.43     +0.2    +0.6 within   stall
+    stall          TT setup     69.68     69.77     -0.1    -0.1 within   stall
+    stall          TT hold     -27.87    -28.14     +0.3    +1.0 within   stall
+    stall          FF setup     52.40     52.53     -0.1    -0.2 within   stall
+    stall          FF hold     -18.22    -18.53     +0.3    +1.7 within   stall
+    bcast_user     SS setup    211.21    331.63   -120.4   -36.3 over     bcast_user[1]
+    bcast_user     SS hold          -         -        -       - untimed  4 pins
+    bcast_user     TT setup    140.77    230.50    -89.7   -38.9 over     bcast_user[1]
+    bcast_user     TT hold          -         -        -       - untimed  4 pins
+    bcast_user     FF setup    102.79    178.26    -75.5   -42.3 over     bcast_user[1]
+    bcast_user     FF hold          -         -        -       - untimed  4 pins
+    bcast_*        SS setup     49.11     49.37     -0.3    -0.5 within   bcast_data[13]
+    bcast_*        SS hold      36.63     36.25     +0.4    +1.0 within   bcast_ctrl[5]
+    bcast_*        TT setup     10.12     10.40     -0.3    -2.7 within   bcast_data[30]
+    bcast_*        TT hold      31.95     31.55     +0.4    +1.3 within   bcast_data[28]
+    bcast_*        FF setup     -0.69     -0.37     -0.3   -86.5 within   bcast_data[30]
+    bcast_*        FF hold      35.38     34.94     +0.4    +1.3 within   bcast_data[21]
+    rst_n          SS setup    139.88    140.03     -0.2    -0.1 within   rst_n
+    rst_n          SS hold      60.49     60.18     +0.3    +0.5 within   rst_n
+    rst_n          TT setup     86.63     86.79     -0.2    -0.2 within   rst_n
+    rst_n          TT hold      52.41     52.08     +0.3    +0.6 within   rst_n
+    rst_n          FF setup     60.90     61.13     -0.2    -0.4 within   rst_n
+    rst_n          FF hold      48.01     47.66     +0.4    +0.7 within   rst_n
+    result_*       SS setup    251.10    248.20     +2.9    +1.2 within   result_data[33]
+    result_*       SS hold     212.08    210.00     +2.1    +1.0 within   result_data[33]
+    result_*       TT setup    182.52    180.02     +2.5    +1.4 within   result_data[33]
+    result_*       TT hold     156.24    154.18     +2.1    +1.3 within   result_data[33]
+    result_*       FF setup    145.29    142.84     +2.4    +1.7 within   result_data[32]
+    result_*       FF hold     124.71    122.64     +2.1    +1.7 within   result_data[32]
+    mem_*          SS setup    347.63    344.88     +2.8    +0.8 within   mem_we
+    mem_*          SS hold     285.53    283.56     +2.0    +0.7 within   mem_we
+    mem_*          TT setup    248.45    245.98     +2.5    +1.0 within   mem_we
+    mem_*          TT hold     207.97    206.05     +1.9    +0.9 within   mem_we
+    mem_*          FF setup    194.43    192.07     +2.4    +1.2 within   mem_we
+    mem_*          FF hold     162.70    160.69     +2.0    +1.3 within   mem_we
+    scan_*         SS setup    275.02    273.95     +1.1    +0.4 within   scan_out[0]
+    scan_*         SS hold     232.88    232.39     +0.5    +0.2 within   scan_out[0]
+    scan_*         TT setup    197.06    196.28     +0.8    +0.4 within   scan_out[0]
+    scan_*         TT hold     169.21    168.71     +0.5    +0.3 within   scan_out[1]
+    scan_*         FF setup    154.08    153.21     +0.9    +0.6 within   scan_out[0]
+    scan_*         FF hold     131.16    130.61     +0.5    +0.4 within   scan_out[0]
+
+    clock latency (early..late, derated; raw without derates):
+    clk      SS slew  32.1  view  121.3..155.6  table  121.3..155.6   netlist  121.0..155.2  mean  150.3 raw  127.4..147.8  registers 2145
+    command  SS 74 outputs: late mean 148.1 max 152.1, early min 123.4, against the view's 121.3..155.6
+    clk      TT slew  22.6  view   90.7..116.8  table   90.7..116.8   netlist   90.3..116.4  mean  112.1 raw   95.1..110.9  registers 2145
+    command  TT 74 outputs: late mean 110.8 max 113.2, early min 93.2, against the view's 90.7..116.8
+    clk      FF slew  17.7  view   73.7..95.9   table   73.7..95.9    netlist   73.4..95.4   mean   91.2 raw   77.2..90.8   registers 2145
+    command  FF 74 outputs: late mean 90.3 max 91.8, early min 76.5, against the view's 73.7..95.9
+
+    3 of 54 rows over
+
+Top (``build/view_check/aeq_top_compare.log``):
+
+::
+
+    View against netlist of aeq_top, in ps: view minus netlist, within 5 ps or 2%
+
+    class             side       view   netlist     diff       % verdict  worst pin
+    clk            SS setup    374.16    373.52     +0.6    +0.2 within   clk
+    clk            SS hold     196.28    195.81     +0.5    +0.2 within   clk
+    clk            TT setup    292.16    291.50     +0.7    +0.2 within   clk
+    clk            TT hold     162.62    162.11     +0.5    +0.3 within   clk
+    clk            FF setup    250.62    249.94     +0.7    +0.3 within   clk
+    clk            FF hold     144.00    143.43     +0.6    +0.4 within   clk
+    axi_clk        SS setup    354.96    354.58     +0.4    +0.1 within   axi_clk
+    axi_clk        SS hold     302.89    302.62     +0.3    +0.1 within   axi_clk
+    axi_clk        TT setup    276.12    275.72     +0.4    +0.1 within   axi_clk
+    axi_clk        TT hold     237.88    237.57     +0.3    +0.1 within   axi_clk
+    axi_clk        FF setup    236.43    236.00     +0.4    +0.2 within   axi_clk
+    axi_clk        FF hold     202.43    202.09     +0.3    +0.2 within   axi_clk
+    reduce_*       SS setup    578.93    576.97     +2.0    +0.3 within   reduce_out_data[26]
+    reduce_*       SS hold     205.52    206.86     -1.3    -0.6 within   reduce_out_credit
+    reduce_*       TT setup    427.51    425.46     +2.1    +0.5 within   reduce_out_data[26]
+    reduce_*       TT hold     181.59    182.95     -1.4    -0.7 within   reduce_out_credit
+    reduce_*       FF setup    345.39    343.63     +1.8    +0.5 within   reduce_out_data[26]
+    reduce_*       FF hold     169.42    170.66     -1.2    -0.7 within   reduce_out_credit
+    return_*       SS setup    508.91    507.05     +1.9    +0.4 within   return_out_data[78]
+    return_*       SS hold     462.12    461.08     +1.0    +0.2 within   return_out_data[3]
+    return_*       TT setup    402.31    400.42     +1.9    +0.5 within   return_out_data[3]
+    return_*       TT hold     324.77    323.81     +1.0    +0.3 within   return_out_data[88]
+    return_*       FF setup    312.53    310.80     +1.7    +0.6 within   return_out_data[78]
+    return_*       FF hold     287.18    286.24     +0.9    +0.3 within   return_out_data[3]
+    sample_*       SS setup    612.37    610.63     +1.7    +0.3 within   sample_ready
+    sample_*       SS hold     510.21    509.36     +0.8    +0.2 within   sample_ready
+    sample_*       TT setup    457.68    455.95     +1.7    +0.4 within   sample_ready
+    sample_*       TT hold     192.62    193.40     -0.8    -0.4 within   sample_valid
+    sample_*       FF setup    374.65    373.16     +1.5    +0.4 within   sample_ready
+    sample_*       FF hold     170.60    171.34     -0.7    -0.4 within   sample_valid
+    estimate_*     SS setup    612.96    611.27     +1.7    +0.3 within   estimate_ready
+    estimate_*     SS hold     499.38    498.59     +0.8    +0.2 within   estimate_ready
+    estimate_*     TT setup    459.65    457.98     +1.7    +0.4 within   estimate_ready
+    estimate_*     TT hold     377.05    376.29     +0.8    +0.2 within   estimate_ready
+    estimate_*     FF setup    377.57    376.15     +1.4    +0.4 within   estimate_ready
+    estimate_*     FF hold     309.10    308.38     +0.7    +0.2 within   estimate_ready
+    symbol_*       SS setup    549.63    546.36     +3.3    +0.6 within   symbol_data[2]
+    symbol_*       SS hold     472.82    471.04     +1.8    +0.4 within   symbol_data[2]
+    symbol_*       TT setup    414.03    411.25     +2.8    +0.7 within   symbol_data[2]
+    symbol_*       TT hold     360.66    358.92     +1.7    +0.5 within   symbol_data[2]
+    symbol_*       FF setup    341.61    339.07     +2.5    +0.7 within   symbol_data[2]
+    symbol_*       FF hold     297.90    296.05     +1.8    +0.6 within   symbol_data[2]
+    s_axi_*        SS setup    870.71    868.72     +2.0    +0.2 within   s_axi_arready
+    s_axi_*        SS hold     464.50    463.91     +0.6    +0.1 within   s_axi_arready
+    s_axi_*        TT setup    628.03    626.58     +1.4    +0.2 within   s_axi_arready
+    s_axi_*        TT hold     315.00    314.36     +0.6    +0.2 within   s_axi_rdata[1]
+    s_axi_*        FF setup    495.62    494.30     +1.3    +0.3 within   s_axi_arready
+    s_axi_*        FF hold     259.00    258.35     +0.6    +0.3 within   s_axi_rdata[1]
+    resets         SS setup   -174.09    123.43   -297.5  -241.0 over     axi_rst_n
+    resets         SS hold          -         -        -       - untimed  2 pins
+    resets         TT setup   -145.72     89.51   -235.2  -262.8 over     axi_rst_n
+    resets         TT hold          -         -        -       - untimed  2 pins
+    resets         FF setup   -131.26     70.97   -202.2  -285.0 over     axi_rst_n
+    resets         FF hold          -         -        -       - untimed  2 pins
+    scan_*         SS setup     66.32     61.01     +5.3    +8.7 over     scan_in[10]
+    scan_*         SS hold      44.98     49.41     -4.4    -9.0 within   scan_in[10]
+    scan_*         TT setup     20.77     15.33     +5.4   +35.5 over     scan_in[10]
+    scan_*         TT hold      61.96     66.50     -4.5    -6.8 within   scan_in[10]
+    scan_*         FF setup     -8.19    -13.20     +5.0   +38.0 over     scan_in[10]
+    scan_*         FF hold      73.74     77.92     -4.2    -5.4 within   scan_in[10]
+
+    clock latency (early..late, derated; raw without derates):
+    clk      SS slew  28.9  view  196.3..374.2  table  188.1..363.0   netlist  195.8..373.5  mean  355.4 raw  206.1..357.2  registers 23923
+    axi_clk  SS slew  20.1  view  302.9..355.0  table  298.8..349.3   netlist  302.6..354.6  mean  352.2 raw  318.6..337.7  registers 95
+    clk      TT slew  19.4  view  162.6..292.2  table  157.0..284.8   netlist  162.1..291.5  mean  276.2 raw  170.6..281.9  registers 23923
+    axi_clk  TT slew  13.6  view  237.9..276.1  table  235.1..272.4   netlist  237.6..275.7  mean  274.4 raw  250.1..262.6  registers 95
+    clk      FF slew  14.7  view  144.0..250.6  table  139.5..244.8   netlist  143.4..249.9  mean  234.3 raw  151.0..242.6  registers 23923
+    axi_clk  FF slew  10.2  view  202.4..236.4  table  200.1..233.5   netlist  202.1..236.0  mean  233.4 raw  212.7..224.8  registers 95
+
+    6 of 60 rows over
+
+Every clock row of both levels is within 0.7 ps, against 4.4 to 5.6%
+before the arcs were scaled (release 1.1, below). Every clocked data class
+agrees within 5 ps or 2% but the top's ``scan_*`` setup, which the view
+gives 5.0 to 5.4 ps later (+5.3 ps at SS on ``scan_in[10]``) and whose hold
+it gives 4.2 to 4.5 ps earlier; in release 1.1 the same class read +4.1 ps
+on ``scan_in[4]``. The tile's views played no part in it: with the tile's
+bare views on the netlist side as well, the row read the same. Its cause
+was not found. ``bcast_user`` at the tile and ``resets`` at the top stay
+over, for the reasons below.
+
+Release 1.1
+~~~~~~~~~~~
+
 The figures below are the ``view-check`` step of the release run
 (``release.rst``, fourth run: ``make signoff`` from a fresh clone of commit
 ``98c2cd8``, release 1.1), 21 s in all, on the views that its ``make
@@ -226,7 +404,8 @@ gave the same picture: every data class within 2.8 ps but for the top's
 The clock tree delay
 --------------------
 
-The view's clock arcs are the latency of the earliest and the latest
+This section and the next are of release 1.1's views. Before ``358759f``
+the view's clock arcs were the latency of the earliest and the latest
 register without derates. On the layout of ``efa3aa8``, at SS and the
 pin's slew of 55.8 ps, the tile's
 view gives 180.44 and 204.80 ps, and its netlist without derates gives
@@ -297,16 +476,20 @@ them.
 What stays over
 ---------------
 
-* ``clk``, ``axi_clk`` and ``clk to mem_*`` at SS hold, for the derates
-  above. The data checks are not affected, but the top's timer puts a
-  tile's registers about 10 ps earlier at SS than flat timing does.
+* In release 1.1, ``clk``, ``axi_clk`` and ``clk to mem_*`` at SS hold,
+  for the derates above; the top's timer then put a tile's registers about
+  10 ps earlier at SS than flat timing did. In release 1.2 the arcs carry
+  the derates, and no clock row is over.
+* In release 1.2, the top's ``scan_*`` setup, 5.0 to 5.4 ps, for a reason
+  not found (Results).
 * ``bcast_user`` at the tile and ``resets`` at the top. Their SDC bounds
   them with ``set_max_delay -ignore_clock_latency`` and no hold check, and
   the view keeps only a plain clocked setup arc. Timed without those
   exceptions on both sides, the setup figures agree within 0.2 ps at
   ``bcast_user`` and 0.9 ps at the resets. Under the exception the view
   gives the clock latency back (174 ps at ``bcast_user``, 472 ps at
-  ``axi_rst_n``, SS). The ``bcast_user`` pins are tied at the top, but an
+  ``axi_rst_n``, SS, in release 1.1; in release 1.2 the view reads
+  ``axi_rst_n`` 297.5 ps below the netlist at SS). The ``bcast_user`` pins are tied at the top, but an
   integrator who bounds the top's resets in the same way must not rely on
   its view there.
 
