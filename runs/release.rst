@@ -99,7 +99,9 @@ CI rehearsal
 ``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` on a fresh clone
 of ``3e423c7``, on this machine from 21:38 to 22:13 UTC, alongside the
 release run's last steps and the ``--release`` runs: 11 passed, 0 failed
-(35 min). The commits after ``3e423c7`` change records and documents only.
+(35 min). The commits after ``3e423c7`` change records and documents only;
+a second rehearsal on a fresh clone of ``3f69ce9``, which holds these
+records, passed 11 of 11 in 35 min (22:38 to 23:13 UTC).
 
 Flat timing, targets, views and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
