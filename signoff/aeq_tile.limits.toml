@@ -1,7 +1,7 @@
 # Aletheia-EQ tile, hardened once and placed twelve times: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 20000                  # twice the trial synthesis of about 10,000 at two lanes
+cells = 20000                  # planned tile; the trial synthesis at three lanes gave about 14,000
 
 [limits]
 ir_drop_pct = 1.0              # the tile's share of the 3% per rail; the top holds 2.0

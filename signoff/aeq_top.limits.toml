@@ -1,7 +1,7 @@
 # Aletheia-EQ top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 90000                  # top logic alone, tiles as hardened blocks: the trial synthesis at two lanes
+cells = 90000                  # top logic alone, tiles as hardened blocks; three lanes gave 109,929 before the clock gates
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail; the tile holds 1.0
@@ -86,12 +86,15 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Three lanes: a 64-cycle frame carries three subcarriers, 21.33 cycles
+# each, with no stall in steady state.
 [[goal]]
 figure = "bench_subcarrier_cycles"
-max = 32
+max = 21.34
 
-# The outline that tiles at 68% utilization, channels of at most 12 um and
-# the band of top logic give: a 4:3 die of about 360 x 270 um.
+# The outline that three-lane tiles at 68% utilization (about 55 x 68 um),
+# channels of at most 12 um and the band of top logic give: a 4:3 die of
+# about 405 x 304 um.
 [[goal]]
 figure = "die_area_um2"
-max = 98000
+max = 124000
