@@ -2,7 +2,7 @@
 package aeq_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 3;
   localparam int USERS = 12;
   localparam int ANTENNAS = 16;
   localparam int FRAME_CYCLES = 64;
