@@ -147,15 +147,15 @@ bind aeq_update aeq_update_hold_entries #(.NAME("descriptor queue"), .ENTRIES(32
   .value  (desc_mem)
 );
 
-bind aeq_update aeq_update_hold_group #(.NAME("intake position"), .WIDTH(9)) u_hold_intake (
+bind aeq_update aeq_update_hold_group #(.NAME("intake position"), .WIDTH($bits({intake_ptr, intake_lane, intake_beat}))) u_hold_intake (
   .clk    (clk),
   .enable (intake_take || !rst_n),
   .value  ({intake_ptr, intake_lane, intake_beat})
 );
 
-bind aeq_update aeq_update_hold_entries #(.NAME("return buffer"), .ENTRIES(8), .WIDTH(120)) u_hold_return (
+bind aeq_update aeq_update_hold_entries #(.NAME("return buffer"), .ENTRIES(aeq_pkg::MESSAGE_BEATS), .WIDTH(120)) u_hold_return (
   .clk    (clk),
-  .enable (8'(intake_take) << return_write_index),
+  .enable (aeq_pkg::MESSAGE_BEATS'(intake_take) << return_write_index),
   .value  (return_mem)
 );
 
@@ -251,8 +251,8 @@ bind aeq_update_recip aeq_update_hold_entries #(.NAME("quotients"), .ENTRIES(6),
 );
 
 // symbol buffer
-bind aeq_update_symbols aeq_update_hold_entries #(.NAME("symbol buffer"), .ENTRIES(24), .WIDTH(97)) u_hold_beat (
+bind aeq_update_symbols aeq_update_hold_entries #(.NAME("symbol buffer"), .ENTRIES(DEPTH), .WIDTH(97)) u_hold_beat (
   .clk    (clk),
-  .enable (24'(push) << write_index),
+  .enable (DEPTH'(push) << write_index),
   .value  (beat_mem)
 );
