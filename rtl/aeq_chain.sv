@@ -172,11 +172,16 @@ module aeq_chain
   logic                    head_first;
   logic                    result_take;
   logic                    message_done;
+  logic [DESC_COUNT_W-1:0] descriptor_count_pushed;
 
   assign head_diag = descriptor_diag[descriptor_read_ptr];
   assign head_first = descriptor_first[descriptor_read_ptr];
   assign result_take = !stall && (|result_valid) && descriptor_count != '0;
   assign message_done = head_diag || lane == LANE_W'(LANES - 1);
+
+  // The take comes late from the farthest tile, so it only selects between
+  // counts formed ahead of it.
+  assign descriptor_count_pushed = descriptor_count + DESC_COUNT_W'(local_push);
 
   always_ff @(posedge clk) begin
     if (local_push) begin
@@ -201,9 +206,11 @@ module aeq_chain
       end else if (result_take) begin
         lane <= lane + 1'b1;
       end
-      descriptor_count <= descriptor_count
-                          + DESC_COUNT_W'(local_push)
-                          - DESC_COUNT_W'(result_take && message_done);
+      if (result_take && message_done) begin
+        descriptor_count <= descriptor_count_pushed - 1'b1;
+      end else begin
+        descriptor_count <= descriptor_count_pushed;
+      end
     end
   end
 
