@@ -616,13 +616,23 @@ scan-sim-top: scan-sim-aeq_top
 # The README's test command. Each step runs even when an earlier one fails,
 # and the target fails if any did; signoff/pending lists what may stay open.
 SIGNOFF_CORES ?= 4
-CI_STEPS := ci-model ci-unit ci-bench ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv ci-scan ci-xcheck
+CI_BESIDE := ci-model ci-unit ci-bench ci-function
+CI_AFTER := ci-early ci-floorplan ci-gate ci-equiv ci-scan ci-xcheck
+CI_STEPS := $(CI_BESIDE) ci-flow $(CI_AFTER)
 
+# The flow runs in the background while the steps that need no layout run
+# one after another beside it; its log is shown when it ends.
 ci:
-	@failed=""; for step in $(CI_STEPS); do \
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/ci-flow.status; failed=""; start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory ci-flow > $(BUILD)/ci/ci-flow.log 2>&1; echo $$? > $(BUILD)/ci/ci-flow.status; } & flow=$$!; \
+	for step in $(CI_BESIDE); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	wait $$flow; echo "=== ci-flow"; cat $(BUILD)/ci/ci-flow.log; \
+	[ "$$(cat $(BUILD)/ci/ci-flow.status 2>/dev/null)" = 0 ] || failed="$$failed ci-flow"; \
+	for step in $(CI_AFTER); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	passed=$$(( $(words $(CI_STEPS)) - $$(echo $$failed | wc -w) )); \
-	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed in $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; false; fi
 
 ci-model:
