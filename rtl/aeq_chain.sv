@@ -61,7 +61,6 @@ module aeq_chain
   localparam int LOCAL_COUNT_W = $clog2(LOCAL_DEPTH + 1);
   localparam int DESCRIPTORS = 4;
   localparam int DESC_PTR_W = $clog2(DESCRIPTORS);
-  localparam int DESC_COUNT_W = $clog2(DESCRIPTORS + 1);
   localparam int LANE_W = LANES > 1 ? $clog2(LANES) : 1;
   localparam logic [COUNT_W-1:0] FULL = COUNT_W'(LINK_DEPTH);
 
@@ -166,22 +165,26 @@ module aeq_chain
   logic [DESCRIPTORS-1:0]  descriptor_first;
   logic [DESC_PTR_W-1:0]   descriptor_write_ptr;
   logic [DESC_PTR_W-1:0]   descriptor_read_ptr;
-  logic [DESC_COUNT_W-1:0] descriptor_count;
+  logic [DESCRIPTORS-1:0]  descriptor_pending;
   logic [LANE_W-1:0]       lane;
   logic                    head_diag;
   logic                    head_first;
   logic                    result_take;
   logic                    message_done;
-  logic [DESC_COUNT_W-1:0] descriptor_count_pushed;
+  logic [DESCRIPTORS-1:0]  pending_pushed;
+  logic [DESCRIPTORS-1:0]  pending_popped;
 
   assign head_diag = descriptor_diag[descriptor_read_ptr];
   assign head_first = descriptor_first[descriptor_read_ptr];
-  assign result_take = !stall && (|result_valid) && descriptor_count != '0;
+  assign result_take = !stall && (|result_valid) && descriptor_pending[0];
   assign message_done = head_diag || lane == LANE_W'(LANES - 1);
 
-  // The take comes late from the farthest tile, so it only selects between
-  // counts formed ahead of it.
-  assign descriptor_count_pushed = descriptor_count + DESC_COUNT_W'(local_push);
+  // The descriptors waiting are counted as a thermometer code, bit i set
+  // while more than i wait. The take comes late from the farthest tile, and
+  // with a binary count synthesis put it on the carry chain of the count's
+  // adder. Here it only selects between values formed ahead of it.
+  assign pending_pushed = local_push ? {descriptor_pending[DESCRIPTORS-2:0], 1'b1} : descriptor_pending;
+  assign pending_popped = local_push ? descriptor_pending : {1'b0, descriptor_pending[DESCRIPTORS-1:1]};
 
   always_ff @(posedge clk) begin
     if (local_push) begin
@@ -194,7 +197,7 @@ module aeq_chain
     if (!rst_n) begin
       descriptor_write_ptr <= '0;
       descriptor_read_ptr <= '0;
-      descriptor_count <= '0;
+      descriptor_pending <= '0;
       lane <= '0;
     end else begin
       if (local_push) begin
@@ -207,9 +210,9 @@ module aeq_chain
         lane <= lane + 1'b1;
       end
       if (result_take && message_done) begin
-        descriptor_count <= descriptor_count_pushed - 1'b1;
+        descriptor_pending <= pending_popped;
       end else begin
-        descriptor_count <= descriptor_count_pushed;
+        descriptor_pending <= pending_pushed;
       end
     end
   end
