@@ -616,7 +616,7 @@ scan-sim-top: scan-sim-aeq_top
 # The README's test command. Each step runs even when an earlier one fails,
 # and the target fails if any did; signoff/pending lists what may stay open.
 SIGNOFF_CORES ?= 4
-CI_BESIDE := ci-model ci-unit ci-bench ci-function
+CI_BESIDE := ci-model ci-unit ci-bench ci-round-trip ci-function
 CI_AFTER := ci-early ci-floorplan ci-gate ci-equiv ci-scan ci-xcheck
 CI_STEPS := $(CI_BESIDE) ci-flow $(CI_AFTER)
 
@@ -645,6 +645,11 @@ ci-unit:
 
 ci-bench:
 	bash tests/run_bench.sh
+
+# The head of the longest chain that the specification supports, with its
+# PHY latency, at the chain depth that the specification sets for it.
+ci-round-trip:
+	bash tests/round_trip/run.sh -o $(BUILD)/round_trip
 
 ci-function:
 	signoff run signoff/aeq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aeq_top_function

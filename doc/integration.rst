@@ -299,13 +299,23 @@ Building a chain
 Choosing ``D``
 ~~~~~~~~~~~~~~
 
-``D`` frames of 64 cycles must cover one round trip of a message: from the end
-of a step in the slowest node, along the reduce link to the tail, back along
-the return link, and through the update. With eight nodes and four cycles of
-PHY latency a hop each way this is about 120 cycles, which ``D = 2`` (128
-cycles) just covers. A longer round trip costs throughput (the nodes stall),
-never correctness. At ``D`` above 2 the symbol buffer of three groups also
-limits the groups in flight, so keep ``D = 2`` unless the chain needs more.
+``D`` frames of 64 cycles must cover one round trip of a message at the head:
+from the last op of a step, along the reduce link to the tail, back along
+the return link, and through the update (``doc/spec.rst``, Chain depth).
+Only the head's chain delay matters, from its ``reduce_out`` pin to its
+``return_in`` pin, which is ``3 (2N - 3) + 2 (N - 1) P`` cycles for ``N``
+nodes and ``P`` cycles of PHY latency a hop.
+
+* Keep ``D = 2`` up to a chain delay of 57 cycles. That covers eight nodes
+  wired directly or with one cycle a hop (53 cycles).
+* Set ``D = 3`` above that. Eight nodes with four cycles a hop give 95
+  cycles and a round trip of about 166 cycles, which ``D = 3`` (192
+  cycles) covers.
+
+A longer round trip costs throughput (the nodes stall), never correctness.
+``D = 4`` gains almost nothing over ``D = 3``, because the symbol buffer of
+three groups limits the groups in flight beyond a chain delay of about 130
+cycles.
 
 Errors
 ------

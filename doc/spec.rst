@@ -37,19 +37,24 @@ item                           value
 =============================  ======================================
 antennas a node                16
 users                          12
-lanes a tile (``LANES``)       2 (the parameter accepts 1 to 3)
+lanes a tile (``LANES``)       3 (the parameter accepts 1 to 3)
 frame                          64 core cycles, one group of ``LANES``
                                subcarriers
+broadcast word                 ``32 LANES`` bits of operands (96 at
+                               three lanes) and a 30-bit control word
 subcarriers a bundle           96 (eight resource blocks)
 bundles a carrier (``C``)      1 to 18, a setting
 chain depth (``D``)            1 to 4 frames, a setting, reset value 2
+                               (3 for the longest chain, see Chain
+                               depth)
 throughput                     one subcarrier every 64/``LANES`` cycles
-                               (32 cycles, 46 M subcarriers/s at
-                               two lanes)
+                               (21.33 cycles, 69 M subcarriers/s at
+                               three lanes)
 =============================  ======================================
 
-At two lanes a 40 MHz carrier at 30 kHz spacing (1,272 used subcarriers,
-14 bundles) takes 448 frames a symbol, 19.4 us against a 35.7 us symbol.
+At three lanes a 40 MHz carrier at 30 kHz spacing (1,272 used subcarriers,
+14 bundles) takes 448 frames a symbol, 19.4 us against a 35.7 us symbol. At
+two lanes it takes 672 frames, 29.2 us.
 
 Number formats
 --------------
@@ -181,12 +186,12 @@ Spare work is one sequence of cycles, run in the spare step of each frame
 then its Gram passes.
 
 * **Load** takes ``12 / LANES`` cycles an antenna, ``L_c = 16 * 12 / LANES``
-  cycles a bundle (96 at two lanes; 64 at three, 192 at one). For antenna
+  cycles a bundle (64 at three lanes, 96 at two, 192 at one). For antenna
   ``a`` the three beats of the antenna are written as rows into the
   matched-filter memory, and user ``v`` is broadcast in lane ``v mod LANES``
   so that tile ``v`` can write it into its channel column.
 * **Gram** runs ``3 * ceil(4 / LANES)`` passes of 16 cycles,
-  ``G_c`` = 96 cycles at two or three lanes and 192 at one. A pass takes one
+  ``G_c`` = 96 cycles at three or two lanes and 192 at one. A pass takes one
   row word of four users ``4j`` to ``4j + 3`` and gives each lane one of them
   (``ceil(4/LANES)`` passes cover the word); each cycle is one antenna. At the
   end of a pass each tile writes the finished entries of its Gram row.
@@ -195,7 +200,9 @@ then its Gram passes.
 
 With bundles ``b >= 1`` done in the spare steps, the Gram work of bundle
 ``b`` ends in spare cycle ``b * (L_c + G_c)`` of the sequence, which lies in
-frame ``f_b = ceil(b (L_c + G_c) / 12) - 1`` (``16 b - 1`` at two lanes).
+frame ``f_b = ceil(b (L_c + G_c) / 12) - 1``. At three lanes that is
+``ceil(40 b / 3) - 1``, so frame 13 for bundle 1 and 26 for bundle 2
+(``16 b - 1`` at two lanes).
 
 Messages
 ~~~~~~~~
@@ -211,11 +218,12 @@ messages of a burst, in order, are:
    GX2(``f - 3D``), each if its group exists, then the diagonal message of
    bundle ``b`` if ``f = f_b`` for some ``1 <= b < C``.
 
-A vector message has ``4 LANES`` beats: for each lane in turn, four beats of
-three users (``3j`` to ``3j + 2`` in beat ``j``). A user's value takes 40 bits
-(real part in ``[40i+19:40i]``, imaginary part in ``[40i+39:40i+20]`` for the
-``i``-th user of the beat). A diagonal message has two beats of six 20-bit
-real values (user ``6j + i`` at ``[20i+19:20i]`` of beat ``j``).
+A vector message has ``4 LANES`` beats (12 at three lanes): for each lane in
+turn, four beats of three users (``3j`` to ``3j + 2`` in beat ``j``). A user's
+value takes 40 bits (real part in ``[40i+19:40i]``, imaginary part in
+``[40i+39:40i+20]`` for the ``i``-th user of the beat). A diagonal message
+has two beats of six 20-bit real values (user ``6j + i`` at ``[20i+19:20i]``
+of beat ``j``).
 
 The framing bit ``_first`` is set on the first beat of the MF message of the
 first group of each symbol, and on no other beat.
@@ -318,6 +326,78 @@ the frame. The sequencer's slots are fixed by the schedule, and the update
 takes every cycle that the sequencer leaves free. While the stall is set the update has every cycle
 but the restart cycle, in which the sequencer re-reads its owed word.
 
+Chain depth
+~~~~~~~~~~~
+
+Each GX step of a group starts ``D`` frames after the group's previous step
+and waits until the update has written the iterate that it multiplies,
+which is formed from the totals of that previous step. ``D`` must therefore
+cover the round trip of a message at the node whose totals come back last,
+which is the head. A round trip longer
+than ``D`` frames stalls the head, and through the links the rest of the
+chain. The results stay exact, but throughput drops.
+
+The node bounds its own pass at 3 cycles on each link (Credit links). Up to
+four cycles of PHY latency a hop are allowed each way
+(``doc/integration.rst``, Building a chain). A beat from the head of ``N``
+nodes crosses ``2 (N - 1)`` hops and passes ``2N - 3`` nodes, because the
+middle nodes forward it on both links and the tail turns it round. So the
+chain delay at the head, from its ``reduce_out`` pin to its ``return_in``
+pin, is ``3 (2N - 3) + 2 (N - 1) P`` cycles for ``P`` cycles a hop. For eight
+nodes this is 39 + 14 ``P``, so 95 cycles at four cycles a hop. The cases of
+the model's generator take ``P = 0``, which gives 21 cycles for node 3 of
+eight.
+
+The round trip at three lanes, counted from the last op of a step, for the
+head of eight nodes with four cycles a hop:
+
+============================================  ===============================
+event                                         cycles after the last op
+============================================  ===============================
+first beat of the message on ``reduce_out``   15
+last beat on ``reduce_out``                   26 (12 beats, one a cycle, 22
+                                              at two lanes)
+last total on ``return_in``                   121 (26 + 95)
+``x(k)`` written by the update                153 to 166
+first op of the group's next step             ``64 D + 1``
+============================================  ===============================
+
+The update needs 13 to 45 cycles after the last total. How long it takes
+depends on the frame cycle at which the totals land. On this chain it
+took 32 to 45 cycles. ``D = 2`` gives 129 cycles, which is short of the 166
+cycles, so the node stalls (24.13 cycles a subcarrier on the testbench).
+``D = 3`` gives 193 cycles and leaves at least 26 cycles to spare. The
+testbench then shows no stall past the burst start and 21.25 cycles a
+subcarrier. The longest chain must therefore run at ``D = 3``. The reset
+value of 2 covers chains whose head sees a chain delay of up to 57 cycles,
+for example eight directly wired nodes or eight nodes with one cycle a hop
+(53 cycles).
+
+The symbol buffer holds a group's room from its GX2 step until the group's
+last symbol beat leaves. On the longest chain that takes at most 187
+cycles. The next group to need the same room starts its GX2 step three
+frames (192 cycles) later, so three groups are enough at ``D = 3``. Beyond
+a chain delay of about 130 cycles the hold grows by a frame and the symbol
+room stalls the node, which is why ``D = 4`` gains almost nothing over
+``D = 3``.
+
+The testbench figures were taken on a head case of eight nodes (``C`` = 2,
+three symbols) at a range of chain delays, with
+``tests/round_trip/run.sh``:
+
+=====  ====================================  =================================
+``D``  no stall past the burst start up to   throughput within 21.34 up to
+=====  ====================================  =================================
+2      57 cycles                             75 cycles (22.60 at 76)
+3      124 cycles                            130 cycles (21.97 at 140)
+4      130 cycles                            below 140 (21.96 at 140)
+=====  ====================================  =================================
+
+Between the two columns the extra stalls fall in the first symbol of the
+burst. These counts assume that every node starts its burst in the same
+cycle. A node that starts later delays every total by as much, and the
+margin at ``D = 3`` must absorb it.
+
 Units
 -----
 
@@ -330,8 +410,9 @@ Sequencer (``aeq_sequencer``)
 Tile (``aeq_tile``, twelve)
     A registered broadcast input, ``LANES`` lanes of complex 16 x 16
     multiply-accumulate with a data accumulator and a Gram accumulator each,
-    narrowing, a result port that sends one complex value a cycle, and the
-    port of its own memory. The stall enters on one pin and drives the
+    narrowing, a result port that sends one complex value a cycle, one lane
+    after another (three cycles a message at three lanes), and the port of
+    its own memory. The stall enters on one pin and drives the
     enables of the tile's clock gates.
 
 Chain interface (``aeq_chain``)
@@ -405,18 +486,30 @@ At most ``3D + 1`` groups are in flight, so a ring of 16 group slots is never
 overrun; the message order also guarantees that ``x(3)`` of group ``g`` is
 formed before ``x(0)`` of group ``g + 16`` is written.
 
-Port cycles a frame at two lanes:
+A group's iterate takes three words a lane, so every iterate of a group is
+``3 LANES`` words (9 at three lanes). The sequencer reads ``x(0)`` once for
+GX0 and ``x(1)`` and ``x(2)`` once each for GX1 and GX2. The update writes each
+of ``x(0)``, ``x(1)`` and ``x(2)`` once, and reads ``x(0)`` for each of the
+three GX messages, ``x(1)`` for GX1 and ``x(2)`` for GX2.
+The tile memory traffic does not depend on the lanes. Port cycles a frame at
+three lanes:
 
 =================  ===================================  ==============================
 memory             sequencer                            update
 =================  ===================================  ==============================
 tile memory        8 MF reads, 18 GX reads, up to 12    none
                    spare accesses
-matched-filter     6 ``x(0)`` reads, up to 12 spare     6 ``x(0)`` writes, 18 reads
+matched-filter     9 ``x(0)`` reads, up to 12 spare     9 ``x(0)`` writes, 27 reads
                    accesses
-iterate            12 reads                             12 writes, 12 reads,
+iterate            18 reads                             18 writes, 18 reads,
                                                         reciprocal reads
 =================  ===================================  ==============================
+
+This leaves the matched-filter memory idle in at least 7 cycles of 64 and
+the iterate memory in up to 10, less the reciprocal reads. The counts were
+taken from the workload run of the testbench (every steady frame of
+``middle8_c2``). At two lanes they are 6, 6 and 18 on the matched-filter
+memory and 12, 12 and 12 on the iterate memory.
 
 Clocks, resets and modes
 ------------------------
@@ -477,19 +570,24 @@ cycle.
 =============  =====  =============  =========================================
 unit           gates  bits gated     left on multiplexers
 =============  =====  =============  =========================================
-sequencer      38     3,003          counters and selects under eight bits
+sequencer      46     4,111          counters and selects under eight bits
 chain          41     8,605          the row selects within each bank of
                                      the local buffer, whose row enable adds
                                      an offset to the write pointer; the
                                      bank is gated on its fill flag
-update         102    8,631          ``symbol_data`` (96 bits), whose enable
+update         127    11,500         ``symbol_data`` (96 bits), whose enable
                                      takes ``symbol_ready`` late in the
                                      cycle, and the pointers whose enables
                                      are compares of counts
 register file  8      172            the AXI side's copy of ``CONFIG``, whose
                                      enable is the whole write decode
-tile           24     2,145          none: every register of a tile is gated
+tile           27     2,826          none: every register of a tile is gated
 =============  =====  =============  =========================================
+
+The counts are taken from the synthesized netlists at three lanes. Each
+gate's clock output is followed to the registers it drives. At two lanes the
+sequencer had 38 gates (3,003 bits), the update 102 (8,631) and the tile 24
+(2,145).
 
 The tile's gates stand as they were; its lanes' sums are gated on their
 accumulate flags, which are high in about four cycles of five.
@@ -545,6 +643,10 @@ Port budgets outside the macro are those of ``doc/interface.rst``.
 
 Floorplan
 ---------
+
+The tile outline, the band height, the cell counts and the distances in this
+section and under Clock distribution are still those of the two-lane layout.
+They will be restated from the three-lane layout runs.
 
 The macro is a 4:3 rectangle. At two lanes a tile is 46.44 x 57.24 um (its
 cells at 68% after the scan swap). Each of the three rows of the array runs,
