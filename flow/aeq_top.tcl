@@ -70,8 +70,9 @@ set UNIT_GAP 4.32
 # rooms and spine
 # The rooms under the spine-side memories of tiles 1, 2, 5 and 6 hold the
 # operand stage, which reads the in-flight memories, with the broadcast
-# register and the first reset stage. The stall register is fixed where the
-# west spine channel crosses the channel between the first and second rows,
+# registers and the first reset stage. Each side of the spine has its own
+# stall register and broadcast copy. The stall registers are fixed where the
+# spine channels cross the channel between the first and second rows,
 # halfway between the pins of the lowest and highest tiles, and each tile's
 # reset copy under the tile's reset pin.
 set BROADCAST_ROOMS {1 2 5 6}
@@ -79,13 +80,16 @@ set BROADCAST_CELLS {
   u_sequencer/bcast_* u_sequencer/operand_* u_sequencer/lane_word* u_sequencer/pick_*
   u_sequencer/load_* u_sequencer/g_lane* u_sequencer/u_gate_operand* core_reset_center_n*
 }
-set STALL_REGISTER u_sequencer/stall
+set STALL_REGISTERS {west u_sequencer/stall east u_sequencer/stall_copy}
 set TILE_RESET_REGISTER {tile_reset_n[%d]}
 
 # trees
 # The stall, each reset copy and each bit of the broadcast reach the tiles
-# through a root cell beside the register and one buffer for each pair
-# column, on M6 and M7. Their registers take the drive of two. A wide rule
+# through a root cell beside the register and one buffer for the pair column
+# on the register's side of the spine, on M6 and M7. With one register for
+# both sides, the trunk to the far pair column put 356.8 ps of the
+# broadcast's 330 and 255.9 of the stall's 250 on the first global route of
+# three lanes. Their registers take the drive of two. A wide rule
 # on the trees serves nothing here, because the platform allows only 32 and
 # 160 nm on M6 and M7, and the router wrote the twice-wide wires at the
 # least width.

@@ -138,14 +138,19 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# Each side of the spine has a stall register of its own.
 set stall_register {}
-foreach cell [get_cells -quiet $STALL_REGISTER*] {
-  if {[regexp "^[string map {. \\.} $STALL_REGISTER](\\W|$)" [get_full_name $cell]]} {
-    lappend stall_register $cell
+foreach {side name} $STALL_REGISTERS {
+  set found {}
+  foreach cell [get_cells -quiet $name*] {
+    if {[regexp "^[string map {. \\.} $name](\\W|$)" [get_full_name $cell]]} {
+      lappend found $cell
+    }
   }
-}
-if {[llength $stall_register] != 1} {
-  error "flat timing: [llength $stall_register] cells match the stall register $STALL_REGISTER"
+  if {[llength $found] != 1} {
+    error "flat timing: [llength $found] cells match the stall register $name"
+  }
+  lappend stall_register {*}$found
 }
 
 # rows

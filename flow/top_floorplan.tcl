@@ -448,17 +448,26 @@ proc pin_centre {inst pin} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# stall register
-# Between the spine-side memory of tile 1 and the matched-filter memory,
-# level with the middle of the channel above the first row.
-set stall [only_register $STALL_REGISTER]
-lassign [outline [format $TILE_MEMORY_INSTANCE 1]] - - west
-lassign [outline [lindex $SPINE_MEMORIES 0]] east
+# stall registers
+# Level with the middle of the channel above the first row, the western
+# tiles' register between the spine-side memory of tile 1 and the spine, and
+# the eastern tiles' copy between the spine and the memory of tile 2.
 lassign [outline [format $TILE_INSTANCE 1]] - - - below
 lassign [outline [format $TILE_INSTANCE 5]] - above
 set row_channel [expr {($below + $above) / 2}]
-lassign [place_cell $stall [expr {($west + $east) / 2}] $row_channel] x y
-puts [format "stall register: %s at %.3f, %.3f um" [$stall getName] $x $y]
+lassign [outline [format $TILE_MEMORY_INSTANCE 1]] - - west_memory
+lassign [outline [format $TILE_MEMORY_INSTANCE 2]] east_memory
+lassign [outline [lindex $SPINE_MEMORIES 0]] spine_west - spine_east
+foreach {side name} $STALL_REGISTERS {
+  set stall [only_register $name]
+  if {$side eq "west"} {
+    set x [expr {($west_memory + $spine_west) / 2}]
+  } else {
+    set x [expr {($spine_east + $east_memory) / 2}]
+  }
+  lassign [place_cell $stall $x $row_channel] x y
+  puts [format "stall register: %s at %.3f, %.3f um" [$stall getName] $x $y]
+}
 
 # reset copies
 # Each tile's copy of the core reset stands just under the tile's reset pin.

@@ -88,17 +88,20 @@ for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
   lappend lines $line
 }
 
-# The stall register's reach: the longest Manhattan distance to a tile's
-# stall pin.
+# The stall registers' reach: the longest Manhattan distance from a
+# register to a stall pin on its side of the spine.
 set block [ord::get_db_block]
 set reach 0.0
-foreach inst [$block getInsts] {
-  if {![regexp "^[string map {. \\.} $STALL_REGISTER](\\W|$)" [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
-    set box [[[$block findInst [format $TILE_INSTANCE $tile]] findITerm stall] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    set reach [expr {max($reach, [microns $distance])}]
+foreach {side name} $STALL_REGISTERS {
+  foreach inst [$block getInsts] {
+    if {![regexp "^[string map {. \\.} $name](\\W|$)" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
+      if {($tile % 4 < 2) != ($side eq "west")} continue
+      set box [[[$block findInst [format $TILE_INSTANCE $tile]] findITerm stall] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      set reach [expr {max($reach, [microns $distance])}]
+    }
   }
 }
 
@@ -121,6 +124,6 @@ dict for {row entry} $rows {
   puts $file [format "%-9s %6.1f of %3d ps at %-10s %s %s" $row $figure $limit $name \
     [expr {$within ? "within" : ($figure < 0 ? "NO PATH" : "OVER")}] $meaning]
 }
-puts $file [format "\nstall register to the farthest stall pin: %.1f um" $reach]
+puts $file [format "\nstall register to the farthest stall pin on its side: %.1f um" $reach]
 close $file
 puts [exec cat $reports/rows.txt]

@@ -137,12 +137,13 @@ proc plant_tree {name sinks {spot {}}} {
   return 1
 }
 
-# The pin of every tile, on the side of the spine where the tile stands.
-proc tile_sinks {pin} {
+# The pin of every tile on one side of the spine.
+proc tile_sinks {pin side} {
   set sinks {}
   for {set tile 0} {$tile < $::TILE_ROWS * 4} {incr tile} {
+    if {($tile % 4 < 2) != ($side eq "west")} continue
     set inst [[ord::get_db_block] findInst [format $::TILE_INSTANCE $tile]]
-    lappend sinks [expr {$tile % 4 < 2 ? "west" : "east"}] [$inst findITerm $pin]
+    lappend sinks $side [$inst findITerm $pin]
   }
   return $sinks
 }
@@ -160,22 +161,27 @@ set tree_nets {}
 set tree_cells {}
 
 # stall and reset copies
-plant_tree stall_tree [tile_sinks stall]
+# Each side of the spine has its own stall register and tree.
+set stalls 0
+foreach side {west east} {
+  incr stalls [plant_tree stall_${side}_tree [tile_sinks stall $side]]
+}
 set resets 0
 for {set tile 0} {$tile < $TILE_ROWS * 4} {incr tile} {
   incr resets [plant_tree reset_${tile}_tree [list direct [[$block findInst [format $TILE_INSTANCE $tile]] findITerm rst_n]]]
 }
 
 # broadcast
-# The registers of each half of the word stand in the middle row's room on
-# its side of the spine, next to the spine.
-set halves {}
+# Each side of the spine takes its own copy of the word, whose registers
+# stand in the middle row's room on that side, next to the spine.
+set spots {}
 foreach tile $BROADCAST_ROOMS {
   lassign [outline [format $TILE_INSTANCE $tile]] - tile_bottom
   lassign [outline [format $TILE_MEMORY_INSTANCE $tile]] x0 memory_bottom x1
   if {$tile_bottom > $row_channel} {
-    set edge [expr {abs($x1 - $stack_west) < abs($x0 - $stack_east) ? $x1 - 2.0 : $x0 + 2.0}]
-    lappend halves [list $edge [expr {($tile_bottom + $memory_bottom) / 2}]]
+    set side [expr {$tile % 4 < 2 ? "west" : "east"}]
+    set edge [expr {$side eq "west" ? $x1 - 2.0 : $x0 + 2.0}]
+    dict set spots $side [list $edge [expr {($tile_bottom + $memory_bottom) / 2}]]
   }
 }
 set pins {}
@@ -187,10 +193,11 @@ foreach pattern {bcast_data* bcast_ctrl*} {
 }
 set planted 0
 foreach pin $pins {
-  set half [expr {$planted % 2}]
-  incr planted [plant_tree [string map {[ _ ] {}} $pin]_tree [tile_sinks $pin] [lindex $halves $half]]
+  foreach side {west east} {
+    incr planted [plant_tree [string map {[ _ ] {}} $pin]_${side}_tree [tile_sinks $pin $side] [dict get $spots $side]]
+  }
 }
-puts "trees: stall, $resets reset copies and $planted of [llength $pins] broadcast bits, [llength $tree_nets] nets"
+puts "trees: $stalls of 2 stall trees, $resets reset copies and $planted of [expr {2 * [llength $pins]}] broadcast trees, [llength $tree_nets] nets"
 
 # Tree nets take the thick layers, and repair leaves them and their cells.
 foreach name $tree_nets {

@@ -32,6 +32,9 @@ module aeq_sequencer
   output logic               stall,
   output logic [BCAST_W-1:0] bcast_data,
   output bcast_ctrl_t        bcast_ctrl,
+  output logic               stall_copy,
+  output logic [BCAST_W-1:0] bcast_data_copy,
+  output bcast_ctrl_t        bcast_ctrl_copy,
 
   output logic               local_push,
   output logic               local_kind,
@@ -246,7 +249,9 @@ module aeq_sequencer
 
   // stall registers
   // stall drives only the port. advance is its complement for our own clock
-  // gates and muxes, so synthesis must keep the two apart.
+  // gates and muxes, so synthesis must keep the two apart. The tiles east of
+  // the spine take stall_copy and the broadcast copies, so that each tree
+  // from these registers reaches one side of the array only.
   logic advance;
   logic restart;
   logic cause;
@@ -1447,8 +1452,11 @@ module aeq_sequencer
   always_ff @(posedge operand_clk) begin
     bcast_data <= operand_data;
     bcast_ctrl <= operand_ctrl;
+    bcast_data_copy <= operand_data;
+    bcast_ctrl_copy <= operand_ctrl;
     if (!rst_n) begin
       bcast_ctrl <= '0;
+      bcast_ctrl_copy <= '0;
     end
   end
 
@@ -1567,10 +1575,12 @@ module aeq_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall <= 1'b0;
+      stall_copy <= 1'b0;
       advance <= 1'b1;
       restart <= 1'b0;
     end else begin
       stall <= stall_next;
+      stall_copy <= stall_next;
       advance <= !stall_next;
       restart <= restart_next;
     end

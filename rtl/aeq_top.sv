@@ -172,6 +172,9 @@ module aeq_top
   // sequencer
   logic [BCAST_W-1:0] bcast_data;
   bcast_ctrl_t        bcast_ctrl;
+  logic               stall_copy;
+  logic [BCAST_W-1:0] bcast_data_copy;
+  bcast_ctrl_t        bcast_ctrl_copy;
   logic               local_push;
   logic               local_kind;
   logic               local_first;
@@ -224,6 +227,9 @@ module aeq_top
     .stall          (stall),
     .bcast_data     (bcast_data),
     .bcast_ctrl     (bcast_ctrl),
+    .stall_copy      (stall_copy),
+    .bcast_data_copy (bcast_data_copy),
+    .bcast_ctrl_copy (bcast_ctrl_copy),
     .local_push     (local_push),
     .local_kind     (local_kind),
     .local_first    (local_first),
@@ -354,6 +360,8 @@ module aeq_top
   );
 
   // tiles and their memories
+  // Tiles 2, 3, 6, 7, 10 and 11 stand east of the spine and take the copies
+  // of the stall and broadcast registers.
   logic        tile_mem_en    [USERS];
   logic        tile_mem_we    [USERS];
   logic [7:0]  tile_mem_addr  [USERS];
@@ -419,13 +427,13 @@ module aeq_top
   aeq_tile u_tile_2 (
     .clk          (clk),
     .rst_n        (tile_reset_n[2]),
-    .stall        (stall),
+    .stall        (stall_copy),
     .scan_en      (scan_en),
     .scan_in      (scan_in[5:4]),
     .scan_out     (scan_out[5:4]),
     .bcast_user   (4'd2),
-    .bcast_data   (bcast_data),
-    .bcast_ctrl   (bcast_ctrl),
+    .bcast_data   (bcast_data_copy),
+    .bcast_ctrl   (bcast_ctrl_copy),
     .mem_en       (tile_mem_en[2]),
     .mem_we       (tile_mem_we[2]),
     .mem_addr     (tile_mem_addr[2]),
@@ -447,13 +455,13 @@ module aeq_top
   aeq_tile u_tile_3 (
     .clk          (clk),
     .rst_n        (tile_reset_n[3]),
-    .stall        (stall),
+    .stall        (stall_copy),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:6]),
     .scan_out     (scan_out[7:6]),
     .bcast_user   (4'd3),
-    .bcast_data   (bcast_data),
-    .bcast_ctrl   (bcast_ctrl),
+    .bcast_data   (bcast_data_copy),
+    .bcast_ctrl   (bcast_ctrl_copy),
     .mem_en       (tile_mem_en[3]),
     .mem_we       (tile_mem_we[3]),
     .mem_addr     (tile_mem_addr[3]),
@@ -531,13 +539,13 @@ module aeq_top
   aeq_tile u_tile_6 (
     .clk          (clk),
     .rst_n        (tile_reset_n[6]),
-    .stall        (stall),
+    .stall        (stall_copy),
     .scan_en      (scan_en),
     .scan_in      (scan_in[13:12]),
     .scan_out     (scan_out[13:12]),
     .bcast_user   (4'd6),
-    .bcast_data   (bcast_data),
-    .bcast_ctrl   (bcast_ctrl),
+    .bcast_data   (bcast_data_copy),
+    .bcast_ctrl   (bcast_ctrl_copy),
     .mem_en       (tile_mem_en[6]),
     .mem_we       (tile_mem_we[6]),
     .mem_addr     (tile_mem_addr[6]),
@@ -559,13 +567,13 @@ module aeq_top
   aeq_tile u_tile_7 (
     .clk          (clk),
     .rst_n        (tile_reset_n[7]),
-    .stall        (stall),
+    .stall        (stall_copy),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:14]),
     .scan_out     (scan_out[15:14]),
     .bcast_user   (4'd7),
-    .bcast_data   (bcast_data),
-    .bcast_ctrl   (bcast_ctrl),
+    .bcast_data   (bcast_data_copy),
+    .bcast_ctrl   (bcast_ctrl_copy),
     .mem_en       (tile_mem_en[7]),
     .mem_we       (tile_mem_we[7]),
     .mem_addr     (tile_mem_addr[7]),
@@ -643,13 +651,13 @@ module aeq_top
   aeq_tile u_tile_10 (
     .clk          (clk),
     .rst_n        (tile_reset_n[10]),
-    .stall        (stall),
+    .stall        (stall_copy),
     .scan_en      (scan_en),
     .scan_in      (scan_in[21:20]),
     .scan_out     (scan_out[21:20]),
     .bcast_user   (4'd10),
-    .bcast_data   (bcast_data),
-    .bcast_ctrl   (bcast_ctrl),
+    .bcast_data   (bcast_data_copy),
+    .bcast_ctrl   (bcast_ctrl_copy),
     .mem_en       (tile_mem_en[10]),
     .mem_we       (tile_mem_we[10]),
     .mem_addr     (tile_mem_addr[10]),
@@ -671,13 +679,13 @@ module aeq_top
   aeq_tile u_tile_11 (
     .clk          (clk),
     .rst_n        (tile_reset_n[11]),
-    .stall        (stall),
+    .stall        (stall_copy),
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:22]),
     .scan_out     (scan_out[23:22]),
     .bcast_user   (4'd11),
-    .bcast_data   (bcast_data),
-    .bcast_ctrl   (bcast_ctrl),
+    .bcast_data   (bcast_data_copy),
+    .bcast_ctrl   (bcast_ctrl_copy),
     .mem_en       (tile_mem_en[11]),
     .mem_we       (tile_mem_we[11]),
     .mem_addr     (tile_mem_addr[11]),

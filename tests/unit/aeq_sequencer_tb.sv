@@ -21,6 +21,7 @@ module aeq_sequencer_tb;
     CHECK_STALL,
     CHECK_STREAMS,
     CHECK_UNKNOWN,
+    CHECK_COPIES,
     CHECK_COUNT
   } check_t;
 
@@ -165,6 +166,9 @@ module aeq_sequencer_tb;
   logic               stall;
   logic [BCAST_W-1:0] bcast_data;
   bcast_ctrl_t        bcast_ctrl;
+  logic               stall_copy;
+  logic [BCAST_W-1:0] bcast_data_copy;
+  bcast_ctrl_t        bcast_ctrl_copy;
   logic               local_push;
   logic               local_kind;
   logic               local_first;
@@ -215,6 +219,9 @@ module aeq_sequencer_tb;
     .stall          (stall),
     .bcast_data     (bcast_data),
     .bcast_ctrl     (bcast_ctrl),
+    .stall_copy      (stall_copy),
+    .bcast_data_copy (bcast_data_copy),
+    .bcast_ctrl_copy (bcast_ctrl_copy),
     .local_push     (local_push),
     .local_kind     (local_kind),
     .local_first    (local_first),
@@ -714,6 +721,16 @@ module aeq_sequencer_tb;
     access.data = {$urandom, $urandom, $urandom, $urandom};
     return access;
   endfunction
+
+  // copies for the tiles east of the spine
+  // The data words are not reset, so they are compared only under op_valid.
+  always @(posedge clk) begin
+    if (rst_n && (stall_copy !== stall || bcast_ctrl_copy !== bcast_ctrl
+                  || (bcast_ctrl.op_valid && bcast_data_copy !== bcast_data))) begin
+      fail(CHECK_COPIES, $sformatf("copies differ: stall %b/%b, ctrl %h/%h, data %h/%h", stall, stall_copy,
+                                   bcast_ctrl, bcast_ctrl_copy, bcast_data, bcast_data_copy));
+    end
+  end
 
   // monitor and behavioural units
   always @(posedge clk) begin
