@@ -112,10 +112,13 @@ if {$step eq "conditions"} {
 }
 
 # timing of one side
-# A wrapper holds the block once, each pin on a port of the same name. The
-# view side links the block to its Liberty view, the netlist side to its
-# netlist with its SPEF. Both read the block's own constraints, whose budgets
-# are then replaced by zero delays, so that a figure is the block's alone.
+# The view side links the block's Liberty view inside a wrapper that holds it
+# once, each pin on a port of the same name. The netlist side links the block
+# itself with its SPEF. Read under a wrapper with -path, the SPEF leaves every
+# port net cut off from the port that drives it, and the wire from a port to
+# its first cell went untimed. Both read the block's own constraints, whose
+# budgets are then replaced by zero delays, so that a figure is the block's
+# alone.
 if {$step eq "view" || $step eq "netlist"} {
   set corner $::env(VIEW_CHECK_CORNER)
   set netlist [input $views/$block.v]
@@ -151,13 +154,12 @@ if {$step eq "view" || $step eq "netlist"} {
   read_libraries
   if {$step eq "view"} {
     read_liberty $library
+    read_verilog $wrapper
+    link_design view_check_$block
   } else {
     read_verilog $netlist
-  }
-  read_verilog $wrapper
-  link_design view_check_$block
-  if {$step eq "netlist"} {
-    read_spef -path u_block $spef
+    link_design $block
+    read_spef $spef
     report_parasitic_annotation
   }
 
@@ -296,7 +298,6 @@ if {$step eq "view" || $step eq "netlist"} {
     set late {}
     set early {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {![string match u_block/* [get_full_name $pin]]} continue
       if {[get_property [get_cells -of_objects $pin] is_macro]} continue
       lappend late [get_property $pin arrival_max_rise]
       lappend early [get_property $pin arrival_min_rise]
@@ -337,7 +338,7 @@ if {$step eq "view" || $step eq "netlist"} {
 
   set clock_lines {}
   foreach name $clock_ports {
-    set pin [get_pins u_block/$name]
+    set pin [expr {$step eq "view" ? [get_pins u_block/$name] : [get_ports $name]}]
     set clock [get_clocks [port_clock $name]]
     set slew [get_property $pin slew_max_rise]
     lassign [clock_latency [get_name $clock]] early late

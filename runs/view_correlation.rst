@@ -14,10 +14,11 @@ Method
 session for each level, corner and side, and a last session that compares
 them (``view-check-tile`` and ``view-check-top`` run one level). The
 results go to ``build/view_check`` or the folder named by
-``VIEW_CHECK_DIR``. A generated wrapper holds the block once as ``u_block``, with every pin on
-a port of the same name. The view side links the block to
-``<level>_<corner>.lib``, and the netlist side to ``<level>.v`` with
-``<level>_<corner>.spef`` read by ``read_spef -path u_block``. Both sides
+``VIEW_CHECK_DIR``. On the view side a generated wrapper holds the block
+once as ``u_block``, with every pin on a port of the same name, and links
+the block to ``<level>_<corner>.lib``. The netlist side links
+``<level>.v`` itself with ``<level>_<corner>.spef`` (until release 1.2 it
+used the wrapper too, see Why the top's scan inputs came late). Both sides
 read the block's own SDC in the functional mode, so clocks, derates, case
 analysis and exceptions are the same. The port budgets are then replaced by
 zero delays against virtual copies of the clocks, and the clock uncertainty
@@ -231,9 +232,10 @@ agrees within 5 ps or 2% but the top's ``scan_*`` setup, which the view
 gives 5.0 to 5.4 ps later (+5.3 ps at SS on ``scan_in[10]``) and whose hold
 it gives 4.2 to 4.5 ps earlier; in release 1.1 the same class read +4.1 ps
 on ``scan_in[4]``. The tile's views played no part in it: with the tile's
-bare views on the netlist side as well, the row read the same. Its cause
-was not found. ``bcast_user`` at the tile and ``resets`` at the top stay
-over, for the reasons below.
+bare views on the netlist side as well, the row read the same. The cause
+was found later in the check itself (Why the top's scan inputs came late).
+``bcast_user`` at the tile and ``resets`` at the top stay over, for the
+reasons below.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -473,6 +475,118 @@ stage, where the paired sinks would have to load the tile clock nets
 before the tree is balanced, or the tile pins be balanced again after
 them.
 
+Why the top's scan inputs came late
+-----------------------------------
+
+The view was right, and the netlist side of the check was short by the
+wire from each port to its first cell. The netlist side linked the block
+inside the wrapper and read its SPEF with ``read_spef -path u_block``. The
+SPEF's port nodes then land on the wrapper's hierarchical pins, while each
+net is driven by the wrapper's own port, so no port net has a resistor
+path from its driver to its loads. The router warns of it in every netlist
+log (933 nets at the top, 285 at the tile). Such a net keeps its
+capacitance and loses its resistance, and the wire behind each input port
+was timed at 0 ps. The view is written from the block itself, whose ports
+drive their wires, so its arcs do count that wire.
+
+Most inputs have their port buffer at the pin, with 0.2 fF of wire on
+average. The 29 scan inputs carry 3.9 fF on average and up to 6.3 fF. Their
+first cell is a buffer that repair placed inland (``rebuffer19648`` of
+``scan_in[10]`` stands at (27.4, 78.0) um, the pin at (0.1, 61.1) um), and
+the port-buffer mending in ``flow/load.tcl`` only asks whether the first
+load is a buffer, not where it stands. Over the top's 508 timed inputs,
+the shift in the netlist's setup figure follows the Elmore delay of the
+port net with a correlation of 0.987.
+
+Path of ``scan_in[10]`` to ``u_tile_5/scan_in[0]`` at SS, in ps, with the
+SDC's ``BUFx4_ASAP7_75t_R`` on every input:
+
+=================================  =========  ================  =============
+term                               view       netlist under     netlist as
+                                              the wrapper       the top
+=================================  =========  ================  =============
+driver into ``scan_in[10]``        13.35      13.35             12.07
+wire to ``rebuffer19648/A``        in arc     0.00              3.97
+``rebuffer19648``                  in arc     48.28             49.68
+rest of the data path              in arc     172.50            172.51
+driver into ``clk``                8.17       8.17              7.99
+wire to ``plan_root/A``            in arc     0.00              0.44
+clock tree to ``u_tile_5/clk``     in arc     167.35            167.39
+setup at the tile pin              in arc     2.39              2.39
+setup arc of the view              61.14
+setup figure                       66.32      61.01             64.80
+hold figure                        44.98      49.41             46.27
+=================================  =========  ================  =============
+
+The 1.5 ps left between the view and the corrected netlist come from the
+driving cell. The view's pin carries the port net as a lumped 6.80 fF,
+which the buffer drives in 13.35 ps, while on the real net the wire's
+resistance shields part of that load and the same buffer takes 12.07 ps.
+With the drivers taken off on both sides (``aeq_top_CHECK_NO_DRIVERS=1``),
+the corrected check gives every input but the two resets, and both clocks,
+the same figure on both sides at SS to 0.01 ps, and ``scan_in[10]`` then reads
+54.93 ps, the first entry of the view's ``setup_rising`` table. The old
+check gives 49.71 ps there, 5.22 ps short. The rest is a limit of Liberty,
+whose pins have no resistance, and it errs on the safe side at setup.
+
+Fix
+~~~
+
+The netlist side now links the block itself and reads its SPEF without
+``-path``, and the view side keeps the wrapper (``flow/view_check.tcl``).
+We also tried keeping the wrapper and joining each of its ports to the
+block's pin with a small SPEF of 1 mOhm resistors. That gave the same
+figures on every pin at all three corners within 0.01 ps, so reading the
+SDC on the block instead of the wrapper changes nothing else.
+
+Both levels were checked again on release 1.2's views and layout, at SS,
+TT and FF. The old script gave the same comparison as the release run,
+line for line.
+
+=====================================  ===================  ===================
+row (view minus netlist, ps)           release 1.2          fixed
+=====================================  ===================  ===================
+top ``scan_*`` setup (SS, TT, FF)      +5.3, +5.4, +5.0     +1.5, +1.7, +1.3
+top ``scan_*`` hold (SS, TT, FF)       -4.4, -4.5, -4.2     -1.3, -1.4, -1.2
+top ``clk`` and ``axi_clk``            +0.3 to +0.7         +0.1 to +0.2
+top, largest other class               +3.3 (``symbol_*``)  +1.2 (``s_axi_*``)
+tile ``clk``                           +0.3 to +0.5         0.0
+tile, largest class                    +2.9 (``result_*``)  +0.4 (``result_*``)
+tile ``clk to mem_*`` at SS setup      +3.6                 +3.1
+rows over, top                         6 of 60              3 of 60
+rows over, tile                        3 of 54              3 of 54
+port nets without a driver path        933 and 285          0
+=====================================  ===================  ===================
+
+The rows still over are the top's ``resets`` and the tile's
+``bcast_user``, for the reasons given under What stays over.
+
+Corners
+~~~~~~~
+
+A fast view cannot take the slow delays here, because each corner's view
+is written in a session of its own. The Makefile has one target for each
+level and corner, and each exports only that corner's cell libraries (at
+the top also the tile's bare view of the same corner and the two typical
+memory views). ``flow/abstract.tcl`` reads them without ``-corner`` and
+defines no corners, so the extracted SPEF goes onto the one corner. The
+pattern rule of the build folder also sets ``LIBS`` to the SS set for every
+file under ``build/<level>/``, the views included, but the view's own
+target setting takes precedence. The release's ``abstract/SS.log``,
+``TT.log`` and ``FF.log`` of both levels each read 15 cell libraries of
+their own corner only, and the top's ``clk`` reads 374.2, 292.2 and
+250.6 ps late at SS, TT and FF. The memories have the same typical view at
+every corner by design and take a doubled derate instead.
+
+Not checked
+~~~~~~~~~~~
+
+Only release 1.2's layout was timed, in the functional mode. Release 1.1's
++4.1 ps at ``scan_in[4]`` was not timed again, though it is likely the same
+wire. The views were not written again, since the fix does not touch them.
+The inland buffers on the scan inputs are real wire, which both the view
+and the corrected netlist see, and the layout was left as it is.
+
 What stays over
 ---------------
 
@@ -480,8 +594,9 @@ What stays over
   for the derates above; the top's timer then put a tile's registers about
   10 ps earlier at SS than flat timing did. In release 1.2 the arcs carry
   the derates, and no clock row is over.
-* In release 1.2, the top's ``scan_*`` setup, 5.0 to 5.4 ps, for a reason
-  not found (Results).
+* In release 1.2, the top's ``scan_*`` setup, 5.0 to 5.4 ps, because the
+  netlist side left out the wire behind each input port (Why the top's scan
+  inputs came late). The corrected check takes it in from release 2.0.
 * ``bcast_user`` at the tile and ``resets`` at the top. Their SDC bounds
   them with ``set_max_delay -ignore_clock_latency`` and no hold check, and
   the view keeps only a plain clocked setup arc. Timed without those
@@ -513,8 +628,8 @@ Not checked
 
 Only the functional mode was timed, with the rising edge of each clock.
 The wrapper's nets carry no wire, so a tile pin sees the top's wire as a
-lumped load and its driver's slew. On the netlist side the SPEF's port
-nodes do not join the wrapper's nets, which the router warns of (285 nets
-at the tile, 933 at the top), and the ports then see the nets' capacitance
-without their resistance. The top's netlist sees its tiles through the
+lumped load and its driver's slew. Until release 1.2 the SPEF's port nodes
+on the netlist side did not join the wrapper's nets, which the router
+warned of (285 nets at the tile, 933 at the top), and the ports then saw
+the nets' capacitance without their resistance. The top's netlist sees its tiles through the
 tile views, so the top's rows do not take in the tiles' own netlists.
