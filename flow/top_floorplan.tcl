@@ -260,7 +260,13 @@ proc add_region {name boxes patterns} {
 
 # Gates carry no unit name after synthesis. Pass by pass outwards from the
 # registers, each gate joins the unit of most of its neighbours; nets of more
-# than 16 pins (clocks, resets, scan enable) are not followed.
+# than 16 pins (clocks, resets, scan enable) are not followed. Where the
+# loads of a gate's output already have units, they alone decide, so that
+# logic stands with what it drives. At three lanes, the muxes in front of
+# the operand stage's word registers tied between those registers and the
+# update's capture registers on the same read data, joined the update and
+# stood in the band under the rooms, and the wires up to their registers
+# overflowed the global route there.
 proc spread_regions {names passes} {
   set block [ord::get_db_block]
   set open {}
@@ -275,6 +281,7 @@ proc spread_regions {names passes} {
     set left {}
     foreach inst $open {
       set votes {}
+      set load_votes {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getITermCount] > 16} continue
@@ -282,8 +289,14 @@ proc spread_regions {names passes} {
           set region [[$other getInst] getRegion]
           if {$region ne "NULL" && [$region getName] in $names} {
             dict incr votes [$region getName]
+            if {[$iterm isOutputSignal]} {
+              dict incr load_votes [$region getName]
+            }
           }
         }
+      }
+      if {[dict size $load_votes]} {
+        set votes $load_votes
       }
       if {[dict size $votes]} {
         lappend joins $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
