@@ -237,8 +237,12 @@ set ECO_FINAL_HOLD 2
 # the next layout flat timing read the output estimate_ready 37.6 ps lower
 # than the flow (-25.9 against +11.7 ps), because its ports' reference, a
 # tile register, shares only the root's first two levels with the top's
-# registers (14.0 ps of clock pessimism removed against 59.7 ps).
-set FINISH_PORT_MARGINS {input_setup 7 input_hold 0 output_setup 30 output_hold 7}
+# registers (14.0 ps of clock pessimism removed against 59.7 ps). That
+# reference moves output hold as much as output setup (25.9 ps below the
+# flow on release 1.2, 34.1 on 460b7b4), so both take 30 ps. Input setup
+# stands for sign-off's later reference, 7.2 ps on release 1.2, and takes
+# 10 ps.
+set FINISH_PORT_MARGINS {input_setup 10 input_hold 0 output_setup 30 output_hold 30}
 set HOLD_RECOVERY_MARGIN 10
 set ECO_SINK_TOLERANCE 5
 set ECO_SINK_DELAY_BUFFER BUFx4_ASAP7_75t_SL
