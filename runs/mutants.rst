@@ -106,3 +106,116 @@ lock,design,bench,coverage,mutants`` of commit ``cb70ceb``, 2026-12-25)
 passed with four survivors of the kinds above: 12 (tile 1's memory
 enable), 94 and 100 (``last_data_q`` of tiles 8 and 9 left out of the
 reset, as 94 and 99 were) and 96 (the prologue phase compare).
+
+Three lanes
+-----------
+
+With ``LANES = 3`` we ran the function steps of both levels on commit
+``e51ee22``, as ``make ci-function`` runs them, in a fresh clone with a
+build folder of its own and four cores::
+
+    make ci-function BUILD=<folder> SIGNOFF_CORES=4
+
+Both levels passed lock, design, bench, coverage and mutants. The bars are
+90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic.
+
+========  ===============  ==============  ========  ========  ==================
+level     lines            branches        mutants   control   survivors
+========  ===============  ==============  ========  ========  ==================
+aeq_top   1,811 of 1,816   624 of 629      29 of 30  17 of 20  12, 91, 96, 105
+aeq_tile  144 of 144       29 of 30        28 of 30  19 of 20  7, 13, 93
+========  ===============  ==============  ========  ========  ==================
+
+Two more of the tile's draw (15 and 30, both in a lane's carry-save tree)
+were proved equivalent and replaced. The reports' survivor lines were::
+
+    survivor 12 (all): rtl/aeq_sram_256x64.sv:11: u_tile_1.command_pins[73] stuck at 1 at pin ce_in of u_tile_mem_1.u_macro
+    survivor 91 (control): rtl/aeq_chain.sv:186: u_chain.descriptor_pending[0] stuck at 1 in 'local_push ? {descriptor_pending[DESCRIPTORS-2:0], 1'b1} : descriptor_pending', in the logic of u_chain.pending_pushed
+    survivor 96 (control): rtl/aeq_tile.sv:194: u_tile_0.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_tile_8.last_data_q
+    survivor 7 (all): rtl/aeq_tile.sv:262: 'lane_entry[l] == 5'(e)' stuck at 0 as the condition of 'if (lane_entry[l] == 5'(e)) begin', in the logic of g_entry[5].u_gate_entry.enable
+    survivor 13 (all): rtl/aeq_lane.sv:268: bit 0 of a constant inverted in 'value[27] ? 17'h10000 : 17'h0ffff', in the logic of g_lane[0].u_lane.data_result
+    survivor 93 (control): rtl/aeq_lane.sv:214: g_lane[2].u_lane.accumulate_data_q stuck at 1
+
+Each survivor was made by hand in a copy of its RTL file outside ``rtl/``
+and run through the unit bench of its unit, built as the bench's run
+script builds it. Three needed a new check. The counts are failed checks
+of the tile bench and failed runs of the chain bench.
+
+==============  ==========================================  ==================  ==================
+mutant          change                                      bench before        bench after
+==============  ==========================================  ==================  ==================
+top 12          tile 1's macro enabled in every cycle       tile: 1,673 fail    tile: 1,683 fail
+top 91          descriptor count bit 0 set without a push   chain: 18 pass      chain: 18 of 18
+                                                                                fail
+top 96, 105     ``last_data_q`` of tiles 8 and 9 left out   tile: pass          tile: 7 fail
+                of the reset
+tile 7          lane 2 never stages entry 5                 tile: 394 fail      tile: 418 fail
+tile 13         lane 0 clamps a low data result at          tile: 386 fail      tile: 383 fail
+                ``17'h10001``
+tile 93         lane 2's data accumulator loads in every    tile: pass          tile: 300 fail
+                cycle
+==============  ==========================================  ==================  ==================
+
+96 and 105 are the kind that 94 and 99 were at two lanes. The core reset
+flushes ``last_data_q`` at the top, but the tile's own rule allows a reset
+of one word, after which no result may leave. The tile bench now ends with
+one-word resets behind a one-word MF op at offsets 0 to 11, after a run
+without a reset that must see all three results. On the changed copy a
+reset 1 to 7 words behind the op let all three results out.
+
+93 forces lane 2's data accumulator gate on. The sequencer's MF and GX
+steps are unbroken, so the extra loads fall on words after the last op,
+and the tile reads the sum at the edge where the first of them lands. The
+tile bench now puts an idle word between two ops of a sum, one op in ten,
+and such a word must leave the data accumulator alone. On the changed copy
+300 results were wrong.
+
+91 came in with the chain's thermometer count of waiting descriptors
+(``bca313b``). The mutant sets bit 0 in every cycle without a push, so the
+count reads one too many. Only bit 0 reaches the ports, through the result
+take, and no tile result arrives without a message, so no input at the
+pins can show it. The chain bench now compares ``descriptor_pending`` in
+every cycle with the thermometer code of the messages it has issued and not
+yet seen taken. On the changed copy every run failed from cycle 21 on::
+
+    cycle 21: descriptor count 0001 with 0 messages waiting
+
+12, 7 and 13 were caught by the tile bench as it stood. Its idle words
+carry random write enables and addresses, so a macro enabled in every cycle
+writes them. Its Gram passes put estimates in the lanes past a row's four
+users, where the sequencer puts zeros, and staging word 2 is written after
+the pass that stages entry 5 from lane 2 and before the next row stages it
+again. The top bench's spare tile (``tile_pins``) also stages entry 5 from
+lane 2, but at three lanes a later sum from lane 0 overwrites it. Its
+extreme bundles saturate lane 0 low.
+
+The three new checks pass on the RTL and were also seen to fail in the
+simulator, with the same counts for 91 (18 of 18) and the one-word resets
+(7 of 13), and 301 results for 93.
+
+Two-lane sizes in the unit benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile bench ran users 0, 7 and 11. At two lanes they take their diagonal
+from lanes 0, 1 and 1, but at three lanes all three take it from lane 0, so
+the paths from lanes 1 and 2 into the diagonal register went unchecked. A
+copy that takes the diagonal from lane 0 alone passed the bench. Each
+scenario now takes the highest user whose diagonal comes from its own lane
+(11, 9 and 10 at three lanes, whose estimates come from lanes 2, 0 and 1),
+and the same copy fails 4 results. The results field of the bench's word
+items was three results wide and is now ``LANES`` wide. The chain,
+sequencer, update and register benches take their sizes from the package.
+At three lanes the chain's stall test fills 24 of the 32 local beats where
+it filled all of them at two, which its check does not need.
+
+``make ci-unit`` then passed 9 of 9.
+
+Not run or not changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs no unit bench, so its survivors stay as listed. No formal
+proof was made that they change nothing at the top's ports. Gate-level
+simulation and the later sign-off checks were not run. ``tile_pins`` lies in
+the locked testbench and was left as it was written for two lanes. A first
+run in the working checkout overlapped three commits to the chain, the
+sequencer and the top and is not counted.

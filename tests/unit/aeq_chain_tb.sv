@@ -474,6 +474,13 @@ module aeq_chain_tb;
         error("return_in_credit pulsed by a role that does not use it");
       end
 
+      // The descriptor count is a thermometer code of the messages still
+      // waiting for results. Only its low bit reaches the ports, and no
+      // result comes without a message, so a wrong count shows nowhere else.
+      if (dut.descriptor_pending !== DESCRIPTORS'((1 << outstanding) - 1)) begin
+        error($sformatf("descriptor count %b with %0d messages waiting", dut.descriptor_pending, outstanding));
+      end
+
       // initial credits: none before the start, then sixteen in a row
       for (int k = 0; k < 2; k++) begin
         bit used;

@@ -32,7 +32,7 @@ module aeq_tile_tb;
   typedef struct packed {
     word_t                word;
     int                   action;
-    logic [3*RESULT_W-1:0] results;
+    logic [LANES*RESULT_W-1:0] results;
   } item_t;
 
   typedef struct packed {
@@ -105,12 +105,15 @@ module aeq_tile_tb;
   localparam int CHECK_HELD = 2;
   localparam int CHECK_MEMORY = 3;
   localparam int CHECK_END = 4;
+  localparam int CHECK_RESET = 5;
+  localparam int CHECK_KINDS = 6;
 
   int    passed = 0;
   int    failed = 0;
-  int    kind_passed [5] = '{0, 0, 0, 0, 0};
-  int    kind_failed [5] = '{0, 0, 0, 0, 0};
-  string kind_name [5] = '{"results", "memory commands", "commands held in a stall", "memory words", "end of scenario"};
+  int    kind_passed [CHECK_KINDS] = '{default: 0};
+  int    kind_failed [CHECK_KINDS] = '{default: 0};
+  string kind_name [CHECK_KINDS] = '{"results", "memory commands", "commands held in a stall", "memory words",
+                                     "end of scenario", "one-word resets"};
 
   function automatic void check(int kind, logic ok, string what);
     if (ok) begin
@@ -518,6 +521,11 @@ module aeq_tile_tb;
   endfunction
 
   // MF and GX sums over one bundle, one lane a subcarrier
+  // Idle words may fall between the ops of a sum. They must leave the data
+  // accumulators alone, which the sequencer's unbroken steps never show.
+  int gap_percent;
+  int gap_words;
+
   function automatic void emit_sum(logic gx, int k, int ops);
     longint sum_re [LANES];
     longint sum_im [LANES];
@@ -529,6 +537,10 @@ module aeq_tile_tb;
     end
     for (int i = 0; i < ops; i++) begin
       item_t item;
+      if (i > 0 && int'($urandom_range(99)) < gap_percent) begin
+        emit(plain_item(idle_word()), current_bundle());
+        gap_words++;
+      end
       item = plain_item(idle_word());
       for (int l = 0; l < LANES; l++) begin
         int b_re;
@@ -710,8 +722,116 @@ module aeq_tile_tb;
     end
   end
 
+  // results around a one-word reset
+  // The reset replaces the word on the pins as it is sampled. A result in
+  // that word still leaves, and none may leave after it.
+  logic short_resets = 1'b0;
+  int   reset_word;
+  int   results_before;
+  int   results_after;
+
+  always @(posedge clk) begin
+    if (short_resets && result_valid) begin
+      if (reset_word >= 0 && word_on_pins > reset_word) begin
+        results_after++;
+      end else begin
+        results_before++;
+      end
+    end
+  end
+
+  // One MF op of one word, then idle words, with a reset of one word at the
+  // given offset behind the op. A negative offset gives no reset.
+  task automatic one_word_reset(int offset);
+    word_t w;
+    int    op_word;
+    int    owed;
+    string what;
+
+    words.delete();
+    words.push_back(idle_word());
+    words.push_back(idle_word());
+    op_word = words.size();
+    w = idle_word();
+    w.ctrl.op_valid = 1'b1;
+    w.ctrl.op_gram = 1'b0;
+    w.ctrl.op_first = 1'b1;
+    w.ctrl.op_last = 1'b1;
+    w.ctrl.op_kind = KIND_MF;
+    words.push_back(w);
+    for (int i = 0; i < RESULT_LATENCY + 2 * LANES + 4; i++) begin
+      words.push_back(idle_word());
+    end
+
+    reset_word = -1;
+    results_before = 0;
+    results_after = 0;
+    @(negedge clk);
+    next_word = 0;
+    playing = 1'b1;
+    short_resets = 1'b1;
+    if (offset >= 0) begin
+      wait (word_on_pins == op_word + offset);
+      reset_word = op_word + offset;
+      @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    wait (next_word == words.size());
+    repeat (4) @(negedge clk);
+    short_resets = 1'b0;
+    playing = 1'b0;
+
+    owed = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (offset < 0 || RESULT_LATENCY + l <= offset) begin
+        owed++;
+      end
+    end
+    what = offset < 0 ? "no reset" : $sformatf("a one-word reset %0d words behind an MF op", offset);
+    check(CHECK_RESET, results_before == owed && results_after == 0,
+          $sformatf("%s: %0d results up to the reset and %0d after it, expected %0d and 0", what, results_before, results_after, owed));
+  endtask
+
   // scenarios
-  int users [3] = '{0, 7, 11};
+  // Scenario s takes the highest user whose diagonal comes from lane
+  // s mod LANES (the lane of the last Gram pass over its entry), so that every
+  // lane's path into the diagonal register is checked.
+  localparam int SCENARIOS = (LANES > 3) ? LANES : 3;
+  int users [SCENARIOS];
+  int diagonal_lane [USERS];
+
+  function automatic void pick_users();
+    logic taken [USERS];
+    for (int u = 0; u < USERS; u++) begin
+      taken[u] = 1'b0;
+    end
+    for (int j = 0; j < 3; j++) begin
+      for (int p = 0; p < PASSES; p++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (4 * j + p * LANES + l < USERS) begin
+            diagonal_lane[4 * j + p * LANES + l] = l;
+          end
+        end
+      end
+    end
+    for (int s = 0; s < SCENARIOS; s++) begin
+      users[s] = -1;
+      for (int u = USERS - 1; u >= 0; u--) begin
+        if (users[s] < 0 && !taken[u] && diagonal_lane[u] == s % LANES) begin
+          users[s] = u;
+        end
+      end
+      // a lane that ends no pass takes any user left
+      for (int u = USERS - 1; u >= 0; u--) begin
+        if (users[s] < 0 && !taken[u]) begin
+          users[s] = u;
+        end
+      end
+      taken[users[s]] = 1'b1;
+    end
+  endfunction
 
   initial begin
     int seed;
@@ -730,11 +850,14 @@ module aeq_tile_tb;
     exact_writes = 0;
     stalled_reads = 0;
     stalled_writes = 0;
+    gap_percent = 10;
+    pick_users();
 
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SCENARIOS; s++) begin
       user = users[s];
       probe_count = 0;
       exact_writes = 0;
+      gap_words = 0;
       build_scenario();
       stall_percent = 20 * s;
 
@@ -780,11 +903,20 @@ module aeq_tile_tb;
       end
       expected_memory.delete();
       checking = 1'b0;
-      $display("user %0d: %0d words, %0d Gram probes, %0d writes at the earliest word", user, words.size(), probe_count, exact_writes);
+      $display("user %0d (estimate lane %0d, diagonal lane %0d): %0d words, %0d idle words inside sums, %0d Gram probes, %0d writes at the earliest word",
+               user, user % LANES, diagonal_lane[user], words.size(), gap_words, probe_count, exact_writes);
     end
 
+    // one-word resets, after a run without one
+    stall_percent = 0;
+    wait (!stall);
+    for (int offset = -1; offset < RESULT_LATENCY + LANES; offset++) begin
+      one_word_reset(offset);
+    end
+    $display("one-word resets at %0d offsets behind an MF op", RESULT_LATENCY + LANES);
+
     $display("stalled cycles with a read %0d, with a write %0d", stalled_reads, stalled_writes);
-    for (int c = 0; c < 5; c++) begin
+    for (int c = 0; c < CHECK_KINDS; c++) begin
       $display("  %s: %0d checked, %0d wrong", kind_name[c], kind_passed[c] + kind_failed[c], kind_failed[c]);
     end
     $display("%0d passed, %0d failed", passed, failed);
