@@ -38,3 +38,30 @@ of runs.rst is at two lanes unless it says otherwise.
 At two lanes the workload runs at exactly 32.00 cycles a subcarrier
 (``tests/run_bench.sh``), the locked goal's bound, because no frame stalls
 in steady state.
+
+Three lanes
+-----------
+
+Release 1.2's clock gates took the top from 90,700 to 62,888 synthesized
+cells at two lanes, so the same rule now gives three lanes: the top at
+three lanes fits within the sign-off's capacity of about 110,000 cells a
+level, and three lanes come nearest the planned size of about 300,000
+placed cells in all. From release 2.0 ``LANES`` is 3. Synthesis at the
+slow corner, before the scan swap, in the flow's synthesis step
+(``make tile-synth top-synth``):
+
+=========  ======================  ========  =========
+level      commit                  cells     registers
+=========  ======================  ========  =========
+aeq_tile   ``e1337e2``             13,809    2,826
+aeq_top    ``e1337e2``             73,184    28,023
+aeq_top    ``bca313b``             74,185    28,024
+aeq_top    ``e51ee22``             75,429    28,151
+=========  ======================  ========  =========
+
+The top grew by the thermometer code of the chain's descriptor count
+(``bca313b``) and by the copies of the stall and broadcast registers for
+the tiles east of the spine (``e51ee22``), both from the trial layouts in
+``three_lanes.rst``. At three lanes a frame carries three subcarriers,
+21.33 cycles each, and the workload runs at 21.22 cycles a subcarrier
+(``tests/run_bench.sh``).
