@@ -12,7 +12,8 @@ a fourth (rows R4-1 to R4-4) from the release runs' sign-off and flat
 timing, and a fifth (rows R5-1 to R5-8) from reading release 1.1's clock
 and power as a chip team would. The plan of release 1.2 that answered the
 fifth round was reviewed by reading before work on it began; its cases are
-rows DR-13 to DR-15.
+rows DR-13 to DR-15. The plan of release 2.0, the block at three lanes, was
+reviewed the same way, and its cases are rows DR-16 to DR-20.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +407,66 @@ rows DR-13 to DR-15.
        block's total is given as an estimate.
      - The sign-off's goals check of release 1.2's release run (the
        block's 264.0 mW beside it as an estimate).
+   * - DR-16
+     - high
+     - The locked cases and limits were for two lanes. At ``LANES = 3`` the
+       locked testbench refuses every case ("is for 2 lanes"), and
+       regenerated cases or changed limits fail the lock check.
+     - The lock holds the testbench, the reference model and its case
+       generator. The cases are regenerated at three lanes by that
+       generator, and the limits changed in the same step. Release 1.2
+       stays buildable from its commit and was signed off against the
+       limits in its own ``signoff/``.
+     - The 13 testbench runs (``make ci-bench``: workload 21.22 cycles a
+       subcarrier) and the model test that regenerates the cases and
+       compares them (``make ci-model``), in CI, and the sign-off's bench
+       step in the release run of release 2.0 (runs/release.rst).
+   * - DR-17
+     - high
+     - The broadcast reached the tile pin at 316.5 of its 330 ps at two
+       lanes. Three lanes bring 126 trees instead of 94 over a die about 9%
+       wider and 12% taller, and on the first global route the broadcast
+       read 356.8 ps and the stall 255.9 of 250 ps.
+     - The tiles east of the spine take copies of the stall and broadcast
+       registers, loaded in the same cycle, so that each register's tree
+       reaches one side of the array only (runs/three_lanes.rst).
+     - The global route of the trial (240.7 and 231.7 ps, no overflow once
+       the operand stage's muxes stood with their registers), the finish
+       stage's rows and flat timing's stall and broadcast rows in the
+       release run, and the sequencer's unit bench, which compares the
+       copies in every cycle.
+   * - DR-18
+     - medium
+     - By the floorplan's own formula the three-lane die is about 399.6 x
+       298.1 um (119,100 um2), and 123,300 um2 if the tile comes out 5%
+       larger. A goal of 120,000 set from a rough 393 x 295 um would fail a
+       legal floorplan.
+     - The outline goal is 124,000 um2, a ceiling, and the trial
+       floorplan's outline is derived in the record.
+     - The floorplan of release 2.0, 397.872 x 298.080 um (118,598 um2,
+       runs/three_lanes.rst), the sign-off's goals check and the project's
+       floorplan checks in the release run.
+   * - DR-19
+     - high
+     - A throughput goal of 22 lets one stall a frame pass (66 cycles a
+       group is 22.00). At three lanes a message is 12 beats and each tile
+       needs three cycles on its result port, so the last total of a group
+       comes later, while the generator's cases use a 21-cycle chain delay
+       and no PHY latency.
+     - The goal is 21.34 cycles (64/3 at the testbench's two decimals). The
+       specification recomputes the round trip at three lanes for eight
+       nodes with four PHY cycles a hop (95-cycle chain delay, a round trip
+       of about 166 cycles) and sets ``D = 3`` for that chain; the symbol
+       buffer of three groups stays (``doc/spec.rst``, Chain depth).
+     - ``make ci-round-trip``, a testbench run of its own on the head of
+       that chain: 21.25 cycles a subcarrier at ``D = 3``, and at ``D = 2``
+       24.13, which the check fails.
+   * - DR-20
+     - medium
+     - CI's rehearsals took 35 minutes at two lanes against its 30-minute
+       aim, and both levels grow by about a third.
+     - The steps that need no layout (model, unit, testbench, round trip,
+       function) run beside the flow in ``make ci``, which prints the total
+       time.
+     - The CI rehearsal of release 2.0 on a fresh clone with an empty
+       ``HOME`` (runs/release.rst).
