@@ -8,9 +8,9 @@ the macros by their reduce and return links, usually through a link hub on
 the chip. These notes give what the chip team needs beyond the views, and
 what the views leave out.
 
-The figures are those of release 1.2, the layout that commit ``3e423c7``
+The figures are those of release 2.0, the layout that commit ``a9dcf21``
 builds, from its release run (``make signoff`` from a fresh clone,
-``runs/release.rst``, seventh run), and each names the step of that run
+``runs/release.rst``, eighth run), and each names the step of that run
 that measured it:
 
 =====================  ==========================================================
@@ -30,7 +30,7 @@ a block's timing view.
 Placement
 ---------
 
-The macro is 366.768 x 265.68 um (97,442.9 um2, top sign-off). Its cells
+The macro is 397.872 x 298.08 um (118,597.7 um2, top sign-off). Its cells
 stand at least 1.08 um inside the outline. The abstract LEF obstructs every
 layer from M1 to M7 over the whole outline, and a chip can route over the
 macro on M8 and M9 only. The pins are drawn at the edge, 0.024 um wide and
@@ -42,14 +42,14 @@ resets and scan on the west edge, on M4. The north and east edges have no
 signal pins. The south edge faces the link hub. Inside, the chain interface
 stands in the band directly behind the link pins, so that a beat passes
 through in at most 3 cycles. The hub should therefore stand south of the
-macro's west part, where the 492 link pins lie (x = 8.5 to 146.8 um).
+macro's west part, where the 492 link pins lie (x = 9.2 to 159.2 um).
 
 =============  ==============================================================
 orientation    result
 =============  ==============================================================
 R0             pins south and west, in the order of the tables below
 MY             pins south and east, the south order reversed (x becomes
-               366.768 - x)
+               397.872 - x)
 MX, R180       the wide pins face north, for a hub north of the macro (R180
                also reverses their order)
 R90, R270,     not allowed, because the pins and the M7 straps would lie
@@ -76,41 +76,41 @@ On the south edge the pins run west to east in five groups: the reduce
 link, the return link, samples, estimates and symbols, each over the unit
 behind it. Within a link, input bit ``i`` and output bit ``i`` stand side
 by side, so every adder slice sits at its own pins. Neighbouring pins are
-0.24 or 0.288 um apart in the links and input streams, and 0.768 to 0.816 um
-apart in the symbols.
+0.288 or 0.336 um apart in the links, 0.24 or 0.288 um in the input streams,
+and 0.864 to 0.912 um in the symbols.
 
 =====================================  ======  =============================  ====================================
 pins                                   count   x (um)                         order
 =====================================  ======  =============================  ====================================
-``reduce_in_credit``,                  2       8.508, 8.796
+``reduce_in_credit``,                  2       9.180, 9.468
 ``reduce_out_credit``
-``reduce_in_data``,                    240     9.084 to 76.380                ``reduce_in_data[0]``,
+``reduce_in_data``,                    240     9.756 to 82.812                ``reduce_in_data[0]``,
 ``reduce_out_data``                                                           ``reduce_out_data[0]``,
                                                                               ``reduce_in_data[1]`` and so on
-``reduce_in_first``,                   2       76.668, 76.956
+``reduce_in_first``,                   2       83.100, 83.436
 ``reduce_out_first``
-``reduce_in_valid``,                   2       77.244, 77.532
+``reduce_in_valid``,                   2       83.724, 84.012
 ``reduce_out_valid``
-``return_in_credit``,                  2       77.772, 78.060
+``return_in_credit``,                  2       84.348, 84.636
 ``return_out_credit``
-``return_in_data``,                    240     78.348 to 145.644              as the reduce data
+``return_in_data``,                    240     84.924 to 157.980              as the reduce data
 ``return_out_data``
-``return_in_first``,                   2       145.932, 146.220
+``return_in_first``,                   2       158.268, 158.604
 ``return_out_first``
-``return_in_valid``,                   2       146.508, 146.796
+``return_in_valid``,                   2       158.892, 159.180
 ``return_out_valid``
-``sample_data``                        96      147.036 to 171.660             bit 0 west
-``sample_last``, ``sample_ready``,     3       171.948, 172.188, 172.476
+``sample_data``                        96      159.468 to 186.204             bit 0 west
+``sample_last``, ``sample_ready``,     3       186.492, 186.780, 187.068
 ``sample_valid``
-``estimate_data``                      96      172.716 to 197.340             bit 0 west
-``estimate_ready``,                    2       197.580, 197.868
+``estimate_data``                      96      187.356 to 214.092             bit 0 west
+``estimate_ready``,                    2       214.380, 214.668
 ``estimate_valid``
-``symbol_data``                        96      212.940 to 289.932             bit 0 west
-``symbol_last``, ``symbol_ready``,     3       290.748, 291.564, 292.380
+``symbol_data``                        96      231.036 to 314.556             bit 0 west
+``symbol_last``, ``symbol_ready``,     3       315.468, 316.332, 317.196
 ``symbol_valid``
 =====================================  ======  =============================  ====================================
 
-That is 788 pins between x = 8.508 and 292.380 um. The west edge holds 171
+That is 788 pins between x = 9.180 and 317.196 um. The west edge holds 171
 pins between y = 1.308 and 78.876 um, along the band of top logic:
 
 =====================================  ======  =============================  ====================================
@@ -137,14 +137,14 @@ use must name these two.
 Power
 -----
 
-The macro has one supply pair. Each of ``VDD`` and ``VSS`` has 34 pins on
+The macro has one supply pair. Each of ``VDD`` and ``VSS`` has 37 pins on
 M7, straps 0.544 um wide that run the whole height of the die at a pitch of
 10.8 um, the first ``VDD`` strap at x = 2.448 um and each ``VSS`` strap
 0.64 um west of its ``VDD`` strap. They feed the top's M6 and M5 straps, the
 memories' grids and the tiles, whose own supply pins are M5 straps. Both
 drop analyses take every strap as an ideal supply over its whole length, so
 the chip's M8 grid should cross every strap and via down to it. Fed from
-its ends alone, a strap would add the drop along 265 um of M7, which no run
+its ends alone, a strap would add the drop along 298 um of M7, which no run
 has measured.
 
 Each rail may lose 3% to static drop, with 4 mW taken for each memory, and
@@ -158,17 +158,18 @@ macro.
 ======  ================  =================================  =======  ==============
 rail    tile, 1% allowed  top, 2% allowed                    sum, 3%  run
 ======  ================  =================================  =======  ==============
-VDD     0.30% (2.13 mV)   1.14% (7.96 mV at ``u_tile_2``)    1.44%    tile sign-off,
+VDD     0.58% (4.09 mV)   1.57% (11.0 mV at ``u_tile_3``)    2.15%    tile sign-off,
                                                                       top sign-off
-VSS     0.31% (2.14 mV)   1.11% (7.77 mV at ``u_tile_1``)    1.42%    tile sign-off,
+VSS     0.38% (2.67 mV)   1.46% (10.2 mV at ``u_tile_3``)    1.84%    tile sign-off,
                                                                       top sign-off
 ======  ================  =================================  =======  ==============
 
 Both analyses are static, at TT and 0.7 V, with the power of the workload
-run (264.0 mW for the macro, 9.29 mW for a tile). Each memory counts about
-8.1 mW in them: what its Liberty gives at the workload's activity (about
-4.1 mW) with the specification's 4 mW added. The drop and the power are
-estimates, because they rest on that assumed memory power.
+run (326.8 mW for the macro, 13.32 mW for a tile). Each memory counts 8.1
+to 8.3 mW in them: what its Liberty gives at the workload's activity (4.1 mW
+beside a tile, 4.3 mW in the spine) with the specification's 4 mW added. The
+drop and the power are estimates, because they rest on that assumed memory
+power.
 
 Clocks
 ------
@@ -205,12 +206,12 @@ insertion delay, as the top's own tree does with its tiles.
 ====================================================  ===========  ===========  ===========  ===============
 figure (ps)                                           SS           TT           FF           run
 ====================================================  ===========  ===========  ===========  ===============
-``clk``, earliest and latest register, at a 20 ps     187.3,       157.4,       140.2,       hand-off views
-edge on the pin, derated (estimate)                   361.6        284.9        245.5
-``axi_clk``, earliest and latest register, likewise   299.1,       236.2,       201.4,       hand-off views
-(estimate)                                            349.3        273.5        234.8
-``clk``, mean arrival at the port registers           337.8        264.3        225.5        top sign-off
-``axi_clk``, mean arrival at the port registers       336.1        263.5        225.0        top sign-off
+``clk``, earliest and latest register, at a 20 ps     226.0,       177.4,       150.1,       hand-off views
+edge on the pin, derated (estimate)                   414.7        318.2        269.8
+``axi_clk``, earliest and latest register, likewise   327.4,       257.4,       220.2,       hand-off views
+(estimate)                                            378.3        298.0        256.5
+``clk``, mean arrival at the port registers           373.2        287.5        242.3        top sign-off
+``axi_clk``, mean arrival at the port registers       367.1        289.0        247.6        top sign-off
 ====================================================  ===========  ===========  ===========  ===============
 
 The view's arcs are estimates because the top's views see the tiles
@@ -219,13 +220,12 @@ latest register's arc is scaled by the late derate (1.05) and the
 earliest's by the early one (0.95), so a timer that adds them to the pin's
 arrival places the registers where the macro's netlist, timed with those
 derates, places them. The top's view gives ``clk`` and ``axi_clk`` within
-0.7 ps of its netlist at SS, TT and FF, at setup and at hold (view
+0.2 ps of its netlist at SS, TT and FF, at setup and at hold (view
 correlation). The data arcs agree with the netlist within 5 ps or 2% at
-every corner, but for the setup of ``scan_in``, which the view gives 5.0 to
-5.4 ps later, and the resets (Resets and start-up).
+every corner, but for the resets (Resets and start-up).
 
-Inside the macro, ``axi_clk``'s registers lie -3.5 ps from the mean of the
-top's ``clk`` registers at SS and -1.1 ps at FF (flat timing). The paths
+Inside the macro, ``axi_clk``'s registers lie -14.8 ps from the mean of the
+top's ``clk`` registers at SS and -0.2 ps at FF (flat timing). The paths
 between the two clocks are timed with that offset and meet, and the chip
 need not allow for it. The chip balances its own ``clk`` and ``axi_clk``
 trees to the macro separately, each against its own mean arrival in the
@@ -261,10 +261,10 @@ must therefore be reset together.
 
 Inside, each reset pin reaches only the clear inputs of its synchronizer,
 and the constraints bound that wire to 300 ps instead of a clocked check
-(met with 181.1 ps to spare at SS, top sign-off). At the chip the two pins
+(met with 204.3 ps to spare at SS, top sign-off). At the chip the two pins
 should be treated as asynchronous. The top's view keeps only a plain
 clocked setup arc on them, which gives the clock latency back. Its setup
-at the reset pins reads -174.1 ps at SS against +123.4 ps for the netlist
+at the reset pins reads -232.2 ps at SS against +97.0 ps for the netlist
 (view correlation). A chip that bounds its resets in the same way must
 not rely on the view there.
 
@@ -278,6 +278,14 @@ node of the chain is out of reset.
 
 Building a chain
 ----------------
+
+Every node of a chain must be built with the same ``LANES``. The number of
+beats in a link message and their order depend on it (a vector message is
+``4 LANES`` beats, 12 at three lanes), and nodes of different ``LANES``
+would not agree on the messages they pass. At three lanes a node takes one
+subcarrier every 64/3 = 21.33 cycles, which at 678 ps is 69 M subcarriers/s,
+as long as ``D`` covers the chain's round trip (Choosing ``D``). A 40 MHz
+carrier at 30 kHz spacing then takes 448 frames, 19.4 us a symbol.
 
 1. Wire ``reduce_out`` of node ``i`` to ``reduce_in`` of node ``i + 1``, and
    ``return_out`` of node ``i + 1`` to ``return_in`` of node ``i``, including
@@ -367,7 +375,7 @@ its wrapper. They are models, not memories that can be built:
   LVS of the top sign-off took the memories as black boxes with their LEF
   pins.
 * Their power is what the Liberty gives with the specification's 4 mW
-  added, about 8.1 mW each, which makes power and IR drop estimates too
+  added, 8.1 to 8.3 mW each, which makes power and IR drop estimates too
   (see Power).
 
 Before tape-out the chip team must merge the layout of real memories of the

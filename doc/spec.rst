@@ -644,12 +644,9 @@ Port budgets outside the macro are those of ``doc/interface.rst``.
 Floorplan
 ---------
 
-The tile outline, the band height, the cell counts and the distances in this
-section and under Clock distribution are still those of the two-lane layout.
-They will be restated from the three-lane layout runs.
-
-The macro is a 4:3 rectangle. At two lanes a tile is 46.44 x 57.24 um (its
-cells at 68% after the scan swap). Each of the three rows of the array runs,
+The macro is a 4:3 rectangle, 397.872 x 298.080 um at three lanes. A tile
+is 54.216 x 68.040 um (its cells at 68% after the scan swap; 46.44 x
+57.24 um at two lanes). Each of the three rows of the array runs,
 west to east, memory, tile, tile, memory, spine, memory, tile, tile, memory:
 tiles abut tiles across one channel, the outer memories face the die edge,
 the inner ones the spine, and every memory turns its pin edge (all its pins
@@ -662,16 +659,19 @@ The top's logic fills a band along the south edge, west to east: the
 register file, the chain interface behind the link pins, the sequencer under
 the spine (below the pins of the in-flight memories that it drives for
 itself and for the update) and the update. The band is 78 um tall, because the top's logic came to about
-90,000 cells against the 35,000 of the first estimate (runs/lanes.rst). The
-rooms left beside the memories and above the spine stack are fenced for top
-logic: the operand stage, the broadcast register and the first reset stage
-stand in the four spine-side rooms of the first two rows, and each tile's
-reset copy under its tile's reset pin. The stall register is fixed where the
-west spine channel crosses the channel between the first and second rows,
-so its farthest tile pin is about 220 um away. The stall and each broadcast
-bit reach the tiles through a root cell at the register and one buffer for
-each pair of tile columns in the channel between the first two rows, routed
-on M6 and M7.
+90,000 cells against the 35,000 of the first estimate (runs/lanes.rst), and
+at three lanes it is what the 4:3 outline leaves under the three rows of
+tiles. The rooms left beside the memories and above the spine stack are
+fenced for top logic: the operand stage, the broadcast registers and the
+first reset stage stand in the four spine-side rooms of the first two rows,
+and each tile's reset copy under its tile's reset pin. Each side of the
+spine has its own stall register and its own copy of the broadcast
+register, loaded in the same cycle. The stall registers are fixed where the
+spine channels cross the channel between the first and second rows, so the
+farthest tile pin on a register's side is about 219 um away. The stall and
+each broadcast bit reach the tiles of a side through a root cell at the
+register and one buffer over that side's pair of tile columns, in the
+channel between the first two rows, routed on M6 and M7.
 
 The 788 pins of the streams and links stand on the south edge, west to east
 reduce link, return link, samples, estimates and symbols, each group over
@@ -698,8 +698,8 @@ channel, and one buffer beside each tile's pin, which also drives the
 buffer of the tile's own memory. Every tile passes the same five cells, of
 SLVT buffers, over wires that differ by a few tens of um, and each tile's
 own buffer is sized to bring its registers to the mean. The farthest tile
-pin lies about 480 um from the clock pin, so these feeds and the tile's own
-tree (SLVT as well) set the latency of the whole macro.
+pin lies about 530 um from the clock pin at three lanes, so these feeds and
+the tile's own tree (SLVT as well) set the latency of the whole macro.
 
 The second tree is built by the router's tree builder over the top's
 registers and clock gates, below a root beside the pin, and is padded at

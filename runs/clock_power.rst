@@ -285,6 +285,68 @@ layout: each stands for a reading (sign-off's extraction, flat timing's
 reference) that the stage does not make, and the slack of every port path
 on both layouts exceeds the shortfalls above by 38 ps or more.
 
+Release 2.0, three lanes
+------------------------
+
+``make clock-report CLOCK_REPORT_BUILD=<release 2.0 build>`` on the build
+folder of release 2.0's release run (``release.rst``, eighth run, commit
+``a9dcf21``), with the figures of its top sign-off:
+
+==========================================  ====================  ====================
+figure                                      release 1.2           release 2.0
+==========================================  ====================  ====================
+``clk`` mean arrival, sign-off, SS          337.8 ps              373.2 ps
+the same, TT / FF                           264.3 / 225.5 ps      287.5 / 242.3 ps
+all registers, flat, SS                     339.4 to 374.0 ps     374.7 to 426.9 ps
+tile feed, SS                               204.3 to 219.4 ps     216.0 to 233.0 ps
+tile tree mean, SS                          148.3 to 150.4 ps     172.8 to 177.2 ps
+spine memories from the registers' mean     -132.9 and -71.7 ps   -5.1 and -15.0 ps
+``clk`` tree buffers, clock gates           1,395, 189            1,812, 218 (and 4 on
+                                                                  ``axi_clk``)
+``clk`` tree wire                           79.4 mm               99.3 mm
+sequential / clock power, top, TT           14.75 / 7.22 mW       19.83 / 8.48 mW
+sequential + clock (goal 45 mW)             22.0 mW               28.3 mW
+sequencer / chain / update                  3.50 / 7.17 /         5.90 / 9.63 /
+                                            13.99 mW              19.67 mW
+hold cells at the top                       1,697 (958 on input   2,051 (990 on input
+                                            ports)                ports, 365 on
+                                                                  output ports)
+==========================================  ====================  ====================
+
+The spine memories now hang on the tree within 15 ps of the registers'
+mean, where in release 1.2 they came 133 and 72 ps ahead. The late-sink
+step was not changed. In release 1.2 it hung the iterate memory's buffer
+on the register tree's root net, eight levels over the leaf, and the
+matched-filter memory's four levels over (``5_cts.log``); in release 2.0 it
+hung both five levels over the leaf, 1.5 and 0.5 ps from their aims at the
+tree stage, and they stayed near them after routing. The tiles' memories lead their tiles' registers by 115 to 126 ps,
+as planned. The three-lane tree's feeds, its latency and the trials on them
+are in ``three_lanes.rst``.
+
+Port margins on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the finish stage takes 10 ps on input setup and 30 ps on
+output setup and output hold (``flow/aeq_top.tcl``, ECO), because flat
+timing's reference moves output hold as much as output setup. The same
+probes on the final layout of release 2.0 (the layout of ``b9213cb``, which
+the release run built again byte for byte) read:
+
+=============  ================================  =====================  ======
+port class     flat timing below the flow        worst slack, flat      margin
+=============  ================================  =====================  ======
+input setup    up to 2.5 ps (``scan_in[4]``)     +15.2 ps               10 ps
+input hold     never (at most 3.3 ps above)      +46.9 ps               0
+output setup   up to 8.0 ps (``symbol_data``)    +57.2 ps               30 ps
+output hold    up to 13.8 ps (``symbol_data``)   +92.1 ps               30 ps
+=============  ================================  =====================  ======
+
+Sign-off's reference lay 4.8 ps after the flow's (373.14 against 368.34 ps,
+read with sign-off's procedure on the two extractions), which the input
+setup margin and the output hold margin cover as well. The worst port path
+is now ``symbol_ready``'s input setup, +17.6 ps in the flow and +15.2 ps
+flat.
+
 Not checked
 -----------
 

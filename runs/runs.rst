@@ -46,6 +46,12 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``release``, ef71d2b, tile sign-off       aeq_tile  GDS            +20.1     0         +7.9       0         0       1,821 (71.5%)
 ``release``, 1.2, top sign-off            aeq_top   GDS            +35.8     0         +7.7       0         0       16,087 (16.7%)
 ``release``, 1.2, tile sign-off           aeq_tile  GDS            +20.1     0         +7.9       0         0       1,821 (71.5%)
+``three_lanes``, first placement          aeq_top   placement      -14.4     -19.6     +18.2                        18,318 (15.6%)
+``three_lanes``, first global route       aeq_top   global route   -27.0     -27.0     +7.4       1                 not measured
+``three_lanes``, register copies          aeq_top   global route   +17.5     0         +6.2       2                 not measured
+``three_lanes``, gates with their loads   aeq_top   detail route   +10.9     0         +5.4       0         0       not measured
+``release``, 2.0, top sign-off            aeq_top   GDS            +16.2     0         +9.6       0         0       18,369 (15.7%)
+``release``, 2.0, tile sign-off           aeq_tile  GDS            +19.7     0         +5.0       0         0       2,522 (70.9%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
