@@ -65,3 +65,9 @@ the tiles east of the spine (``e51ee22``), both from the trial layouts in
 ``three_lanes.rst``. At three lanes a frame carries three subcarriers,
 21.33 cycles each, and the workload runs at 21.22 cycles a subcarrier
 (``tests/run_bench.sh``).
+
+Placed, in the release run of release 2.0 (``release.rst``, eighth run,
+commit ``a9dcf21``), a tile holds 15,279 cells and the top 98,809, taps and
+fill aside, so the block places 12 x 15,279 + 98,809 = 282,157 cells, 94%
+of the planned 300,000 (release 1.2 placed 222,716 at two lanes). The
+sign-off counted 13,809 and 75,403 synthesized cells.

@@ -5,7 +5,9 @@ With ``LANES = 3`` (``e1337e2``) the tile grew from 9,933 to 13,809
 synthesized cells and the top from 62,888 to 73,184. The flow's own rules
 took the tile at 68% to 54.216 x 68.040 um and the top, four tiles, four
 memory columns, the spine and eight channels wide and 4:3 tall, to
-397.872 x 298.080 um (118,598 um2, goal at most 124,000). This record
+397.872 x 298.080 um (118,598 um2, goal at most 124,000; the floorplan
+reported ``die 397.872 x 298.080 um (1.335 : 1), band 78.00 um, array
+216.12 um``, the band being what the three rows of tiles leave). This record
 follows the trial layouts from that first netlist to the one that release
 2.0 builds. The trials ran ``make top-place``, ``top-cts`` or
 ``top-route`` in scratch clones with build folders of their own, the tile's
@@ -170,7 +172,13 @@ it was not tried.
 Not checked
 -----------
 
-The trials ran at SS with the flow's extraction; flat timing, sign-off and
+The broadcast's distribution was judged at global route, with the budget
+rows of the finish stage on global-route wires, rather than by flat timing
+at trial placement: at placement the same rows read 213.6 ps for the
+broadcast where the first global route gave 356.8 ps, because the
+placement estimate does not see the trees' wires. Flat timing was run on
+the release layout (``flat_timing.rst``). The trials ran at SS with the
+flow's extraction; flat timing, sign-off and
 the hold-cell count were taken on the release layout only
 (``release.rst``). The layer adjustments of 90% on M3 were not carried
 into the release.
