@@ -83,33 +83,30 @@ shift mode.
 Chains
 ------
 
-The lengths below are those of the finished netlists of the layout of commit
-``efa3aa8``, as built for commit ``e8837db``, traced by the description step
-of ``make handoff`` run alone. They agree with the lengths that the stitch
-reported at placement and with the shift simulation of the same netlists,
-and they will move with the release layout.
+The lengths below are those of the finished netlists of release 2.0, the
+layout that commit ``a9dcf21`` builds, traced by the description step of
+``make handoff`` in its release run (``build/LEVEL/abstract/LEVEL_scan.txt``).
+They move with the layout.
 
 =====  ==========  ==============  ===========  =====================  ==============================
 level  chains      flip-flops      clock        output                 contents
 =====  ==========  ==============  ===========  =====================  ==============================
-tile   0           1,072           ``clk``      true                   half of the tile
-tile   1           1,073           ``clk``      inverted               the other half
-top    0 to 23     1,072 at even,  ``clk``      true at even,          the tiles' chains
-                   1,073 at odd                 inverted at odd
-                   indices                      indices
-top    24          4,782           ``clk``      true                   chain interface, register file
+tile   0           1,413           ``clk``      inverted               half of the tile
+tile   1           1,413           ``clk``      inverted               the other half
+top    0 to 23     1,413 each      ``clk``      inverted               the tiles' chains
+top    24          5,610           ``clk``      true                   chain interface, register file
                                                                        (core side)
-top    25          4,782           ``clk``      true                   chain interface, sequencer
-top    26          4,782           ``clk``      true                   sequencer, update
-top    27          4,782           ``clk``      true                   update
-top    28          4,783           ``clk``      inverted               update
+top    25          5,611           ``clk``      inverted               chain interface, sequencer
+top    26          5,611           ``clk``      inverted               sequencer, update
+top    27          5,611           ``clk``      inverted               update
+top    28          5,611           ``clk``      inverted               update
 top    29          93              ``axi_clk``  inverted               register file (AXI side)
 =====  ==========  ==============  ===========  =====================  ==============================
 
 The top's own reset registers (``core_reset_center_n``, ``unit_reset_n``
 and the twelve ``tile_reset_n`` copies) lie on chains 24, 25, 27 and 28.
 
-A level holds 2,145 scan flip-flops in a tile and 49,744 at the top, with the
-tiles. Capture is not simulated. The shift simulation covers the shift
+A level holds 2,826 scan flip-flops in a tile and 62,059 at the top, with the
+tiles. A full load or unload takes 5,611 shift cycles. Capture is not simulated. The shift simulation covers the shift
 itself (``runs/scan_shift.rst``), and timing covers the chains in the shift
 mode.
