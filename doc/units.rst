@@ -13,7 +13,11 @@ The sequencer drives one broadcast word a cycle into a register at the top,
 which feeds every tile: ``bcast_data`` (lane ``l``'s operand B in
 ``[32l+31:32l]``, real part low) and ``bcast_ctrl`` (``bcast_ctrl_t``). Each
 tile registers both at its input. While ``stall`` is high the top's broadcast
-register and every stalled register of the tile hold.
+register and every stalled register of the tile hold. The tiles east of the
+spine (2, 3, 6, 7, 10 and 11) take ``stall_copy``, ``bcast_data_copy`` and
+``bcast_ctrl_copy``, registers of the sequencer loaded in the same cycle as
+``stall``, ``bcast_data`` and ``bcast_ctrl``, so that each side of the
+array has its own trees (``doc/spec.rst``, Floorplan).
 
 ===============  ==========================================================================
 field            meaning in the tile
