@@ -3,10 +3,128 @@ Release runs
 
 ``make signoff`` builds both levels from a clean checkout, runs each
 level's whole sign-off and then every own check (``README.rst``). It was
-run seven times from a fresh clone with an empty build folder and an empty
-``HOME``; the third is release 1.0, the fourth release 1.1 and the seventh
-release 1.2. The fifth and sixth, of the release 1.2 flow, are not signed
-off.
+run eight times from a fresh clone with an empty build folder and an empty
+``HOME``; the third is release 1.0, the fourth release 1.1, the seventh
+release 1.2 and the eighth release 2.0, the first at three lanes. The
+fifth and sixth, of the release 1.2 flow, are not signed off.
+
+Eighth run: release 2.0
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``a9dcf21`` (three lanes, the flow of ``runs/three_lanes.rst``) with an
+empty build folder and an empty ``HOME``, on 2026-12-26 from 01:45 UTC. It
+took 1 h 17 min 23 s with the machine to itself but for short probes. It
+signed the block off: both levels' whole sign-off runs gave SIGNOFF PASS
+and every own check passed. Its summary (``build/signoff/summary.txt``):
+
+::
+
+    make signoff at a9dcf21, 2026-12-26 01:45 UTC, THREADS=8
+    signoff-build          PASS   1145 s
+    signoff-aeq_tile       PASS    430 s
+    signoff-aeq_top        PASS   2422 s
+    ci-gate                PASS      2 s
+    flat-timing            PASS     36 s
+    targets                PASS     38 s
+    view-check             PASS     19 s
+    handoff-check          PASS    369 s
+    scan-sim-tile          PASS      2 s
+    scan-sim-top           PASS      8 s
+    xcheck                 PASS      1 s
+    check-floorplan-tile   PASS      2 s
+    check-floorplan-top    PASS      1 s
+    equiv-tile             PASS      5 s
+    equiv-top              PASS     38 s
+    signoff-unit           PASS    125 s
+    total                  PASS   4643 s
+
+The sign-off figures were recorded in ``runs/signoff.csv`` by this run.
+Its final DEF of both levels matched, by SHA-256, the one that ``make
+top-finish`` had built in the working build folder from ``b9213cb``, whose
+files differ from ``a9dcf21``'s only in ``runs/``.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ================  ================
+figure                          aeq_tile          aeq_top
+==============================  ================  ================
+setup slack, SS                 +19.7 ps          +16.2 ps
+hold slack, FF                  +5.0 ps           +9.6 ps
+``clk`` mean arrival, SS        165.2 ps          373.2 ps
+``clk`` mean arrival, TT / FF   123.5 / 101.1 ps  287.5 / 242.3 ps
+clock skew                      14.0 ps           51.1 ps
+power, TT, workload             13.32 mW          326.8 mW
+                                                  (estimate)
+sequential + clock, TT          7.56 mW           28.3 mW (goal 45)
+static IR drop                  0.58%             1.57%
+synthesized cells               13,809            75,403
+placed cells                    15,279            98,809
+cell area                       2,522.2 um2       18,369.3 um2
+die area                        3,688.9 um2       118,597.7 um2
+                                                  (goal 124,000)
+throughput (bench)              21.22             21.22
+==============================  ================  ================
+
+``--release`` runs
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` was run once on each level on
+the release run's clone and build folder, one at a time,
+each into a folder of its own (``--out``): the tile's with 6 jobs from
+03:04 to 03:14 UTC, and the top's with 8 jobs from 03:15 to 03:57 UTC, the
+CI rehearsal sharing the machine until 03:32:
+
+::
+
+    SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS aeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both gave the same figures as the release run's whole sign-off runs (top
++16.2 ps setup at SS, +9.6 ps hold at FF, 326.8 mW, sequential and clock
+28.3 mW; tile +19.7 ps and +5.0 ps), and each compared them with
+``runs/signoff.csv`` as the release run had recorded it.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` on a fresh clone
+of ``12a2dcc`` (the release commit with two records added), on this
+machine from 03:04 to 03:32 UTC, beside the ``--release`` runs below: 12
+passed, 0 failed in 1,674 s (28 min; 35 min at two lanes, with the steps
+one after another). ``make ci`` now runs the flow in the background beside
+the model tests, unit benches, the testbench, the round trip and the
+function checks, then the steps that need the layout. Its flow at 4
+threads built the same finish figures as the release run at 8 (setup
++7.6 ps, hold +9.9 ps, rows within). The commits after ``12a2dcc`` change
+records and documents only.
+
+Flat timing, targets and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing met in every session: setup +15.2 ps at SS and hold +5.7 ps at
+FF in ``func``, +203.0 ps and +5.7 ps in ``shift``. The stall reached the
+tile pin at 244.5 of its 250 ps (tile 1) and the broadcast at 256.6 of
+330 ps (tile 9) at SS. ``make targets``: SLVT 8.8% in the tile, 20.1% at
+the top and 12.7% over the block; skew across the hierarchy 52.2 ps at SS
+and 32.4 ps at FF; ``axi_clk`` -14.8 and -0.2 ps from ``clk``; the tiles'
+means -8.8 to +0.3 ps from the top's at SS and -5.9 to +16.2 ps at FF. The
+hand-off SDCs agreed with the project's constraints on every compared
+figure, to 0.000 ps. The view check passed with the top's resets and the
+tile's ``bcast_user`` over, as before, and the top's ``scan_*`` rows within
+1.6 ps since the check times the block itself (``view_correlation.rst``).
+One row is over that was not at two lanes: the tile's ``clk to mem_*`` hold
+at SS, 142.3 ps by the view against 147.8 ps by the netlist. The view's one
+clock-tree arc gives every output the tile's earliest register (142.3 ps),
+while the earliest of the 74 command registers is 147.8 ps, so the view is
+5.5 ps pessimistic for the memory's hold there; at TT and FF the row is
+within.
 
 Seventh run: release 1.2
 ------------------------
