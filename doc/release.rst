@@ -173,8 +173,10 @@ setup and hold of the clocked and port paths that the project's
 constraints give (``make handoff-check``, release run). The views of both
 levels correlate with their netlists within 5 ps or 2% for every clock row
 and clocked data pin class at SS, TT and FF but the tile's ``bcast_user``
-and the top's resets, for the reasons in ``runs/view_correlation.rst``
-(``make view-check``, release run).
+and the top's resets, for the reasons in ``runs/view_correlation.rst``, and
+the tile's command registers' hold at the memory at SS, which the view
+gives 5.5 ps early, on the safe side (``make view-check``, release run;
+``runs/release.rst``, eighth run).
 
 Known limitations and open items
 --------------------------------
