@@ -469,4 +469,5 @@ reviewed the same way, and its cases are rows DR-16 to DR-20.
        function) run beside the flow in ``make ci``, which prints the total
        time.
      - The CI rehearsal of release 2.0 on a fresh clone with an empty
-       ``HOME``: 12 of 12 steps in 28 min (runs/release.rst, eighth run).
+       ``HOME``: 12 of 12 steps in 28 min beside the ``--release`` runs,
+       and in 25 min alone (runs/release.rst, eighth run).

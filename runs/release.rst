@@ -102,8 +102,12 @@ one after another). ``make ci`` now runs the flow in the background beside
 the model tests, unit benches, the testbench, the round trip and the
 function checks, then the steps that need the layout. Its flow at 4
 threads built the same finish figures as the release run at 8 (setup
-+7.6 ps, hold +9.9 ps, rows within). The commits after ``12a2dcc`` change
-records and documents only.
++7.6 ps, hold +9.9 ps, rows within). A second rehearsal, of ``de1919f``
+from 03:59 UTC, stopped in its unit benches when the machine's disk filled
+up with scratch build folders of earlier sessions; once they were removed,
+a rehearsal of ``4722e39``, which holds these records, passed 12 of 12 in
+1,515 s (25 min, 04:34 to 04:59 UTC) with the machine to itself. The
+commits after ``12a2dcc`` change records and documents only.
 
 Flat timing, targets and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
