@@ -78,7 +78,7 @@ load_ff = 10
 [[timing.port]]
 name = "result_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.33]
+output_ns = [0.0, 0.52]
 load_ff = 10
 
 [[timing.port]]
