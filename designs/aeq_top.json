@@ -92,7 +92,7 @@
   },
   "goal": {
     "figure": "bench_subcarrier_cycles",
-    "claimed": 32
+    "claimed": 21.33
   },
   "lineage": {
     "kind": "own",

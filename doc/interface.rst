@@ -111,7 +111,13 @@ of the last subcarrier of the burst.
 
 A burst's estimate set (``48 C`` beats) is taken before or during its first
 symbol; the block takes estimate beats only while it runs a burst that still
-needs them, and sample beats only while it runs a burst.
+needs them, and sample beats only while it runs a burst and none after that
+burst's ``sample_last``. A source must offer estimate beats without waiting
+for sample beats to be taken. Bundle ``b`` is loaded by frame ``f_b`` of the
+first symbol (frame 13 for bundle 1 at three lanes), long before its samples
+(group 32), and a load that waits for its beats stalls the frame pipeline,
+sample intake included, so a source that interleaves the two streams bundle
+by bundle hangs the node.
 
 Links
 -----
@@ -135,10 +141,13 @@ offset   name          access  fields
 =======  ============  ======  ===========================================================
 0x000    ``ID``        RO      0x4145_5101
 0x004    ``CONFIG``    RW      [1:0] role (0 single, 1 head, 2 middle, 3 tail), [6:4]
-                               ``D`` (1 to 4), [12:8] ``C`` (1 to 18); reset 0x0000_0E20
+                               ``D`` (1 to 4), [12:8] ``C`` (1 to 18); reset 0x0000_0E20;
+                               the other bits read as 0 and are ignored on writes
 0x008    ``CONTROL``   WO      [0] start: write 1 to start a burst; reads as 0
 0x00C    ``STATUS``    RO      [0] running or start pending, [1] initial credits sent
-                               (18 cycles after the first start), [2] core in reset
+                               (1 from 18 cycles after the first start in every role,
+                               single included, although a single node sends no
+                               credits), [2] core in reset
 0x010    ``ERRORS``    RW1C    [0] reduce_overflow, [1] reduce_misframe, [2]
                                return_overflow, [3] return_misframe, [4] sample_framing
 0x014    ``SYMBOLS``   RO      subcarriers sent on the symbol stream, wraps at 2^32
@@ -151,6 +160,8 @@ Responses:
 * A write to ``CONFIG`` while the core runs a burst, or with ``D`` or ``C``
   out of range, is answered with SLVERR and changes nothing.
 * A start while the core runs a burst is answered with SLVERR and ignored.
+  A start written while ``STATUS[2]`` reads 1 is answered with OKAY and
+  dropped.
 * A write to a read-only register is answered with SLVERR.
 * An access to an address not listed is answered with DECERR; a read
   returns 0.
@@ -167,7 +178,9 @@ Ordering
 * The slave takes one write at a time, in the order of acceptance; the
   address and data may arrive in either order or together. It takes one read
   at a time. A read and a write can be taken in the same cycle; the read then
-  returns the value from before the write.
+  returns the value from before the write. A read taken in a later cycle than
+  a write returns the value after the write, for every register (``ERRORS``
+  after a clear, ``STATUS`` after a start, ``CONFIG``).
 * A write to ``CONFIG`` and a start are both writes, so they are ordered. The
   AXI domain counts the core as running from the cycle it accepts a start, so
   a ``CONFIG`` write after a start is refused even before the core has seen
@@ -179,11 +192,14 @@ Ordering
   broadcast read of the same word are ordered by the stall rule, which does
   not issue a GX step before its iterate is written.
 * An AXI reset ends any AXI transfer in progress without a response; the
-  master is expected to be reset with it. A core reset alone does not disturb
-  an AXI transfer, and reads then return the core's reset values.
-* A core reset reaches the units through the synchronizer and one
-  distribution register. ``sample_ready``, ``estimate_ready`` and the credit
-  outputs fall in the cycle in which it reaches them, at most three ``clk``
-  edges after ``rst_n`` falls, and stay low until the core is out of reset; a
-  beat that is not taken stays with the sender. The AXI ready outputs fall
-  within two ``axi_clk`` edges of ``axi_rst_n`` falling.
+  master is expected to be reset with it. A write whose response has not
+  been given when ``axi_rst_n`` falls may or may not take effect. A core
+  reset alone does not disturb an AXI transfer, and reads then return the
+  core's reset values. A read taken before the reset reaches the registers
+  may return the values from before it.
+* A core reset reaches the units through the synchronizer and two register
+  stages. ``sample_ready``, ``estimate_ready`` and the credit outputs fall
+  in the cycle in which it reaches them, at most three ``clk`` edges after
+  ``rst_n`` falls, and stay low until the core is out of reset; a beat that
+  is not taken stays with the sender. The AXI ready outputs fall within two
+  ``axi_clk`` edges of ``axi_rst_n`` falling.

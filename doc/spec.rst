@@ -237,8 +237,8 @@ role     behaviour
 single   no link is used; each local partial is its own total
 head     sends its partials on ``reduce_out``; totals arrive on ``return_in``
 middle   adds ``reduce_in`` to its partials and sends the sums on
-         ``reduce_out``; forwards ``return_in`` to ``return_out`` and keeps a
-         copy
+         ``reduce_out``; forwards ``return_in`` to ``return_out`` as
+         received, framing bit included, and keeps a copy
 tail     adds ``reduce_in`` to its partials; the sum is the total, which it
          sends on ``return_out`` and keeps
 =======  ====================================================================
@@ -260,7 +260,9 @@ credit, adds one for each credit pulse and spends one for each beat.
   cycles after the first ``start`` that follows a core reset (the role is
   decoded in the cycle after the start). Every node of a chain must therefore
   be out of reset before any node is started. Credits are not sent again at
-  later starts; the buffers empty at every burst end.
+  later starts; the buffers empty at every burst end. A middle or tail node
+  can read idle while totals of its burst still wait for ``return_out``
+  credits, and they leave before any beat of its next burst.
 * A receiver sends at most one credit pulse a cycle; credits it owes wait
   their turn and are never lost. A sender counts every credit pulse from the
   end of its reset, whatever its role, so a neighbour that is started first
@@ -519,7 +521,10 @@ outside the block, with rising edges on every other rising edge of ``clk``;
 its pin may lead or lag ``clk`` by up to 50 ps. Every path between the two
 domains is therefore timed, and no synchronizer is needed: the register file
 reads core flags over timed paths, and a command bit from the AXI domain
-reaches the core as a pulse of one core cycle.
+reaches the core as a pulse of one core cycle. A start reaches the core four
+``clk`` cycles after the edge at which the slave takes the ``CONTROL`` write
+(the later of its address and data), so the 16 initial credit pulses are
+sampled on the pins at the 6th to the 21st ``clk`` edge after that edge.
 
 In scan shift mode (``shift``) the divider outside is bypassed, both clocks
 are 5 ns clocks on their own pins, ``scan_en`` is held high, and each clock
