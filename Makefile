@@ -616,7 +616,7 @@ scan-sim-top: scan-sim-aeq_top
 # The README's test command. Each step runs even when an earlier one fails,
 # and the target fails if any did; signoff/pending lists what may stay open.
 SIGNOFF_CORES ?= 4
-CI_BESIDE := ci-model ci-unit ci-bench ci-round-trip ci-function
+CI_BESIDE := ci-model ci-unit ci-bench ci-block ci-round-trip ci-function
 CI_AFTER := ci-early ci-floorplan ci-gate ci-equiv ci-scan ci-xcheck
 CI_STEPS := $(CI_BESIDE) ci-flow $(CI_AFTER)
 
@@ -645,6 +645,13 @@ ci-unit:
 
 ci-bench:
 	bash tests/run_bench.sh
+
+# benches of the whole block beside the locked one, each in a folder of its own
+BLOCK_BENCHES := reset
+
+ci-block:
+	@status=0; for bench in $(BLOCK_BENCHES); do echo "--- tests/$$bench"; \
+	  bash tests/$$bench/run.sh || status=1; done; exit $$status
 
 # The head of the longest chain that the specification supports, with its
 # PHY latency, at the chain depth that the specification sets for it.
@@ -739,6 +746,6 @@ signoff-%:
 	    echo "sign-off of $*: PASS"; \
 	  else echo "sign-off of $*: FAIL (exit $$status, log $(BUILD)/signoff/$*.log)"; false; fi
 
-signoff-unit: ci-unit
+signoff-unit: ci-unit ci-block
 
 .PHONY: signoff signoff-build signoff-unit

@@ -201,5 +201,9 @@ Ordering
   stages. ``sample_ready``, ``estimate_ready`` and the credit outputs fall
   in the cycle in which it reaches them, at most three ``clk`` edges after
   ``rst_n`` falls, and stay low until the core is out of reset; a beat that
-  is not taken stays with the sender. The AXI ready outputs fall within two
-  ``axi_clk`` edges of ``axi_rst_n`` falling.
+  is not taken stays with the sender.
+* An AXI reset reaches the register file through the synchronizer and one
+  register stage. The AXI ready and valid outputs fall on the first
+  ``axi_clk`` edge after ``axi_rst_n`` falls, or on the second if the pin
+  falls just before the first, and the ready outputs rise again on the third
+  edge after the pin rises.

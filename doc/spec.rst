@@ -534,7 +534,10 @@ registers and one for its AXI registers. The clock gates' test enable is
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous at
 the pin. Each passes a two-flop synchronizer in its own domain, whose flops
-are cleared at once by the pin, and then resets registers synchronously.
+are cleared at once by the pin. The synchronizer's output falls between
+edges, so it loads one register only, and register stages of the same domain
+(one on ``axi_clk``, two on ``clk``) carry the reset on. Every register of a
+domain therefore takes the reset on the same edge, and resets synchronously.
 
 ==============  ===================  ==========================================
 reset           minimum low time     clears

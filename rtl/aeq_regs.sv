@@ -73,6 +73,8 @@ module aeq_regs
   logic [1:0]  write_strobe;
   logic        read_address_held;
   logic [11:2] read_address;
+  logic        write_response_valid;
+  logic        read_response_valid;
 
   role_t       config_role;
   logic [2:0]  config_depth;
@@ -97,9 +99,15 @@ module aeq_regs
   logic read_address_take;
   logic read_execute;
 
-  assign s_axi_awready = axi_rst_n & ~write_address_held & ~s_axi_bvalid;
-  assign s_axi_wready = axi_rst_n & ~write_data_held & ~s_axi_bvalid;
-  assign s_axi_arready = axi_rst_n & ~read_address_held & ~s_axi_rvalid;
+  // The reset inputs come from registers on their own clocks, so every
+  // register of a domain takes a reset on the same edge. The handshake outputs
+  // are gated with the AXI reset because the registers behind them clear one
+  // edge later, which would miss the bound of two axi_clk edges from the pin.
+  assign s_axi_awready = axi_rst_n & ~write_address_held & ~write_response_valid;
+  assign s_axi_wready = axi_rst_n & ~write_data_held & ~write_response_valid;
+  assign s_axi_arready = axi_rst_n & ~read_address_held & ~read_response_valid;
+  assign s_axi_bvalid = axi_rst_n & write_response_valid;
+  assign s_axi_rvalid = axi_rst_n & read_response_valid;
 
   assign write_address_take = s_axi_awvalid & s_axi_awready;
   assign write_data_take = s_axi_wvalid & s_axi_wready;
@@ -196,7 +204,7 @@ module aeq_regs
     if (!axi_rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
       if (write_address_take) begin
@@ -208,11 +216,11 @@ module aeq_regs
       if (write_execute) begin
         write_address_held <= 1'b0;
         write_data_held <= 1'b0;
-        s_axi_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         s_axi_bresp <= write_response;
       end
-      if (s_axi_bvalid && s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+      if (write_response_valid && s_axi_bready) begin
+        write_response_valid <= 1'b0;
       end
     end
   end
@@ -305,7 +313,7 @@ module aeq_regs
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       read_address_held <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
     end else begin
       if (read_address_take) begin
@@ -313,11 +321,11 @@ module aeq_regs
       end
       if (read_execute) begin
         read_address_held <= 1'b0;
-        s_axi_rvalid <= 1'b1;
+        read_response_valid <= 1'b1;
         s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_DECERR;
       end
-      if (s_axi_rvalid && s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+      if (read_response_valid && s_axi_rready) begin
+        read_response_valid <= 1'b0;
       end
     end
   end

@@ -7,6 +7,8 @@ module aeq_reset_sync (
 
   logic first_stage_n;
 
+  // The output falls with the pin, between clock edges, so it must load a
+  // single register that carries the reset on to the rest of the domain.
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
       first_stage_n <= 1'b0;

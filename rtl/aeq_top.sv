@@ -65,7 +65,7 @@ module aeq_top
 
   // reset synchronizers
   logic core_reset_sync_n;
-  logic axi_reset_n;
+  logic axi_reset_sync_n;
 
   aeq_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -76,8 +76,19 @@ module aeq_top
   aeq_reset_sync u_axi_reset_sync (
     .clk        (axi_clk),
     .rst_pin_n  (axi_rst_n),
-    .rst_sync_n (axi_reset_n)
+    .rst_sync_n (axi_reset_sync_n)
   );
+
+  // One register stage carries the AXI reset to the register file, because the
+  // synchronizer's output falls between edges, and registers that load it
+  // directly could take the reset on different edges. The stage falls on the
+  // first axi_clk edge after axi_rst_n falls (the second if the pin falls just
+  // before that edge) and rises on the third edge after the pin rises.
+  logic axi_unit_reset_n;
+
+  always_ff @(posedge axi_clk) begin
+    axi_unit_reset_n <= axi_reset_sync_n;
+  end
 
   // Two register stages carry the core reset to the units. Their reset inputs
   // fall on the second clk edge after rst_n falls and rise on the fourth edge
@@ -132,7 +143,7 @@ module aeq_top
 
   aeq_regs u_regs (
     .axi_clk         (axi_clk),
-    .axi_rst_n       (axi_reset_n),
+    .axi_rst_n       (axi_unit_reset_n),
     .clk             (clk),
     .rst_n           (unit_reset_n),
     .scan_en         (scan_en),
