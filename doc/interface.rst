@@ -144,7 +144,8 @@ offset   name          access  fields
                                ``D`` (1 to 4), [12:8] ``C`` (1 to 18); reset 0x0000_0E20;
                                the other bits read as 0 and are ignored on writes
 0x008    ``CONTROL``   WO      [0] start: write 1 to start a burst; reads as 0
-0x00C    ``STATUS``    RO      [0] running or start pending, [1] initial credits sent
+0x00C    ``STATUS``    RO      [0] running (until the beat with ``symbol_last`` has
+                               been taken) or start pending, [1] initial credits sent
                                (1 from 18 cycles after the first start in every role,
                                single included, although a single node sends no
                                credits), [2] core in reset
@@ -152,7 +153,8 @@ offset   name          access  fields
                                return_overflow, [3] return_misframe, [4] sample_framing
 0x014    ``SYMBOLS``   RO      subcarriers sent on the symbol stream, wraps at 2^32
 0x018    ``STALLS``    RO      cycles with the global stall set, wraps at 2^32
-0x01C    ``BURSTS``    RO      bursts completed, wraps at 2^32
+0x01C    ``BURSTS``    RO      bursts completed, counted when the beat with
+                               ``symbol_last`` has been taken, wraps at 2^32
 =======  ============  ======  ===========================================================
 
 Responses:

@@ -165,7 +165,10 @@ returns to idle:
 3. **Flush.** ``sample_last`` marks the last subcarrier of the burst, which
    ends a symbol. If that subcarrier is in group ``L``, frames ``L + 1`` to
    ``L + 3D`` run without an MF step, so the last groups finish with no new
-   samples. After frame ``L + 3D`` the node is idle again.
+   samples. The burst ends once the beat with ``symbol_last`` has been
+   taken, which is after frame ``L + 3D``. Until then ``STATUS[0]`` reads 1
+   and a ``CONFIG`` write or a start is refused, and ``BURSTS`` counts the
+   burst when it ends.
 
 Groups are numbered from 0 at the start of the burst. Group ``g`` holds
 subcarriers ``g * LANES`` to ``g * LANES + LANES - 1`` counted from the start
@@ -189,7 +192,10 @@ then its Gram passes.
   cycles a bundle (64 at three lanes, 96 at two, 192 at one). For antenna
   ``a`` the three beats of the antenna are written as rows into the
   matched-filter memory, and user ``v`` is broadcast in lane ``v mod LANES``
-  so that tile ``v`` can write it into its channel column.
+  so that tile ``v`` can write it into its channel column. The estimate
+  buffer holds two antennas, and each beat is freed by the last word that
+  reads it (the word with user ``4j + 3`` of beat ``j``), so with its beats
+  waiting an antenna loads in ``12 / LANES`` cycles without a stall.
 * **Gram** runs ``3 * ceil(4 / LANES)`` passes of 16 cycles,
   ``G_c`` = 96 cycles at three or two lanes and 192 at one. A pass takes one
   row word of four users ``4j`` to ``4j + 3`` and gives each lane one of them

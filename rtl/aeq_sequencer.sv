@@ -206,6 +206,20 @@ module aeq_sequencer
     return positions;
   endfunction
 
+  // Each estimate beat is freed by the last word that reads it, the word that
+  // holds user 4j + 3 of beat j. Freeing a whole antenna at its last word
+  // refills a half too late at three lanes, and every antenna would stall.
+  function automatic logic [15:0] estimate_free_words();
+    logic [15:0] words;
+    words = '0;
+    for (int beat = 0; beat < 3; beat++) begin
+      words[(4 * beat + 3) / LANES] = 1'b1;
+    end
+    return words;
+  endfunction
+
+  localparam logic [15:0] ESTIMATE_FREE_WORDS = estimate_free_words();
+
   function automatic logic [31:0] widen(input logic [23:0] value);
     return {{4{value[23]}}, value[23:12], {4{value[11]}}, value[11:0]};
   endfunction
@@ -862,8 +876,8 @@ module aeq_sequencer
           issue_mf.addr = 8'(MF_ROWS_BASE) + 8'(3 * antenna) + 8'(word);
           issue_mf.wdata = widen_beat(estimate_beat_word(estimate_half, word[1:0]));
         end
+        issue_operand.free_estimates = ESTIMATE_FREE_WORDS[word];
         if (antenna_done) begin
-          issue_operand.free_estimates = 1'b1;
           estimate_half_next = !estimate_half;
           word_next = '0;
           if (antenna[0]) begin
@@ -1463,12 +1477,20 @@ module aeq_sequencer
   assign samples_freed = advance && operand_free_samples;
   assign estimates_freed = advance && operand_free_estimates;
 
+  // burst end
+  // The issue stage is done after the last flush frame, but the burst runs on
+  // until the symbol buffer has given back the room of every group, that is
+  // until the beat with symbol_last has left. Software that waits for idle
+  // and then resets the core would otherwise lose the symbols still queued.
+  logic draining;
+  logic burst_end;
+
   // stream readiness
   // The ready outputs are registers, so room is counted after this cycle's
   // beat and frees.
   logic running_next;
 
-  assign running_next = (running || start) && !(advance && issue_burst_end);
+  assign running_next = (running || start) && !burst_end;
 
   always_comb begin
     sample_count_next = sample_count;
@@ -1483,13 +1505,14 @@ module aeq_sequencer
       estimate_count_next = estimate_count_next + 3'd1;
     end
     if (estimates_freed) begin
-      estimate_count_next = estimate_count_next - 3'd3;
+      estimate_count_next = estimate_count_next - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      draining <= 1'b0;
       burst_done <= 1'b0;
       sample_count <= '0;
       estimate_count <= '0;
@@ -1497,7 +1520,8 @@ module aeq_sequencer
       estimate_ready <= 1'b0;
     end else begin
       running <= running_next;
-      burst_done <= advance && issue_burst_end;
+      draining <= (draining && !burst_end) || (advance && issue_burst_end);
+      burst_done <= burst_end;
       sample_count <= sample_count_next;
       estimate_count <= estimate_count_next;
       sample_ready <= running_next && (start || (sample_wanted && !(sample_take && sample_last && sample_symbol_end)))
@@ -1543,6 +1567,8 @@ module aeq_sequencer
       antennas_ready <= antennas_ready + 2'(estimate_take && estimate_beat == 2'd2) - 2'(advance && here_antenna);
     end
   end
+
+  assign burst_end = draining && symbol_credit == SYMBOL_W'(SYMBOL_GROUPS);
 
   // stall decision
   always_comb begin

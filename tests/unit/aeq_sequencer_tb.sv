@@ -52,6 +52,7 @@ module aeq_sequencer_tb;
     int    symbol_delay;
     int    bogus_last;
     bit    reset_before;
+    int    load_stalls_max;
   } scenario_t;
 
   scenario_t scenario;
@@ -361,6 +362,7 @@ module aeq_sequencer_tb;
   int     update_writes_left;
   int     symbol_groups;
   longint symbol_free_time [$];
+  int     symbols_owed;
 
   typedef struct {
     bit           iter;
@@ -785,6 +787,19 @@ module aeq_sequencer_tb;
         bursts_done++;
       end
 
+      // A burst ends only once the room of its last group is given back,
+      // which is when the last symbol beat has left the update.
+      if (desc_push && desc.kind == MSG_GX2) begin
+        symbols_owed++;
+      end
+      if (symbol_freed) begin
+        symbols_owed--;
+      end
+      if ((burst_done || !running) && symbols_owed != 0) begin
+        fail(CHECK_STREAMS, $sformatf("%s with the symbols of %0d groups still in the update",
+                                      burst_done ? "burst_done" : "idle", symbols_owed));
+      end
+
       // descriptors
       if (desc_push != local_push) begin
         fail(CHECK_ORDER, "desc_push and local_push differ");
@@ -1100,6 +1115,9 @@ module aeq_sequencer_tb;
     if (local_beats != 0 || symbol_groups != 0) begin
       fail(CHECK_RESULTS, "local or symbol buffer not empty at the end");
     end
+    if (scenario.load_stalls_max >= 0 && stalls_load > scenario.load_stalls_max) begin
+      fail(CHECK_STALL, $sformatf("%0d estimate loads waited with every beat offered", stalls_load));
+    end
 
     $display("%s: %0d messages, %0d stall cycles, stalls before MF %0d (%0d replaying a row read), GX %0d, load %0d, message %0d, other %0d",
              scenario.name, expected.size(), stall_cycles, stalls_mf, stalls_row_owed, stalls_gx, stalls_load,
@@ -1149,6 +1167,7 @@ module aeq_sequencer_tb;
     xk_done = '0;
     local_beats = 0;
     symbol_groups = 0;
+    symbols_owed = 0;
     stall_run = 0;
     stall_seen = 1'b0;
     reset_cycles = 0;
@@ -1156,11 +1175,15 @@ module aeq_sequencer_tb;
     mf_junk = 1'b0;
     it_junk = 1'b0;
 
-    run_scenario('{"c1_d2", 1, 2, 2, 50, 60, 20, 90, 70, 30, 37, 1'b1});
-    run_scenario('{"c2_d2_starved", 2, 2, 2, 10, 40, 20, 90, 70, 30, -1, 1'b0});
-    run_scenario('{"c4_d2_starved", 4, 2, 1, 6, 30, 20, 90, 100, 30, -1, 1'b0});
-    run_scenario('{"c2_d1_slow_update", 2, 1, 2, 80, 80, 70, 160, 30, 500, -1, 1'b1});
-    run_scenario('{"c3_d3", 3, 3, 1, 45, 50, 60, 250, 50, 120, -1, 1'b0});
+    run_scenario('{"c1_d2", 1, 2, 2, 50, 60, 20, 90, 70, 30, 37, 1'b1, -1});
+    run_scenario('{"c2_d2_starved", 2, 2, 2, 10, 40, 20, 90, 70, 30, -1, 1'b0, -1});
+    run_scenario('{"c4_d2_starved", 4, 2, 1, 6, 30, 20, 90, 100, 30, -1, 1'b0, -1});
+    run_scenario('{"c2_d1_slow_update", 2, 1, 2, 80, 80, 70, 160, 30, 500, -1, 1'b1, -1});
+    run_scenario('{"c3_d3", 3, 3, 1, 45, 50, 60, 250, 50, 120, -1, 1'b0, -1});
+
+    // Every beat waits on the ports, so only the first antenna of the burst
+    // may wait for its estimates.
+    run_scenario('{"c3_d2_streams_full", 3, 2, 1, 100, 100, 10, 20, 100, 10, -1, 1'b0, 1});
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
