@@ -647,7 +647,7 @@ ci-bench:
 	bash tests/run_bench.sh
 
 # benches of the whole block beside the locked one, each in a folder of its own
-BLOCK_BENCHES := node reset
+BLOCK_BENCHES := node chain reset
 
 ci-block:
 	@status=0; for bench in $(BLOCK_BENCHES); do echo "--- tests/$$bench"; \

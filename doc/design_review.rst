@@ -40,7 +40,7 @@ reviewed the same way, and its cases are rows DR-16 to DR-20.
        The update needs ``x(0)`` and ``x(k)`` reads and whole-word writes (no
        write mask; three-user beats against four-user words), 12 accesses in
        8 cycles on one single-port macro.
-     - The update holds a return buffer of one message, reads the operands of
+     - The update holds a return buffer of two messages, reads the operands of
        the next two expected messages ahead into three slots (the order is
        fixed), with a read sequencer for each memory, starts a beat once its
        words are in, and writes whole words once assembled.

@@ -311,19 +311,20 @@ Choosing ``D``
 from the last op of a step, along the reduce link to the tail, back along
 the return link, and through the update (``doc/spec.rst``, Chain depth).
 Only the head's chain delay matters, from its ``reduce_out`` pin to its
-``return_in`` pin, which is ``3 (2N - 3) + 2 (N - 1) P`` cycles for ``N``
-nodes and ``P`` cycles of PHY latency a hop.
+``return_in`` pin, which is at least ``3 (2N - 3) + 2 (N - 1) P`` cycles for
+``N`` nodes and ``P`` cycles of PHY latency a hop. A middle node can hold a
+total for a return credit while the update of the node upstream catches up,
+so a real chain takes longer.
 
 * Keep ``D = 2`` up to a chain delay of 57 cycles. That covers eight nodes
   wired directly or with one cycle a hop (53 cycles).
-* Set ``D = 3`` above that. Eight nodes with four cycles a hop give 95
-  cycles and a round trip of about 166 cycles, which ``D = 3`` (192
-  cycles) covers.
+* Set ``D = 3`` above that. Eight nodes with four cycles a hop give at
+  least 95 cycles (95 to 131, 117 on average, on eight real nodes in the
+  testbench), which ``D = 3`` covers with no stall after the first symbol.
 
 A longer round trip costs throughput (the nodes stall), never correctness.
 ``D = 4`` gains almost nothing over ``D = 3``, because the symbol buffer of
-three groups limits the groups in flight beyond a chain delay of about 130
-cycles.
+three groups limits the groups in flight from a chain delay of 137 cycles.
 
 Errors
 ------

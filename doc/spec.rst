@@ -351,13 +351,18 @@ four cycles of PHY latency a hop are allowed each way
 nodes crosses ``2 (N - 1)`` hops and passes ``2N - 3`` nodes, because the
 middle nodes forward it on both links and the tail turns it round. So the
 chain delay at the head, from its ``reduce_out`` pin to its ``return_in``
-pin, is ``3 (2N - 3) + 2 (N - 1) P`` cycles for ``P`` cycles a hop. For eight
-nodes this is 39 + 14 ``P``, so 95 cycles at four cycles a hop. The cases of
-the model's generator take ``P = 0``, which gives 21 cycles for node 3 of
+pin, is at least ``3 (2N - 3) + 2 (N - 1) P`` cycles for ``P`` cycles a hop.
+It is longer where a middle node holds a total for a return credit, which
+comes back only once the node upstream has freed the entry, that is once
+that node's update has taken the total. For eight nodes the bound is
+39 + 14 ``P``, so 95 cycles at four cycles a hop. Eight real nodes at
+``C = 3`` measured 39 to 42 cycles at ``P = 0``, 53 at ``P = 1`` and 95 to
+131 cycles (117 on average) at ``P = 4`` (``tests/chain/run.sh``). The cases
+of the model's generator take ``P = 0``, which gives 21 cycles for node 3 of
 eight.
 
 The round trip at three lanes, counted from the last op of a step, for the
-head of eight nodes with four cycles a hop:
+head of eight nodes with four cycles a hop at the bound of 95 cycles:
 
 ============================================  ===============================
 event                                         cycles after the last op
@@ -375,30 +380,40 @@ depends on the frame cycle at which the totals land. On this chain it
 took 32 to 45 cycles. ``D = 2`` gives 129 cycles, which is short of the 166
 cycles, so the node stalls (24.13 cycles a subcarrier on the testbench).
 ``D = 3`` gives 193 cycles and leaves at least 26 cycles to spare. The
-testbench then shows no stall past the burst start and 21.25 cycles a
-subcarrier. The longest chain must therefore run at ``D = 3``. The reset
-value of 2 covers chains whose head sees a chain delay of up to 57 cycles,
-for example eight directly wired nodes or eight nodes with one cycle a hop
-(53 cycles).
+testbench then counts no stall but the first antenna's five cycles and
+21.25 cycles a subcarrier, and eight real nodes, whose totals took up to
+131 cycles, ran at 21.30 at most with no stall after the first symbol. The longest
+chain must therefore run at ``D = 3``. The reset value of 2 covers chains
+whose head sees a chain delay of up to 57 cycles, for example eight
+directly wired nodes or eight nodes with one cycle a hop (53 cycles). From
+52 cycles the first GX0 step of a burst waits for ``x(0)``, 7 cycles at 57.
 
 The symbol buffer holds a group's room from its GX2 step until the group's
 last symbol beat leaves. On the longest chain that takes at most 187
 cycles. The next group to need the same room starts its GX2 step three
-frames (192 cycles) later, so three groups are enough at ``D = 3``. Beyond
-a chain delay of about 130 cycles the hold grows by a frame and the symbol
-room stalls the node, which is why ``D = 4`` gains almost nothing over
-``D = 3``.
+frames (192 cycles) later, so three groups are enough at ``D = 3``. From
+a chain delay of 137 cycles the hold grows by a frame and the symbol room
+stalls the node, at ``D = 4`` as at ``D = 3``, which is why ``D = 4`` gains
+almost nothing.
 
 The testbench figures were taken on a head case of eight nodes (``C`` = 2,
-three symbols) at a range of chain delays, with
-``tests/round_trip/run.sh``:
+three symbols) at every chain delay from the bound up to 150 cycles, with
+``tests/round_trip/run.sh`` and its ``--delay``, on the RTL of release 2.1.
+Stalls are counted from the start, as the ``STALLS`` register reads at the
+end of the burst, and take in the five cycles in which the first antenna of
+the prologue waits for its beats. The first column is the longest delay at
+which no other stall cycle is counted. The throughput is the testbench's
+figure, counted from the first symbol beat of the second symbol to the
+first beat of the last group. Over the whole burst, the first symbol
+included, it is higher.
 
 =====  ====================================  =================================
-``D``  no stall past the burst start up to   throughput within 21.34 up to
+``D``  no stall but the first antenna's up   throughput within 21.34 up to
+       to
 =====  ====================================  =================================
-2      57 cycles                             75 cycles (22.60 at 76)
-3      124 cycles                            130 cycles (21.97 at 140)
-4      130 cycles                            below 140 (21.96 at 140)
+2      51 cycles (12 stall cycles at 57)     75 cycles (22.60 at 76)
+3      115 cycles                            136 cycles (21.49 at 137)
+4      134 cycles                            136 cycles (21.49 at 137)
 =====  ====================================  =================================
 
 Between the two columns the extra stalls fall in the first symbol of the
@@ -425,11 +440,13 @@ Tile (``aeq_tile``, twelve)
 
 Chain interface (``aeq_chain``)
     Four credit ports, the reduce adders, the return pass-through with a
-    copy to the update, and the local partial buffer (32 beats).
+    copy to the update, and the local partial buffer. The buffer holds one
+    frame of messages (four vector messages and a diagonal one) in whole rows
+    of its four banks, 52 beats at three lanes.
 
 Iterate update (``aeq_update``)
     The reciprocal unit, the iterate arithmetic (three users a cycle), the
-    return buffer of one message, and the symbol buffer of three groups with
+    return buffer of two messages, and the symbol buffer of three groups with
     the symbol output port.
 
 Register file (``aeq_regs``)
@@ -584,12 +601,12 @@ cycle.
 =============  =====  =============  =========================================
 unit           gates  bits gated     left on multiplexers
 =============  =====  =============  =========================================
-sequencer      46     4,111          counters and selects under eight bits
-chain          41     8,605          the row selects within each bank of
-                                     the local buffer, whose row enable adds
-                                     an offset to the write pointer; the
-                                     bank is gated on its fill flag
-update         127    11,500         ``symbol_data`` (96 bits), whose enable
+sequencer      46     4,237          counters and selects under eight bits
+chain          41     11,025         the row selects within each bank of
+                                     the local buffer, whose row enable picks
+                                     the write row or the next and compares
+                                     it; the bank is gated on its fill flag
+update         139    12,940         ``symbol_data`` (96 bits), whose enable
                                      takes ``symbol_ready`` late in the
                                      cycle, and the pointers whose enables
                                      are compares of counts
@@ -598,8 +615,8 @@ register file  8      172            the AXI side's copy of ``CONFIG``, whose
 tile           27     2,826          none: every register of a tile is gated
 =============  =====  =============  =========================================
 
-The counts are taken from the synthesized netlists at three lanes. Each
-gate's clock output is followed to the registers it drives. At two lanes the
+The counts are taken from the synthesized netlists of release 2.1 at three
+lanes. Each gate's clock output is followed to the registers it drives. At two lanes the
 sequencer had 38 gates (3,003 bits), the update 102 (8,631) and the tile 24
 (2,145).
 

@@ -144,7 +144,7 @@ set SCAN_CHAINS(clk) {
   {scan_in[27] scan_out[27]} {scan_in[28] scan_out[28]}
 }
 set SCAN_CHAINS(axi_clk) {{scan_in[29] scan_out[29]}}
-set SCAN_MAX_LENGTH 6000
+set SCAN_MAX_LENGTH 7000
 
 # clock tree
 # The builder takes the top's registers and clock gates alone, of SLVT

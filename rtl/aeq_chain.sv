@@ -278,10 +278,20 @@ module aeq_chain
   // Four banks, chosen by the low bits of the beat address, take the beats of
   // one result cycle side by side. The oldest beat is kept in a register of
   // its own, which keeps the buffer read off the path through the adders.
+  // The row count need not be a power of two, so the row field of each
+  // pointer wraps on its own and the bank field carries into it.
   localparam int BANKS = CYCLE_BEATS;
   localparam int ROWS = LOCAL_DEPTH / BANKS;
   localparam int BANK_W = $clog2(BANKS);
   localparam int ROW_W = $clog2(ROWS);
+
+  if (BANKS != LOCAL_BANKS || ROWS * BANKS != LOCAL_DEPTH) begin : g_local_rows
+    $error("LOCAL_DEPTH must be whole rows of the local buffer's banks");
+  end
+
+  function automatic logic [ROW_W-1:0] row_after(input logic [ROW_W-1:0] row);
+    return (row == ROW_W'(ROWS - 1)) ? '0 : row + 1'b1;
+  endfunction
 
   logic [BEAT_W-1:0]        local_bank [BANKS][ROWS];
   logic [LOCAL_PTR_W-1:0]   local_write_ptr;
@@ -292,9 +302,17 @@ module aeq_chain
   logic [LOCAL_COUNT_W-1:0] local_count_next;
   logic                     local_waiting;
   logic [BEAT_W-1:0]        local_head;
-  logic [BANK_W-1:0]        bank_offset [BANKS];
+  logic [ROW_W-1:0]         write_row;
+  logic [ROW_W-1:0]         write_row_after;
+  logic [BANK_W-1:0]        write_bank;
+  logic [BANK_W:0]          write_bank_sum;
+  logic [ROW_W-1:0]         read_row;
+  logic [ROW_W-1:0]         read_row_after;
+  logic [BANK_W-1:0]        read_bank;
+  logic                     read_wrap;
+  logic [BANKS-1:0]         head_ahead;
   logic [BANK_W-1:0]        bank_offset_next [BANKS];
-  logic [LOCAL_PTR_W-1:0]   bank_slot [BANKS];
+  logic [ROW_W-1:0]         bank_row [BANKS];
   logic [BEAT_W-1:0]        bank_beat [BANKS];
   logic [BEAT_W-1:0]        bank_oldest_beat [BANKS];
   logic [CYCLE_BEATS-1:0]   beat_select [BANKS];
@@ -306,11 +324,18 @@ module aeq_chain
   logic [BEAT_W-1:0]        local_stay;
   logic [BEAT_W-1:0]        local_advance;
 
+  assign write_row = local_write_ptr[LOCAL_PTR_W-1:BANK_W];
+  assign write_bank = local_write_ptr[BANK_W-1:0];
+  assign write_row_after = row_after(write_row);
+  assign read_row = local_read_ptr[LOCAL_PTR_W-1:BANK_W];
+  assign read_bank = local_read_ptr[BANK_W-1:0];
+  assign read_row_after = row_after(read_row);
+
+  // A bank behind the write pointer's bank takes its beat in the next row.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_offset[b] = BANK_W'(b) - local_write_ptr[BANK_W-1:0];
       bank_offset_next[b] = BANK_W'(b) - local_write_next[BANK_W-1:0];
-      bank_slot[b] = local_write_ptr + LOCAL_PTR_W'(bank_offset[b]);
+      bank_row[b] = (BANK_W'(b) < write_bank) ? write_row_after : write_row;
       bank_beat[b] = '0;
       for (int j = 0; j < CYCLE_BEATS; j++) begin
         bank_beat[b] = bank_beat[b] | ({BEAT_W{beat_select[b][j]}} & packed_beat[j]);
@@ -320,8 +345,8 @@ module aeq_chain
 
   // Each bank's rows take their clock through a gate on the bank's fill
   // flag, a register. The rows keep their row selects as hold multiplexers,
-  // because a row's enable adds an offset to the write pointer and compares
-  // the row, which leaves too little of the cycle for a gate of its own.
+  // because a row's enable picks the write row or the next and compares it,
+  // which leaves too little of the cycle for a gate of its own.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic bank_clk;
 
@@ -336,7 +361,7 @@ module aeq_chain
       logic [BEAT_W-1:0] stored;
 
       always_ff @(posedge bank_clk) begin
-        if (bank_slot[b][LOCAL_PTR_W-1:BANK_W] == ROW_W'(row)) begin
+        if (bank_row[b] == ROW_W'(row)) begin
           stored <= bank_beat[b];
         end
       end
@@ -380,8 +405,18 @@ module aeq_chain
   end
 
   assign take_count = head_diag ? 3'(DIAG_CYCLE_BEATS) : 3'(CYCLE_BEATS);
-  assign local_write_next = local_write_ptr + (result_q_valid ? LOCAL_PTR_W'(packed_count) : '0);
-  assign local_read_next = local_read_ptr + LOCAL_PTR_W'(reduce_fire);
+  assign write_bank_sum = {1'b0, write_bank} + (result_q_valid ? (BANK_W + 1)'(packed_count) : '0);
+  assign local_write_next = {write_bank_sum[BANK_W] ? write_row_after : write_row, write_bank_sum[BANK_W-1:0]};
+  assign read_wrap = reduce_fire && read_bank == BANK_W'(BANKS - 1);
+  assign local_read_next = {read_wrap ? read_row_after : read_row, read_bank + BANK_W'(reduce_fire)};
+
+  // The oldest beat of a bank lies in the read row or the next. Both rows
+  // come from registers, and reduce_fire only picks between them.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_ahead[b] = read_wrap || BANK_W'(b) < local_read_next[BANK_W-1:0];
+    end
+  end
   assign local_count_next = local_count
                             + (result_q_valid ? LOCAL_COUNT_W'(packed_count) : '0)
                             - LOCAL_COUNT_W'(reduce_fire);
@@ -409,8 +444,7 @@ module aeq_chain
         bank_fill[b] <= result_take && 3'(bank_offset_next[b]) < take_count;
         bank_lead[b] <= result_take && 3'(bank_offset_next[b]) < take_count
                         && local_count_next + LOCAL_COUNT_W'(bank_offset_next[b]) < LOCAL_COUNT_W'(BANKS);
-        bank_head_row[b] <= ROWS'(1) << (local_read_next[LOCAL_PTR_W-1:BANK_W]
-                                         + ROW_W'(BANK_W'(b) < local_read_next[BANK_W-1:0]));
+        bank_head_row[b] <= ROWS'(1) << (head_ahead[b] ? read_row_after : read_row);
       end
       head_select <= BANKS'(1) << local_read_next[BANK_W-1:0];
     end

@@ -34,9 +34,14 @@ package aeq_pkg;
 
   // chain
   localparam int LINK_DEPTH = 16;
-  localparam int LOCAL_DEPTH = 32;
   localparam int MESSAGE_BEATS = 4 * LANES;
   localparam int DIAG_BEATS = 2;
+  localparam int LOCAL_BANKS = USERS * RESULT_W / LINK_W;
+  // The local partial buffer holds one frame of messages (four vector
+  // messages and a diagonal one) in whole rows of its banks, 52 beats at three
+  // lanes. With less, a real chain stalls in every frame while its tail waits
+  // on the update.
+  localparam int LOCAL_DEPTH = LOCAL_BANKS * ((4 * MESSAGE_BEATS + DIAG_BEATS + LOCAL_BANKS - 1) / LOCAL_BANKS);
 
   // settings and their reset values
   localparam int DEPTH_MIN = 1;

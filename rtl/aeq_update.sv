@@ -54,8 +54,13 @@ module aeq_update
   localparam int WORDS = 3 * LANES;
   localparam int READS = 2 + 2 * WORDS;
   localparam int READ_W = $clog2(READS + 1);
-  localparam int RETURN_INDEX_W = $clog2(MESSAGE_BEATS);
-  localparam int RETURN_COUNT_W = $clog2(MESSAGE_BEATS + 1);
+  // The return buffer holds two messages. On the nodes next to the tail the
+  // totals of GX0 and GX1 land while the sequencer holds most cycles of the
+  // iterate memory, and every beat we cannot take keeps a return credit from
+  // the node downstream, which at four PHY cycles a hop throttles the link.
+  localparam int RETURN_DEPTH = 2 * MESSAGE_BEATS;
+  localparam int RETURN_INDEX_W = $clog2(RETURN_DEPTH);
+  localparam int RETURN_COUNT_W = $clog2(RETURN_DEPTH + 1);
   localparam int WRITE_DEPTH = 6;
   localparam int WRITE_INDEX_W = $clog2(WRITE_DEPTH);
   localparam int WRITE_COUNT_W = $clog2(WRITE_DEPTH + 1);
@@ -162,7 +167,7 @@ module aeq_update
   logic                       intake_take;
   logic [LANE_W-1:0]          intake_lane;
   logic [1:0]                 intake_beat;
-  logic [LINK_W-1:0]          return_mem [MESSAGE_BEATS];
+  logic [LINK_W-1:0]          return_mem [RETURN_DEPTH];
   logic [RETURN_INDEX_W-1:0]  return_write_index;
   logic [RETURN_INDEX_W-1:0]  return_read_index;
   logic [RETURN_COUNT_W-1:0]  return_count;
@@ -176,7 +181,7 @@ module aeq_update
                                   : intake_beat == 2'd3 && intake_lane == LANE_W'(LANES - 1);
   assign intake_first = intake_beat == 2'd0 && intake_lane == '0
                         && intake_kind == MSG_MF && intake_first_set;
-  assign total_ready = intake_ptr != desc_write_ptr && return_count != RETURN_COUNT_W'(MESSAGE_BEATS);
+  assign total_ready = intake_ptr != desc_write_ptr && return_count != RETURN_COUNT_W'(RETURN_DEPTH);
   assign intake_take = total_valid && total_ready;
 
   always_ff @(posedge clk) begin
@@ -214,7 +219,7 @@ module aeq_update
   end
 
   // return buffer
-  for (genvar entry = 0; entry < MESSAGE_BEATS; entry++) begin : g_return_entry
+  for (genvar entry = 0; entry < RETURN_DEPTH; entry++) begin : g_return_entry
     logic              return_clk;
     logic [LINK_W-1:0] stored;
 
@@ -239,11 +244,11 @@ module aeq_update
       return_count <= '0;
     end else begin
       if (intake_take) begin
-        return_write_index <= (return_write_index == RETURN_INDEX_W'(MESSAGE_BEATS - 1))
+        return_write_index <= (return_write_index == RETURN_INDEX_W'(RETURN_DEPTH - 1))
                               ? '0 : return_write_index + 1'b1;
       end
       if (return_pop) begin
-        return_read_index <= (return_read_index == RETURN_INDEX_W'(MESSAGE_BEATS - 1))
+        return_read_index <= (return_read_index == RETURN_INDEX_W'(RETURN_DEPTH - 1))
                              ? '0 : return_read_index + 1'b1;
       end
       return_count <= return_count + RETURN_COUNT_W'(intake_take) - RETURN_COUNT_W'(return_pop);
@@ -252,7 +257,7 @@ module aeq_update
 
   always_comb begin
     return_head = '0;
-    for (int entry = 0; entry < MESSAGE_BEATS; entry++) begin
+    for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
       if (return_read_index == RETURN_INDEX_W'(entry)) begin
         return_head = return_mem[entry];
       end
@@ -1239,7 +1244,7 @@ module aeq_update
     if (rst_n && reset_seen) begin
       assert (!(desc_push && desc_write_ptr - compute_ptr == DESC_PTR_W'(DESC_DEPTH)))
         else $error("descriptor queue overflow");
-      assert (!(intake_take && return_count == RETURN_COUNT_W'(MESSAGE_BEATS)))
+      assert (!(intake_take && return_count == RETURN_COUNT_W'(RETURN_DEPTH)))
         else $error("return buffer overflow");
       assert (!(write_push && write_count == WRITE_COUNT_W'(WRITE_DEPTH)))
         else $error("write queue overflow");

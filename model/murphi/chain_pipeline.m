@@ -14,7 +14,7 @@
 -- Left out: data, framing and the adders (see chain_messages.m), the banks
 -- and head registers of the buffers, which only move data, reset (the start
 -- state is the end of a core reset), role changes, and buffer sizes:
--- DEPTH and LOCAL are 3 and 10 here against 16 and 32 in the design, which
+-- DEPTH and LOCAL are 3 and 10 here against 16 and 52 in the design, which
 -- changes no rule of the pipeline. ROLE is set by run.sh (0 single, 1 head,
 -- 2 middle, 3 tail). SIDES limits the run to the reduce side (1) or the
 -- return side (2). A middle node is checked one side at a time, because its

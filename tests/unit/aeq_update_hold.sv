@@ -153,9 +153,9 @@ bind aeq_update aeq_update_hold_group #(.NAME("intake position"), .WIDTH($bits({
   .value  ({intake_ptr, intake_lane, intake_beat})
 );
 
-bind aeq_update aeq_update_hold_entries #(.NAME("return buffer"), .ENTRIES(aeq_pkg::MESSAGE_BEATS), .WIDTH(120)) u_hold_return (
+bind aeq_update aeq_update_hold_entries #(.NAME("return buffer"), .ENTRIES(2 * aeq_pkg::MESSAGE_BEATS), .WIDTH(120)) u_hold_return (
   .clk    (clk),
-  .enable (aeq_pkg::MESSAGE_BEATS'(intake_take) << return_write_index),
+  .enable ((2 * aeq_pkg::MESSAGE_BEATS)'(intake_take) << return_write_index),
   .value  (return_mem)
 );
 

@@ -519,7 +519,7 @@ module aeq_update_tb;
           errors++;
         end
       end
-      if (int'(dut.return_count) > MESSAGE_BEATS) begin
+      if (int'(dut.return_count) > 2 * MESSAGE_BEATS) begin
         $display("[%0d] return buffer holds %0d beats", cycle, dut.return_count);
         errors++;
       end
