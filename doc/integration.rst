@@ -8,9 +8,9 @@ the macros by their reduce and return links, usually through a link hub on
 the chip. These notes give what the chip team needs beyond the views, and
 what the views leave out.
 
-The figures are those of release 2.0, the layout that commit ``a9dcf21``
+The figures are those of release 2.1, the layout that commit ``6ecf62b``
 builds, from its release run (``make signoff`` from a fresh clone,
-``runs/release.rst``, eighth run), and each names the step of that run
+``runs/release.rst``, ninth run), and each names the step of that run
 that measured it:
 
 =====================  ==========================================================
@@ -158,14 +158,14 @@ macro.
 ======  ================  =================================  =======  ==============
 rail    tile, 1% allowed  top, 2% allowed                    sum, 3%  run
 ======  ================  =================================  =======  ==============
-VDD     0.58% (4.09 mV)   1.57% (11.0 mV at ``u_tile_3``)    2.15%    tile sign-off,
+VDD     0.59% (4.11 mV)   1.58% (11.1 mV at ``u_tile_3``)    2.17%    tile sign-off,
                                                                       top sign-off
-VSS     0.38% (2.67 mV)   1.46% (10.2 mV at ``u_tile_3``)    1.84%    tile sign-off,
+VSS     0.38% (2.68 mV)   1.46% (10.2 mV at ``u_tile_3``)    1.84%    tile sign-off,
                                                                       top sign-off
 ======  ================  =================================  =======  ==============
 
 Both analyses are static, at TT and 0.7 V, with the power of the workload
-run (326.8 mW for the macro, 13.32 mW for a tile). Each memory counts 8.1
+run (330.4 mW for the macro, 13.38 mW for a tile). Each memory counts 8.1
 to 8.3 mW in them: what its Liberty gives at the workload's activity (4.1 mW
 beside a tile, 4.3 mW in the spine) with the specification's 4 mW added. The
 drop and the power are estimates, because they rest on that assumed memory
@@ -206,12 +206,12 @@ insertion delay, as the top's own tree does with its tiles.
 ====================================================  ===========  ===========  ===========  ===============
 figure (ps)                                           SS           TT           FF           run
 ====================================================  ===========  ===========  ===========  ===============
-``clk``, earliest and latest register, at a 20 ps     226.0,       177.4,       150.1,       hand-off views
-edge on the pin, derated (estimate)                   414.7        318.2        269.8
-``axi_clk``, earliest and latest register, likewise   327.4,       257.4,       220.2,       hand-off views
-(estimate)                                            378.3        298.0        256.5
-``clk``, mean arrival at the port registers           373.2        287.5        242.3        top sign-off
-``axi_clk``, mean arrival at the port registers       367.1        289.0        247.6        top sign-off
+``clk``, earliest and latest register, at a 20 ps     232.3,       184.7,       157.3,       hand-off views
+edge on the pin, derated (estimate)                   417.4        328.6        282.2
+``axi_clk``, earliest and latest register, likewise   341.7,       269.2,       230.6,       hand-off views
+(estimate)                                            393.5        310.8        267.0
+``clk``, mean arrival at the port registers           379.5        293.5        248.3        top sign-off
+``axi_clk``, mean arrival at the port registers       380.8        299.6        256.5        top sign-off
 ====================================================  ===========  ===========  ===========  ===============
 
 The view's arcs are estimates because the top's views see the tiles
@@ -220,12 +220,12 @@ latest register's arc is scaled by the late derate (1.05) and the
 earliest's by the early one (0.95), so a timer that adds them to the pin's
 arrival places the registers where the macro's netlist, timed with those
 derates, places them. The top's view gives ``clk`` and ``axi_clk`` within
-0.2 ps of its netlist at SS, TT and FF, at setup and at hold (view
+0.3 ps of its netlist at SS, TT and FF, at setup and at hold (view
 correlation). The data arcs agree with the netlist within 5 ps or 2% at
 every corner, but for the resets (Resets and start-up).
 
-Inside the macro, ``axi_clk``'s registers lie -14.8 ps from the mean of the
-top's ``clk`` registers at SS and -0.2 ps at FF (flat timing). The paths
+Inside the macro, ``axi_clk``'s registers lie -5.9 ps from the mean of the
+top's ``clk`` registers at SS and +4.0 ps at FF (flat timing). The paths
 between the two clocks are timed with that offset and meet, and the chip
 need not allow for it. The chip balances its own ``clk`` and ``axi_clk``
 trees to the macro separately, each against its own mean arrival in the
@@ -261,10 +261,10 @@ must therefore be reset together.
 
 Inside, each reset pin reaches only the clear inputs of its synchronizer,
 and the constraints bound that wire to 300 ps instead of a clocked check
-(met with 204.3 ps to spare at SS, top sign-off). At the chip the two pins
+(met with 141.7 ps to spare at SS, top sign-off). At the chip the two pins
 should be treated as asynchronous. The top's view keeps only a plain
 clocked setup arc on them, which gives the clock latency back. Its setup
-at the reset pins reads -232.2 ps at SS against +97.0 ps for the netlist
+at the reset pins reads -328.2 ps at SS against +13.1 ps for the netlist
 (view correlation). A chip that bounds its resets in the same way must
 not rely on the view there.
 

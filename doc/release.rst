@@ -1,84 +1,87 @@
-Aletheia-EQ 2.0 release notes
+Aletheia-EQ 2.1 release notes
 =============================
 
-Release 2.0 is the fourth hand-off of the Aletheia-EQ node as a hard macro
-on ASAP7 at 678 ps (1.475 GHz), after releases 1.0, 1.1 and 1.2, and the
-first at three lanes. One macro is one node of a daisy chain of up to
+Release 2.1 is the fifth hand-off of the Aletheia-EQ node as a hard macro
+on ASAP7 at 678 ps (1.475 GHz), after releases 1.0, 1.1, 1.2 and 2.0, and
+the second at three lanes. One macro is one node of a daisy chain of up to
 eight, with 16 antennas a node, 12 users and three Neumann orders
 (``doc/spec.rst``).
 
-Release 2.0 is the layout that commit ``a9dcf21`` builds. ``make signoff``
+Release 2.1 is the layout that commit ``6ecf62b`` builds. ``make signoff``
 from a fresh clone of that commit, with an empty build folder and an empty
 ``HOME``, gave ``SIGNOFF PASS aeq_tile`` and ``SIGNOFF PASS aeq_top`` and
-passed every own check (``runs/release.rst``, eighth run). The sign-off
-command's ``--release`` runs gave ``SIGNOFF PASS aeq_tile`` (27 checks) and
-``SIGNOFF PASS aeq_top`` (30 checks).
-The figures below are those of that run unless a row names another.
+passed every own check (``runs/release.rst``, ninth run). The figures below
+are those of that run unless a row names another.
 
-Changes since 1.2
+Changes since 2.0
 -----------------
 
-Release 1.2 is the layout of commit ``3e423c7`` at two lanes
-(``runs/release.rst``, seventh run), signed off against the limits in its
-own ``signoff/``. Release 2.0 changes:
+Release 2.0 is the layout of commit ``a9dcf21`` (``runs/release.rst``,
+eighth run). Release 2.1 mends four defects of its RTL, each with a bench
+run that failed on the old RTL (``runs/rtl_mends.rst``):
 
-* ``LANES`` is 3 by the sizing rule of ``runs/lanes.rst``. A frame of 64
-  cycles carries three subcarriers, so a node takes one every 21.33 cycles
-  (69 M subcarriers/s, 448 frames and 19.4 us for a 40 MHz carrier), the
-  broadcast is 96 bits and a link message 12 beats. A chain must be built of
-  nodes of the same ``LANES``. The locked limits changed with it: the
-  throughput goal is at most 21.34 cycles a subcarrier and the outline goal
-  at most 124,000 um2.
-* The head of the longest chain, eight nodes with four PHY cycles a hop,
-  needs ``D = 3``; ``D = 2`` covers a chain delay of up to 57 cycles
-  (``doc/spec.rst``, Chain depth; ``doc/integration.rst``, Choosing ``D``).
-  ``make ci-round-trip`` runs the testbench on that chain's head.
-* The chain counts its waiting descriptors as a thermometer code, and the
-  tiles east of the spine take copies of the stall and broadcast registers,
-  each with its own tree (``runs/three_lanes.rst``).
-* The floorplan gives a gate the unit of the loads of its output where they
-  have one, which cleared an overflow under the rooms of the operand stage.
-* The finish stage's output-hold margin is 30 ps, as output setup's, and
-  its input-setup margin 10 ps (``runs/clock_power.rst``, Port margins).
-* The view check times the netlist side as the block itself, so the wire
-  behind each port counts (``runs/view_correlation.rst``).
-* ``make ci`` runs the steps that need no layout beside the flow.
+* A node reads idle only once the beat with ``symbol_last`` has been
+  taken. Before, ``STATUS[0]`` read 0, ``BURSTS`` counted the burst and a
+  ``CONFIG`` write or a start was taken while up to three groups of symbols
+  were still in the block, and a core reset then lost them.
+* An estimate load takes 4 cycles an antenna at three lanes, because each
+  estimate beat is freed by the last word that reads it. Before, every
+  antenna stalled three cycles (47 stall cycles in the prologue at
+  ``C = 3``).
+* A chain of real nodes runs at full rate. The local partial buffer holds
+  one frame of messages (52 beats) and the update's return buffer two
+  messages (24 beats). Before, a chain with ``C >= 2`` fell to about 25.8
+  cycles a subcarrier, which the testbench's emulated neighbours could not
+  show.
+* The AXI reset reaches the register file through one register after its
+  synchronizer, so every AXI register takes it on the same edge. Before, an
+  AXI reset alone could clear an ``ERRORS`` flag, and the ready outputs
+  fell between ``axi_clk`` edges. The readies now rise on the third edge
+  after the release.
 
-The macro grows to 397.872 x 298.080 um, and the pins move with the die
-and the units' spans (``doc/integration.rst``, Pins).
+The tile's sign-off holds ``result_*`` to the 520 ps outside delay of its
+constraints (the result row's 400 ps and 120 ps of skew), where it held
+them to 330 ps. The interface and specification now say what the ports
+alone could not settle, among them when a start reaches the core, that no
+sample beat is taken after ``sample_last``, that estimate beats must be
+offered without waiting for samples, and the chain delay at the head as a
+bound with the delays that real chains measured (``doc/interface.rst``,
+``doc/spec.rst``, Chain depth). ``make ci`` runs the new benches of
+``tests/node``, ``tests/chain`` and ``tests/reset``. The macro's outline and
+pins are those of release 2.0.
 
 ==========================================  =======================  =======================
-figure                                      release 1.2              release 2.0
+figure                                      release 2.0              release 2.1
 ==========================================  =======================  =======================
-lanes, cycles a subcarrier (workload)       2, 32.00                 3, 21.22
-synthesized cells, tile / top               9,933 / 62,888           13,809 / 75,403
-placed cells, tile / top / in all           11,093 / 89,600 /        15,279 / 98,809 /
-                                            222,716                  282,157
-outline, tile                               46.44 x 57.24 um         54.216 x 68.040 um
-outline, macro                              366.768 x 265.68 um      397.872 x 298.080 um
-                                            (97,442.9 um2)           (118,597.7 um2)
-cell area, tile / top                       1,821.0 / 16,086.6 um2   2,522.2 / 18,369.3 um2
-``clk`` mean arrival, SS / TT / FF          337.8 / 264.3 / 225.5    373.2 / 287.5 / 242.3
+cycles a subcarrier (workload; two to       21.22; 25.83 to 26.08    21.22; 21.17 to 21.31
+eight real nodes)
+synthesized cells, tile / top               13,809 / 75,403          13,809 / 81,164
+placed cells, tile / top / in all           15,279 / 98,809 /        15,279 / 122,060 /
+                                            282,157                  305,408
+cell area, tile / top                       2,522.2 / 18,369.3 um2   2,522.2 / 21,506.7 um2
+``clk`` mean arrival, SS / TT / FF          373.2 / 287.5 / 242.3    379.5 / 293.5 / 248.3
                                             ps                       ps
-``axi_clk`` mean arrival, SS                336.1 ps                 367.1 ps
-``clk`` tree buffers, wire                  1,395, 79.4 mm           1,812, 99.3 mm
-clock gates                                 189                      222
-sequential + clock, top (goal 45 mW)        22.0 mW                  28.3 mW
-combinational power, top, TT                16.62 mW                 24.53 mW
-macro power with its tiles (estimate)       264.0 mW                 326.8 mW
-hold cells at the top                       1,697                    2,051
-setup / hold, tile sign-off                 +20.1 / +7.9 ps          +19.7 / +5.0 ps
-setup / hold, top sign-off                  +35.8 / +7.7 ps          +16.2 / +9.6 ps
-setup / hold, flat                          +11.2 / +8.0 ps          +15.2 / +5.7 ps
-stall / broadcast rows, flat                204.3 / 316.5 ps         244.5 / 256.6 ps
-SLVT share, tile / top                      7.7% / 14.9%             8.8% / 20.1%
+``axi_clk`` mean arrival, SS                367.1 ps                 380.8 ps
+``clk`` tree buffers, wire                  1,812, 99.3 mm           1,879, 105.0 mm
+clock gates                                 222                      234
+sequential + clock, top (goal 45 mW)        28.3 mW                  29.7 mW
+combinational power, top, TT                24.53 mW                 26.11 mW
+macro power with its tiles (estimate)       326.8 mW                 330.4 mW
+hold cells at the top                       2,051                    2,314
+setup / hold, tile sign-off                 +19.7 / +5.0 ps          +19.7 / +5.0 ps
+setup / hold, top sign-off                  +16.2 / +9.6 ps          +16.4 / +9.7 ps
+setup / hold, flat                          +15.2 / +5.7 ps          +12.3 / +5.7 ps
+stall / broadcast rows, flat                244.5 / 256.6 ps         193.0 / 283.6 ps
+tiles against the top's mean, FF            -5.9 to +16.2 ps         -4.1 to +7.7 ps
+SLVT share, tile / top                      8.8% / 20.1%             8.8% / 15.6%
 ==========================================  =======================  =======================
 
-Release 1.2's figures are those of its release run and of ``make
-clock-report`` on it; release 2.0's those of its release run and of ``make
+Release 2.0's figures are those of its release run and of ``make
+clock-report`` on it; release 2.1's those of its release run and of ``make
 clock-report`` on its layout (``runs/clock_power.rst``). Mean arrivals are
 sign-off's, at the top's port registers; power is sign-off's at TT on the
-workload.
+workload. The chain figures are those of ``tests/chain`` on each RTL
+(``runs/rtl_mends.rst``).
 
 Contents
 --------
@@ -127,34 +130,34 @@ verdicts                         ``SIGNOFF PASS aeq_tile`` (26 checks),         
                                  ``SIGNOFF PASS aeq_top`` (29 checks)                top sign-off
 setup, tile                      +19.7 ps                                            tile sign-off
 hold, tile                       +5.0 ps                                             tile sign-off
-setup, top                       +16.2 ps (estimate)                                 top sign-off
-hold, top                        +9.6 ps at FF (estimate)                            top sign-off
-setup and hold, flat             +15.2 ps at SS, +5.7 ps at FF in ``func``,          flat
-                                 +203.0 and +5.7 ps in ``shift``; no endpoint
+setup, top                       +16.4 ps (estimate)                                 top sign-off
+hold, top                        +9.7 ps at FF (estimate)                            top sign-off
+setup and hold, flat             +12.3 ps at SS, +5.7 ps at FF in ``func``,          flat
+                                 +138.2 and +5.7 ps in ``shift``; no endpoint
                                  misses
-``clk`` mean arrival             373.2 ps at SS (plan: at most 380 ps)               top sign-off
-skew across the hierarchy        52.2 ps at SS, 32.4 ps at FF (120 ps allowed)       flat
-tiles against the top            -8.8 to +0.3 ps at SS, -5.9 to +16.2 ps at FF       flat
-                                 (about 10 ps, missed at FF; ``signoff/pending``)
-``axi_clk`` against ``clk``      -14.8 ps at SS, -0.2 ps at FF                       flat, ``make targets``
-stall and broadcast at the tile  244.5 of 250 ps and 256.6 of 330 ps at SS           flat
+``clk`` mean arrival             379.5 ps at SS (plan: at most 380 ps)               top sign-off
+skew across the hierarchy        49.6 ps at SS, 38.2 ps at FF (120 ps allowed)       flat
+tiles against the top            -7.0 to -0.9 ps at SS, -4.1 to +7.7 ps at FF        flat
+                                 (about 10 ps)
+``axi_clk`` against ``clk``      -5.9 ps at SS, +4.0 ps at FF                        flat, ``make targets``
+stall and broadcast at the tile  193.0 of 250 ps and 283.6 of 330 ps at SS           flat
 pins
-result row, top part             361.3 of 400 ps                                     finish stage of the
+result row, top part             353.3 of 400 ps                                     finish stage of the
                                                                                      release run
 throughput                       21.22 cycles a subcarrier (at most 21.34),          tile and top sign-off
                                  workload as the middle node of eight
-synthesized cells                13,809 a tile, 75,403 at the top                    tile and top sign-off
+synthesized cells                13,809 a tile, 81,164 at the top                    tile and top sign-off
 outline                          tile 54.216 x 68.040 um, macro 397.872 x            tile and top sign-off
                                  298.080 um (118,597.7 um2, 1.335 : 1)
-cell area                        2,522.2 um2 a tile, 18,369.3 um2 at the top         tile and top sign-off
-power                            13.32 mW a tile, 326.8 mW for the macro with its    tile and top sign-off
+cell area                        2,522.2 um2 a tile, 21,506.7 um2 at the top         tile and top sign-off
+power                            13.38 mW a tile, 330.4 mW for the macro with its    tile and top sign-off
                                  tiles (estimate); the top's sequential and clock
-                                 power 28.3 mW (goal: at most 45)
-static IR drop                   top VDD 1.57%, VSS 1.46% of 2%; tile VDD 0.58%,     tile and top sign-off
+                                 power 29.7 mW (goal: at most 45)
+static IR drop                   top VDD 1.58%, VSS 1.46% of 2%; tile VDD 0.59%,     tile and top sign-off
                                  VSS 0.38% of 1% (estimate, shared out in
                                  ``doc/integration.rst``)
-SLVT share                       8.8% tile, 20.1% top, 12.7% block (at most 32%)     ``make targets``
-hold cells                       2,051 at the top (aim 1,379, missed;                ``make clock-report``
+SLVT share                       8.8% tile, 15.6% top, 11.5% block (at most 32%)     ``make targets``
+hold cells                       2,314 at the top (aim 1,379, missed;                ``make clock-report``
                                  ``signoff/pending``)
 coverage                         lines 100% and branches 96.7% in the tile,          tile and top sign-off
                                  99.7% and 99.2% at the top
@@ -176,24 +179,23 @@ and clocked data pin class at SS, TT and FF but the tile's ``bcast_user``
 and the top's resets, for the reasons in ``runs/view_correlation.rst``, and
 the tile's command registers' hold at the memory at SS, which the view
 gives 5.5 ps early, on the safe side (``make view-check``, release run;
-``runs/release.rst``, eighth run).
+``runs/release.rst``, ninth run).
 
 Known limitations and open items
 --------------------------------
 
-* The top holds 2,051 hold cells against the aim of 1,379
+* The top holds 2,314 hold cells against the aim of 1,379
   (``signoff/pending``, ``runs/clock_power.rst``). The input delay of 0 at
-  the mean arrival leaves about a delay cell a bit on the 990 input paths
-  that take them.
-* The tiles' registers reach +16.2 ps from the top's mean at FF, against
-  about 10 ps. The feeds are balanced at SS, and the far tiles' feeds carry
-  more wire, which FF does not speed up. Three changes of the feed did not
-  help (``signoff/pending``, ``runs/three_lanes.rst``).
-* The top's tree has 1,812 buffers and 99.3 mm of wire behind 222 clock
-  gates. Moving each gate to its registers made the tree longer, and
-  cloning gates was not tried (``runs/three_lanes.rst``).
-* The stall reaches the farthest tile pin on its side at 244.5 of its
-  250 ps by flat timing.
+  the mean arrival leaves about a delay cell a bit on input paths, which
+  take 1,223 of them.
+* The top's tree has 1,879 buffers and 105.0 mm of wire behind 230 clock
+  gates. Moving each gate to its registers made the tree longer at release
+  2.0, and cloning gates was not tried (``runs/three_lanes.rst``).
+* The mean ``clk`` arrival at the top's registers is 379.5 ps at SS, 0.5 ps
+  inside the plan's 380 ps.
+* The locked testbench does not reach the sequencer's stall for a
+  diagonal message's local room with the 52-beat local buffer (the top
+  sign-off's coverage lists that line).
 * The locked testbench's ``tile_pins`` run is sized for two lanes, and at
   three lanes its entry list overwrites lane 2's entry 5. One of the tile's
   mutants survives that testbench for it and is caught by the tile's unit
@@ -204,7 +206,7 @@ Known limitations and open items
   ignore ``+seed``, so the stimulus of the ``stalls`` run differs between
   the two.
 * The constraints set no limit on clock-pin slew. The sign-off's clock
-  check limits it (33.3 ps at the top, top sign-off).
+  check limits it (32.9 ps at the top, top sign-off).
 
 Limits of the kit and of the checks:
 
@@ -213,12 +215,12 @@ Limits of the kit and of the checks:
   layout (their cells are empty in the GDS), and their power is their
   Liberty's with 4 mW added. ``doc/integration.rst`` (Memories) says what a
   chip must merge and time again.
-* DRC of the top ran on 240 of the die's 1,200 windows, and 120,548 markers
-  in 14 rules that stock blocks also break were not judged. ASAP7 has no
+* DRC of the top ran on 240 of the die's 1,200 windows, and 131,963 markers
+  in 13 rules that stock blocks also break were not judged. ASAP7 has no
   LVS deck, so LVS traced the metal and vias to the cells' pins and
   extracted no device, and at the top it did not look inside the tiles (top
   sign-off).
-* The sign-off's RTL check compared 555 of 88,454 points, in the update's
+* The sign-off's RTL check compared 560 of 100,115 points, in the update's
   multipliers, by 20,000 random cycles rather than by proof (top
   sign-off). The project's own proof covers those points
   (``runs/equivalence.rst``).

@@ -83,8 +83,8 @@ shift mode.
 Chains
 ------
 
-The lengths below are those of the finished netlists of release 2.0, the
-layout that commit ``a9dcf21`` builds, traced by the description step of
+The lengths below are those of the finished netlists of release 2.1, the
+layout that commit ``6ecf62b`` builds, traced by the description step of
 ``make handoff`` in its release run (``build/LEVEL/abstract/LEVEL_scan.txt``).
 They move with the layout.
 
@@ -94,19 +94,20 @@ level  chains      flip-flops      clock        output                 contents
 tile   0           1,413           ``clk``      inverted               half of the tile
 tile   1           1,413           ``clk``      inverted               the other half
 top    0 to 23     1,413 each      ``clk``      inverted               the tiles' chains
-top    24          5,610           ``clk``      true                   chain interface, register file
+top    24          6,388           ``clk``      true                   chain interface, register file
                                                                        (core side)
-top    25          5,611           ``clk``      inverted               chain interface, sequencer
-top    26          5,611           ``clk``      inverted               sequencer, update
-top    27          5,611           ``clk``      inverted               update
-top    28          5,611           ``clk``      inverted               update
-top    29          93              ``axi_clk``  inverted               register file (AXI side)
+top    25          6,388           ``clk``      true                   chain interface, sequencer
+top    26          6,388           ``clk``      true                   sequencer, update
+top    27          6,388           ``clk``      true                   update
+top    28          6,388           ``clk``      true                   update
+top    29          94              ``axi_clk``  true                   register file (AXI side)
 =====  ==========  ==============  ===========  =====================  ==============================
 
 The top's own reset registers (``core_reset_center_n``, ``unit_reset_n``
-and the twelve ``tile_reset_n`` copies) lie on chains 24, 25, 27 and 28.
+and the twelve ``tile_reset_n`` copies) lie on chains 24, 25, 27 and 28,
+and ``axi_unit_reset_n`` on chain 29.
 
-A level holds 2,826 scan flip-flops in a tile and 62,059 at the top, with the
-tiles. A full load or unload takes 5,611 shift cycles. Capture is not simulated. The shift simulation covers the shift
+A level holds 2,826 scan flip-flops in a tile and 65,946 at the top, with the
+tiles. A full load or unload takes 6,388 shift cycles. Capture is not simulated. The shift simulation covers the shift
 itself (``runs/scan_shift.rst``), and timing covers the chains in the shift
 mode.

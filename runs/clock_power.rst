@@ -323,6 +323,43 @@ tree stage, and they stayed near them after routing. The tiles' memories lead th
 as planned. The three-lane tree's feeds, its latency and the trials on them
 are in ``three_lanes.rst``.
 
+Release 2.1
+-----------
+
+``make clock-report CLOCK_REPORT_BUILD=<release 2.1 build>`` on the build
+folder of release 2.1's release run (``release.rst``, ninth run, commit
+``6ecf62b``), with the figures of its top sign-off:
+
+==========================================  ====================  ====================
+figure                                      release 2.0           release 2.1
+==========================================  ====================  ====================
+``clk`` mean arrival, sign-off, SS          373.2 ps              379.5 ps
+the same, TT / FF                           287.5 / 242.3 ps      293.5 / 248.3 ps
+all registers, flat, SS                     374.7 to 426.9 ps     385.0 to 438.7 ps
+tile feed, SS                               216.0 to 233.0 ps     228.7 to 237.3 ps
+tile tree mean, SS                          172.8 to 177.2 ps     174.0 to 177.0 ps
+spine memories from the registers' mean     -5.1 and -15.0 ps     -5.4 and -14.2 ps
+``clk`` tree buffers, clock gates           1,812, 218 (and 4 on  1,879, 230 (and 4 on
+                                            ``axi_clk``)          ``axi_clk``)
+``clk`` tree wire                           99.3 mm               105.0 mm
+sequential / clock power, top, TT           19.83 / 8.48 mW       20.71 / 9.01 mW
+sequential + clock (goal 45 mW)             28.3 mW               29.7 mW
+sequencer / chain / update                  5.90 / 9.63 /         5.48 / 11.17 /
+                                            19.67 mW              19.71 mW
+hold cells at the top                       2,051 (990 on input   2,314 (1,223 on
+                                            ports, 365 on         input ports, 98 on
+                                            output ports)         output ports)
+==========================================  ====================  ====================
+
+The mends added about 3,900 registers to the chain and the update (32,038
+at the top), and twelve clock gates on the update's return buffer. The ECO
+stage put one delay buffer on the feeds of tiles 5 and 6, which came
+early, where release 2.0 needed none, and the tiles' registers then lay
+-4.1 to +7.7 ps from the top's mean at FF by flat timing (release 2.0:
+-5.9 to +16.2 ps). The gated registers take 11.78 mW (28,374 registers,
+0.42 uW each), the 572 enable flip-flops 1.13 mW and the 3,092 plain ones
+7.81 mW. No trial was made on this layout.
+
 Port margins on release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

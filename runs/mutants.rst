@@ -219,3 +219,30 @@ simulation and the later sign-off checks were not run. ``tile_pins`` lies in
 the locked testbench and was left as it was written for two lanes. A first
 run in the working checkout overlapped three commits to the chain, the
 sequencer and the top and is not counted.
+
+Release 2.1
+-----------
+
+The RTL mends of release 2.1 (``rtl_mends.rst``) went through ``make
+ci-function`` on ``2f40c34`` in the working checkout and through both
+levels' whole sign-off runs in the release run of ``6ecf62b``
+(``release.rst``, ninth run). Both draws gave the same rates as release
+2.0, 29 of 30 at the top (17 of 20 in control logic) and 28 of 30 in the
+tile (19 of 20), with survivors of the kinds above:
+
+::
+
+    survivor 12 (all): rtl/aeq_sram_256x64.sv:11: u_tile_1.command_pins[73] stuck at 1 at pin ce_in of u_tile_mem_1.u_macro
+    survivor 91 (control): rtl/aeq_chain.sv:186: u_chain.descriptor_pending[0] stuck at 1 in ...
+    survivor 97 (control): rtl/aeq_tile.sv:194: u_tile_0.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_tile_8.last_data_q
+    survivor 106 (control): rtl/aeq_tile.sv:194: u_tile_0.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_tile_9.last_data_q
+
+97 and 106 are the mutants that were 96 and 105 in release 2.0's draw,
+whose numbers moved with the new RTL, and the tile's survivors 7, 13 and
+93 are those of release 2.0. The unit-bench checks above stand for them,
+and ``make ci-unit`` passed 9 of 9 on ``6ecf62b``; the changed copies were
+not built again. Each new bench of ``rtl_mends.rst`` was seen to fail on
+release 2.0's RTL, and hand-made mutants of the chain's changed lines were run
+through the chain's unit bench: 12 of 15 failed it, and the other three
+differ only in the head row of the bank just read, which is not used in
+the next cycle.

@@ -3,10 +3,125 @@ Release runs
 
 ``make signoff`` builds both levels from a clean checkout, runs each
 level's whole sign-off and then every own check (``README.rst``). It was
-run eight times from a fresh clone with an empty build folder and an empty
+run nine times from a fresh clone with an empty build folder and an empty
 ``HOME``; the third is release 1.0, the fourth release 1.1, the seventh
-release 1.2 and the eighth release 2.0, the first at three lanes. The
-fifth and sixth, of the release 1.2 flow, are not signed off.
+release 1.2, the eighth release 2.0, the first at three lanes, and the
+ninth release 2.1. The fifth and sixth, of the release 1.2 flow, are not
+signed off.
+
+Ninth run: release 2.1
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` from a fresh clone of commit
+``6ecf62b`` (the RTL mends of ``rtl_mends.rst``) with an empty build
+folder and an empty ``HOME``, on 2026-12-26 from 13:18 UTC. It took
+1 h 54 min 8 s, with a CI rehearsal sharing the machine for its first 41
+minutes and the tile's ``--release`` run from 14:57 to 15:09 UTC. It
+signed the block off: both levels' whole sign-off runs gave SIGNOFF PASS and every own check
+passed. Its summary (``build/signoff/summary.txt``):
+
+::
+
+    make signoff at 6ecf62b, 2026-12-26 13:18 UTC, THREADS=8
+    signoff-build          PASS   1584 s
+    signoff-aeq_tile       PASS    580 s
+    signoff-aeq_top        PASS   3206 s
+    ci-gate                PASS      1 s
+    flat-timing            PASS     42 s
+    targets                PASS     43 s
+    view-check             PASS     25 s
+    handoff-check          PASS    528 s
+    scan-sim-tile          PASS      3 s
+    scan-sim-top           PASS     17 s
+    xcheck                 PASS      1 s
+    check-floorplan-tile   PASS      2 s
+    check-floorplan-top    PASS      2 s
+    equiv-tile             PASS      7 s
+    equiv-top              PASS     68 s
+    signoff-unit           PASS    739 s
+    total                  PASS   6848 s
+
+The sign-off figures were recorded in ``runs/signoff.csv`` by this run.
+Its final DEF of both levels matched, by SHA-256, the one that the last
+trial of ``rtl_mends.rst`` had built from the same RTL and flow in a
+scratch worktree. The tile came out as in release 2.0. The tile's sign-off
+now holds ``result_*`` to the constraints' 0.52 ns outside delay, and it
+passed.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS aeq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS aeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ================  ================
+figure                          aeq_tile          aeq_top
+==============================  ================  ================
+setup slack, SS                 +19.7 ps          +16.4 ps
+hold slack, FF                  +5.0 ps           +9.7 ps
+``clk`` mean arrival, SS        165.2 ps          379.5 ps
+``clk`` mean arrival, TT / FF   123.5 / 101.1 ps  293.5 / 248.3 ps
+clock skew                      14.0 ps           52.7 ps
+power, TT, workload             13.38 mW          330.4 mW
+                                                  (estimate)
+sequential + clock, TT          7.59 mW           29.7 mW (goal 45)
+static IR drop                  0.59%             1.58%
+synthesized cells               13,809            81,164
+placed cells                    15,279            122,060
+cell area                       2,522.2 um2       21,506.7 um2
+die area                        3,688.9 um2       118,597.7 um2
+                                                  (goal 124,000)
+throughput (bench)              21.22             21.22
+==============================  ================  ================
+
+The top's coverage (1,818 of 1,823 lines, 628 of 633 branches) leaves the
+sequencer's stall for a diagonal message's local room (line 1590)
+unreached: with the 52-beat local buffer the bench's messages always find
+room. The mutation draws gave survivors of the kinds that the unit benches
+already catch (``mutants.rst``).
+
+Flat timing, targets and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing met in every session: setup +12.3 ps at SS and hold +5.7 ps at
+FF in ``func``, +138.2 ps and +5.7 ps in ``shift``. The stall reached the
+tile pin at 193.0 of its 250 ps (tile 9) and the broadcast at 283.6 of
+330 ps (tile 11) at SS. ``make targets``: SLVT 8.8% in the tile, 15.6% at
+the top and 11.5% over the block; skew across the hierarchy 49.6 ps at SS
+and 38.2 ps at FF; ``axi_clk`` -5.9 and +4.0 ps from ``clk``; the tiles'
+means -7.0 to -0.9 ps from the top's at SS and -4.1 to +7.7 ps at FF, so
+the row of ``signoff/pending`` on the tiles' offset at FF was removed. The
+hand-off SDCs agreed with the project's constraints. The view check gave
+the rows over that release 2.0 gave: the top's resets, the tile's
+``bcast_user`` and the tile's ``clk to mem_*`` hold at SS (142.0 ps by the
+view against 147.6 ps by the netlist).
+
+``--release`` runs
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` was run on each level on the
+release run's clone and build folder, one at a time, each into a folder of
+its own (``--out``): the tile's with 6 jobs from 14:57 to 15:09 UTC, while
+the release run's last steps ran, and the top's with 8 jobs from 15:14 UTC.
+
+::
+
+    SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top's run had not ended when this record was written.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` on a fresh clone
+of ``6ecf62b``, on this machine from 13:19 UTC beside the release run: 13
+passed, 0 failed in 2,433 s (41 min). ``make ci`` has one more step than
+at release 2.0, ``ci-block``, which runs the benches of ``tests/node``,
+``tests/chain`` (about nine minutes, most of it the eight-node build) and
+``tests/reset``. The commits after ``6ecf62b`` change records and
+documents only.
 
 Eighth run: release 2.0
 -----------------------

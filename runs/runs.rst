@@ -52,6 +52,11 @@ run                                       level     stage reached  WNS (ps)  TNS
 ``three_lanes``, gates with their loads   aeq_top   detail route   +10.9     0         +5.4       0         0       not measured
 ``release``, 2.0, top sign-off            aeq_top   GDS            +16.2     0         +9.6       0         0       18,369 (15.7%)
 ``release``, 2.0, tile sign-off           aeq_tile  GDS            +19.7     0         +5.0       0         0       2,522 (70.9%)
+``rtl_mends``, sequencer and AXI reset    aeq_top   GDS            +5.3      0         +10.3      0         0       not measured
+``rtl_mends``, local buffer of 52 beats   aeq_top   global route   +5.9      0         +7.8       2                 not measured
+``rtl_mends``, return buffer of 24 beats  aeq_top   GDS            +5.3      0         +10.1      0         0       not measured
+``release``, 2.1, top sign-off            aeq_top   GDS            +16.4     0         +9.7       0         0       21,507 (18.4%)
+``release``, 2.1, tile sign-off           aeq_tile  GDS            +19.7     0         +5.0       0         0       2,522 (70.9%)
 ========================================  ========  =============  ========  ========  =========  ========  ======  =============
 
 .. [1] The router found none, but the sign-off deck found two V0.M1.AUX.3
@@ -64,10 +69,13 @@ signed-off layout; its sign-off run read +6.4 ps of setup and +8.3 ps of
 hold. The ``closure`` row is a trial of the flow after it, with no
 sign-off run. The ``release`` rows are the whole sign-off runs of the
 release runs (``release.rst``), with the sign-off's cell area over the
-core area; the third, release 1.0, the fourth, release 1.1, and the
-seventh, release 1.2, signed both levels off. The third- and fourth-round trial rows give
+core area; the third, release 1.0, the fourth, release 1.1, the seventh,
+release 1.2, the eighth, release 2.0, and the ninth, release 2.1, signed
+both levels off. The third- and fourth-round trial rows give
 sign-off's slack check on the layouts that the third and the fourth
-release run then rebuilt byte for byte (``closure.rst``). Records without a row of their own: ``aeq_top_signoff`` (the top's
+release run then rebuilt byte for byte (``closure.rst``). The ``rtl_mends`` rows
+give the finish stage's own figures of the trials of release 2.1's RTL, the
+second after repair at global route, where it stopped. Records without a row of their own: ``aeq_top_signoff`` (the top's
 whole sign-off runs), ``flat_timing``, ``view_correlation``,
 ``equivalence``, ``mutants``, ``scan_shift``, ``xcheck``, ``rtl_timing``
 and ``lanes``.
