@@ -129,7 +129,7 @@ run                   516239a          6ecf62b         chain delay
 ``four_d2``           26.08 / 1,975    21.20 / 0       15 to 30
 ``four_d3_c3_phy4``   26.08 / 2,925    21.29 / 0       39 to 46
 ``pair_d3_c1``        21.30 / 0        21.30 / 0       3
-``eight_d3_c3_phy4``  not run          21.30 / 0       95 to 131
+``eight_d3_c3_phy4``  26.08 / 2,970    21.30 / 0       95 to 131
 ``eight_d2_c3``       not run          21.29 / 0       39 to 42
 ``eight_d2_c3_phy1``  not run          21.31 / 0       53
 ``eight_d3_phy4``     25.96 / 2,010    21.30 / 0       95 to 124
@@ -137,9 +137,10 @@ run                   516239a          6ecf62b         chain delay
 ====================  ===============  ==============  ================
 
 The old figures of the eight-node runs were taken with the same bench
-outside its runner, and ``eight_d3_c3_phy4``, which the runner now runs by
-default, was seen to fail on the 52-beat buffer alone (26.25 to 26.36) but
-was not run on ``516239a``. The C = 1 run is a control, which passed before
+outside its runner, but for ``eight_d3_c3_phy4``, which the runner now runs
+by default: it failed on ``516239a`` through the runner (head chain delay
+95 to 209 cycles) and on the 52-beat buffer alone (26.25 to 26.36). The
+C = 1 run is a control, which passed before
 too. The eight-node build takes about seven minutes, so the default set
 takes about nine. The added flip-flops are about 2,440 for the local buffer
 and 1,443 for the return buffer, by count from the RTL. The Chain depth
