@@ -193,9 +193,11 @@ Known limitations and open items
   2.0, and cloning gates was not tried (``runs/three_lanes.rst``).
 * The mean ``clk`` arrival at the top's registers is 379.5 ps at SS, 0.5 ps
   inside the plan's 380 ps.
-* The locked testbench does not reach the sequencer's stall for a
-  diagonal message's local room with the 52-beat local buffer (the top
-  sign-off's coverage lists that line).
+* No testbench shows what the sequencer's stall for a diagonal message's
+  local room guards with the 52-beat local buffer. The locked testbench
+  does not reach it (the top sign-off's coverage lists that line), and a
+  trial unit-bench scenario that reached it passed with the condition
+  removed (``runs/rtl_mends.rst``).
 * The locked testbench's ``tile_pins`` run is sized for two lanes, and at
   three lanes its entry list overwrites lane 2's entry 5. One of the tile's
   mutants survives that testbench for it and is caught by the tile's unit

@@ -220,3 +220,18 @@ moved in among 342 of its registers. The return buffer of the final RTL
 moved that logic again, and its global route had no overflow. The
 release run of ``6ecf62b`` rebuilt the last trial's final DEF of both
 levels byte for byte.
+
+Coverage after the mends
+------------------------
+
+The top sign-off's coverage of the release run lists the sequencer's stall
+for a diagonal message's local room (``rtl/aeq_sequencer.sv`` line 1590)
+as not reached: with 52 beats the locked bench's messages always find
+room. The sequencer's unit bench, built with Verilator's line coverage on
+``a20c946``'s RTL, does not reach it either. A trial scenario with every
+stream beat waiting and local beats freed in 6% of cycles
+(``c3_d2_local_slow``) reached it in 356 cycles, and all 56 checks passed,
+but they passed as well on a copy of the RTL with the condition taken out.
+Either another cause held the stall in the same cycles, or the line
+guards a case that no run here makes; which of the two was not traced. The
+scenario was not added, and the question stays open.
