@@ -10,8 +10,10 @@ eight, with 16 antennas a node, 12 users and three Neumann orders
 Release 2.1 is the layout that commit ``6ecf62b`` builds. ``make signoff``
 from a fresh clone of that commit, with an empty build folder and an empty
 ``HOME``, gave ``SIGNOFF PASS aeq_tile`` and ``SIGNOFF PASS aeq_top`` and
-passed every own check (``runs/release.rst``, ninth run). The figures below
-are those of that run unless a row names another.
+passed every own check (``runs/release.rst``, ninth run). The sign-off
+command's ``--release`` runs gave ``SIGNOFF PASS aeq_tile`` (27 checks) and
+``SIGNOFF PASS aeq_top`` (30 checks). The figures below are those of that
+run unless a row names another.
 
 Changes since 2.0
 -----------------

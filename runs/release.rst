@@ -104,13 +104,17 @@ view against 147.6 ps by the netlist).
 ``signoff run signoff/NAME.toml --release`` was run on each level on the
 release run's clone and build folder, one at a time, each into a folder of
 its own (``--out``): the tile's with 6 jobs from 14:57 to 15:09 UTC, while
-the release run's last steps ran, and the top's with 8 jobs from 15:14 UTC.
+the release run's last steps ran, and the top's with 8 jobs from 15:14 to
+16:06 UTC.
 
 ::
 
     SIGNOFF PASS aeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS aeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's run had not ended when this record was written.
+Both gave the figures of the release run's whole sign-off runs, and each
+compared them with ``runs/signoff.csv`` as the release run had recorded
+it.
 
 CI rehearsal
 ~~~~~~~~~~~~
